@@ -1,0 +1,262 @@
+Martos-HBA block specification
+==============================
+
+Martos-HBA is one slice of the host behavior aggregator of the network detection appliance chip. The chip carries
+eight slices, and each owns one eighth of the source-address hash space. A slice takes one flow update per cycle
+from the flow tracker, keeps six traffic counters, a HyperLogLog sketch of distinct destinations and a beacon
+detector for each of 1,024 hosts, and sends host reports to the scoring engine. It is signed off in ASAP7 at
+1.0 GHz (SS, 0.63 V, 100 C, 5% OCV, hold also at FF) as one flat block of about 46,000 cells and 21 SRAM macros.
+
+What the ports and registers do is specified in the Martos-HBA interface document, which this specification does
+not repeat. Here we describe how the slice does it, with the sizes and margins that follow.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Work
+   * - ingress
+     - ``u_ingress``
+     - input buffer, ``upd_ready``, hashes, slice check, epoch, sweep, front-end hold, C1
+   * - host stage
+     - ``u_host``
+     - host table (8 macros), host window, table walk, allocation and counters
+   * - cardinality stage
+     - ``u_sketch``
+     - sketch table (8 macros), sketch window, register maximum, ``hsum`` and ``zeros``
+   * - beacon stage
+     - ``u_beacon``
+     - beacon table (4 macros), beacon window, beacon record
+   * - report builder
+     - ``u_report``
+     - C6 assembly, C7 register FIFO, 64x256 queue macro, output register
+   * - control
+     - ``u_control``
+     - registers, datapath settings copy, statistics, core half of the APB crossing
+   * - APB
+     - ``u_apb``
+     - ``pclk`` half of the APB crossing
+   * - reset
+     - ``u_reset``
+     - reset synchronizers and distribution
+
+Pipeline
+--------
+
+Cycle numbers count from the cycle in which ``upd_valid`` and ``upd_ready`` are both high (C0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - C0
+     - transfer into a three-entry input buffer, ``upd_ready`` is a flop
+   * - C1
+     - source hash (CRC-32 XOR network) to slice, index and bank, destination hash to sketch register and rank,
+       slice check, epoch, sweep visits enter here
+   * - C2
+     - the one read point: host, sketch and beacon reads issued together on the op's bank, the front-end hold is
+       decided here
+   * - C3
+     - read data returns and is merged once with each stage's window into a registered word
+   * - C4
+     - host modify: tag and epoch check, allocate or evict, six counters (bytes 40 bits), traffic threshold
+   * - C5
+     - cardinality modify (4-bit maximum, clear on allocation, ``hsum`` and ``zeros``), beacon modify, the host
+       entry is completed with ``hsum`` and ``zeros`` and enters the host window
+   * - C6
+     - report decision and assembly
+   * - C7
+     - report queue write, or bypass to the output register
+
+From acceptance to the last stage's write is seven cycles, against the specification's limit of nine. Spare
+registers may go only between C1 and C2 or after C5, because forwarding counts on one cycle from read to merge
+and two from merge to window entry. Stages after C2 never stall.
+
+The input buffer has three entries. ``upd_ready`` is high when the buffer's count plus the current ``upd_ready``
+is at most two, so it is computed from registers alone. The third entry absorbs the transfer that arrives while
+a hold decided at C2 keeps C1 full, so the port runs at one update per cycle and the hold never reaches the ready
+flop in the cycle in which it is decided.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macros
+     - Arrangement
+   * - host, 1,024 x 256 bits
+     - 8 x ``fakeram_256x128``
+     - four banks by index bits 1:0, each bank two macros side by side for one 256-bit entry
+   * - sketch, 1,024 x 256 bits
+     - 8 x ``fakeram_256x128``
+     - the same four banks, one 256-bit word of 64 four-bit registers per host
+   * - beacon, 1,024 x 128 bits
+     - 4 x ``fakeram_256x128``
+     - four banks, one macro each
+   * - report queue, 64 x 256 bits
+     - 1 x ``fakeram7_64x256``
+     - FIFO with register stages before and after it
+
+The macro row address is index bits 9:2. The host entry holds two parts. The host stage owns nibbles 0 to 44
+(valid, reported-traffic flag, address, epoch and counters) and the cardinality stage owns nibbles 45 to 53
+(``hsum``, ``zeros`` and the reported-sketch flag). Nibbles 54 to 63 are written 0. The beacon entry holds the
+crossed and reported flags, ``cand``, ``last``, ``mean``, ``dev`` and ``streak``. The offsets are in ``hba_pkg``.
+
+A traffic or sketch crossing needs no stored flag, because counters only rise and ``hsum`` only falls within an
+epoch. A beacon streak can fall, so the beacon record keeps a sticky crossed flag. Each kind has a reported flag,
+set when a threshold report carries the kind. A kind that is crossed, enabled and not reported is owed.
+
+Forwarding windows
+------------------
+
+The macros are single-port and have no write mask, so every write to a macro is a whole word. Each stage owns a
+window of ``WINDOW_DEPTH`` in-flight writes. An entry holds the table index (its key), a nibble mask and a whole
+word. A read at C2 returns the macro's word at C3, and the stage merges it nibble by nibble with the youngest
+window entry whose key matches and whose mask covers the nibble. This is the byte-mask store-to-load forwarding
+of "Superscalar and Out-of-Order Execution", section "Load/store ordering and memory disambiguation", with the
+window in the place of the store queue and a nibble in the place of a byte. Since every entry that enters a
+window is a complete word, the youngest matching entry always covers every nibble, and the mask matters for the
+two-part host entry before it is complete.
+
+The host entry is written by two stages. The host stage writes counters, tag and epoch at C4, and the cardinality
+stage writes ``hsum`` and ``zeros`` at C5. The two parts are joined in a staging register by nibble mask, and only
+the complete word enters the host window at the end of C5.
+
+The rules that make forwarding exact:
+
+1. A write made after an update's merge at C3 reaches that update from a bypass register of the writing stage
+   (its last two outputs), never from the window alone, because a window entry may drain in between. The bypass
+   depth equals the cycles from merge to window entry, two, and is an RTL parameter.
+2. Each cycle, every bank that has no read drains its oldest window entry. Several banks may drain in one cycle.
+   Reads always win the bank.
+3. An update's reads are skipped when, in the cycle it is at C2, a valid operation at C3 or C4 has the same key,
+   since that operation's outputs will be in the bypass registers when they are needed. The bank is then free to
+   drain, so a stream to one host, or two hosts alternating, never stalls. A matching operation farther back
+   does not qualify, because its entry may drain before the update merges, so the macro is read.
+4. When a window is full, a write will enter it at the end of the cycle, and every entry waits on the bank that
+   C2 is about to read, the front end holds for one cycle. No read is issued then, every bank drains, and no
+   write is ever refused. A stream of different hosts in one bank therefore runs at half rate.
+
+The window depth is the design's main size parameter. It is set, within 3 to 6, to the value whose synthesized
+standard-cell count comes nearest the specification's 46,000 cells, and the record of that choice is in the run
+records.
+
+Reports and epochs
+------------------
+
+The report decision is split by stage. The host stage knows at C4 whether the operation displaces an entry
+(eviction or epoch report) and whether the traffic kind is owed. The cardinality and beacon stages decide their
+own kinds at C5. Because one report carries every kind in its kind field, no arbitration is needed between kinds.
+A stage sets its reported flag only when the operation makes a threshold report, so a kind displaced by an
+eviction or epoch report stays owed. C6 assembles the report from the three stages' outputs, and C7 pushes it.
+
+The report queue holds 64 reports in its macro, with a register FIFO of eight entries between C7 and the macro
+and an output register at the port. The macro has one port, so it is read whenever it holds reports and the
+output side has room, and C7 writes only into the register FIFO, which spills into the macro in cycles without a
+read. The front end holds while the free space is less than the reports that the operations already in flight
+can still make, so no report is lost.
+
+When the epoch advances, the sweep enters one flush operation per host index into C1. Flushes take every slot
+that carries no update, and while the sweep has indices left the front end also gives one slot in 16 to it, so a
+sweep ends within 16 x 1,024 = 16,384 slots even at full load and costs 1,024 update slots an epoch.
+
+Settings and control
+--------------------
+
+Configuration and statistics registers live in the ``clk`` domain. The datapath runs with its own copy of the
+settings, which follows the registers only while the slice is not active and empty. This keeps the operations in
+flight on the settings they started with when an APB reset clears the registers, and it means that a setting
+never changes under an operation. ``upd_ready`` falls whenever ENABLE is clear.
+
+Statistics are 48-bit counters. A low-word read copies the high 16 bits into one holding register, so that the
+two halves of a statistic come from one count even when it carries past bit 31 between the two APB accesses.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (``func``)
+     - Period (``shift``)
+     - Drives
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the APB slave
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - the APB half of the crossing
+
+An APB access crosses by a request toggle and an acknowledge toggle, each through a two-flop synchronizer, with
+address, write data and read data held stable while the toggles are in flight. Every other path between the
+domains is bounded by a maximum delay of one core period with the hold check removed.
+
+Both resets are synchronous inside the block. Each reset port enters its domain through a two-flop synchronizer,
+and the synchronized core reset is pipelined and replicated per unit. The ``upd_ready`` flop takes the reset one
+stage ahead of the input buffer, so it is low in the first cycle in which the buffer is in reset. ``presetn`` is
+also synchronized into ``clk``, from the last flop of its ``pclk`` reset pipeline rather than from the port, so
+that the core half of the crossing leaves reset only after the request toggle has cleared. That copy resets the
+core half of the APB crossing and the configuration registers. So an APB reset clears both toggles of the
+crossing together, and software's configuration survives a core reset.
+
+Full scan uses mux-D scan flops with synchronous reset. Eight chains run on ``clk`` and one on ``pclk``, stitched
+by location. The first stage of every synchronizer stays out of the chains. Clock gates are integrated gates
+behind a wrapper, with the test enable driven by ``scan_en``.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS, 1,000 ps
+   * - flow-update input to input buffer flop
+     - 1,000 - 650 - 30 = 320 ps less setup and derate, so the buffer sits within about 30 um of its pins
+   * - ``upd_ready`` flop to pin
+     - 320 ps, its next value computed a cycle ahead from registered flags
+   * - macro read to C3 merge register
+     - 218 ps macro (plus 10% derate on its typical-only view), bank select and merge, about 550 ps
+   * - modify loops (C4, C5)
+     - bypass select, a select, a 40-bit add or a 4-bit maximum, from registers, about 600 ps
+   * - front-end hold to the C2, C1 and buffer enables and the macros' enables
+     - one cycle, through clock-gate enables, about 550 ps from the east end to the host banks
+   * - report output flop to pin, ``rpt_ready`` to first flop
+     - 1,000 - 450 - 30 = 520 ps each
+   * - APB
+     - every APB output from a flop and every input into a flop, 5 ns of 10 ns left
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized so that standard cells and macros fill 54% of
+the core after synthesis. With about 6,000 um2 of cells and 29,600 um2 of macros that is about 320 x 200 um. The
+data flow runs west to east. Macros sit in a row along the north edge and a row along the south edge, grouped by
+stage from west to east: host, sketch, then beacon with the report queue. Each 256-bit bank is two macros facing
+each other across a pin channel (one mirrored, since every pin is on one edge, on M4), and banks stand back to
+back. Stage logic, windows and pipeline registers fill the band between the rows and the pin channels. The input
+buffer and ``upd_ready`` form a column at the west edge, the report output register a column at the east edge,
+and the control unit sits at a gap in the north row under the APB pins. Macros are never rotated, since their M4
+pins would then lie parallel to the edge.
+
+Power and clock
+---------------
+
+Signals route on M1 to M7. The grid uses M1 rails, M2, M5 and M6 straps (M5 crossing the macros' M4 supply
+stripes), and M8 and M9 for a mesh that carries nothing else. The block's supply pins are on M9. Static drop is
+held to the specification's 3% per rail with 3 mW per SRAM, fed at the chip's bump points over the block, one
+source per bump, 50 um apart per rail.
+
+One clock tree serves the registers and the macros' clock pins. Port registers are balanced to the tree's mean,
+which the port budgets count from.
