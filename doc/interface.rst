@@ -430,7 +430,7 @@ a read-only register is ignored without error. Fields not listed read 0.
    * - 0x008
      - ``STATUS``
      - RO
-     - WALK bit 0, SWEEP bit 1, IDLE bit 2, ACTIVE bit 3, EPOCH_VALID bit 4
+     - SWEEP bit 1, IDLE bit 2, ACTIVE bit 3, EPOCH_VALID bit 4
    * - 0x00C
      - ``EPOCH_CFG``
      - RW
@@ -477,15 +477,17 @@ a read-only register is ignored without error. Fields not listed read 0.
      - bits 47:32 of statistic k in bits 15:0
 
 Every read-write register resets to 0 on an APB reset and keeps its value through a core reset. ``STATUS`` bits
-mean: WALK, the table walk after a core reset is running; SWEEP, a sweep has indices left; IDLE, the input
-buffer, the pipeline and the sweep are empty; ACTIVE, the slice takes updates; EPOCH_VALID, ``E`` has been set.
+mean: SWEEP, a sweep has indices left; IDLE, the input buffer, the pipeline and the sweep are empty; ACTIVE, the
+slice takes updates; EPOCH_VALID, ``E`` has been set. There is no walk bit, because every access during the walk
+is answered with an error.
 
 Statistics
 ~~~~~~~~~~
 
-Each statistic is a 48-bit count, cleared by a core reset. Reading ``STAT_LO`` k returns the low word and copies
-the high 16 bits of the same count into a holding register, which any ``STAT_HI`` read returns. So software reads
-a statistic low word first, then high word, and the two halves come from one count.
+Each statistic is a 48-bit count that wraps, cleared by a core reset. Reading ``STAT_LO`` k returns the low word
+and copies the high 16 bits of the same count into a holding register, which any ``STAT_HI`` read returns. So
+software reads a statistic low word first, then high word, and the two halves come from one count. The holding
+register is cleared by a core reset, and a read that gets an error copies nothing.
 
 .. list-table::
    :header-rows: 1
@@ -528,9 +530,10 @@ for IDLE and sets ENABLE again. ``upd_ready`` is low whenever ENABLE is clear.
 APB
 ~~~
 
-Accesses follow the APB protocol with wait states. An access completes in about 5 ``pclk`` cycles, because it
-crosses to ``clk`` and back. Read data and the error flag are valid in the cycle in which ``apb_pready`` is high.
-Every APB output comes from a flop.
+Accesses follow the APB protocol with wait states. An access completes in 5 ``pclk`` cycles, because it crosses to
+``clk`` and back, and in 7 when its setup phase falls in the last cycles of an APB reset. Read data and the error
+flag are valid in the cycle in which ``apb_pready`` is high, and a write returns read data 0. Every APB output
+comes from a flop.
 
 Resets
 ------
@@ -548,15 +551,15 @@ The updates accepted before edge 3 are discarded unless already written to the t
 and the sweep are cleared.
 
 After ``rst_n`` rises, the slice walks its host table and writes every entry invalid, which takes 256 cycles.
-While ``rst_n`` is low and during the walk, STATUS.WALK is 1 and any APB access gets ``apb_pslverr`` = 1, reads 0
-and changes nothing. The read-write registers keep their values. When the walk ends, ``upd_ready`` rises in the
+From edge 3 until the walk ends, any APB access gets ``apb_pslverr`` = 1, reads 0 and changes nothing. The read-write registers keep their values. When the walk ends, ``upd_ready`` rises in the
 next cycle if ENABLE is set, and the slice runs with the settings it had.
 
 APB reset
 ~~~~~~~~~
 
-While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and no access may be started. An access in
-progress is abandoned. The read-write registers return to 0 after the reset has crossed into ``clk``, so ENABLE
+No access may be started while ``presetn`` is low. From the third rising edge of ``pclk`` at which ``presetn`` is
+low until the reset has passed the APB synchronizer, ``apb_pready`` and ``apb_pslverr`` are low, and an access
+in progress is abandoned. The read-write registers return to 0 after the reset has crossed into ``clk``, so ENABLE
 clears and ``upd_ready`` falls, and the updates already accepted finish with the settings the datapath copied.
 Host state, statistics, the report queue and ``E`` are kept. The first access after ``presetn`` rises is served
 normally, and no access made before the reset is executed again.
