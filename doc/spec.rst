@@ -260,3 +260,176 @@ source per bump, 50 um apart per rail.
 
 One clock tree serves the registers and the macros' clock pins. Port registers are balanced to the tree's mean,
 which the port budgets count from.
+
+Model checking of the forwarding windows
+----------------------------------------
+
+Two Murphi models check the forwarding windows of the stateful stages. Both are in ``model/murphi`` and are
+checked with rumur, whose generated C is compiled with ``-O2 -mcx16`` and runs on two threads. Fields that carry
+nothing (an idle window entry, a bubble's key) are undefined, so they do not multiply the states. ``make model``
+runs the design models and fails unless every run ends without an error. ``make model-faults`` runs the fault
+variants, and each must stop with its own expected error. A run that cannot be built, crashes or runs past five
+minutes fails.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model (``window_messages.m``) is one stage's window and its banks, driven by a free read point and a
+free modify stage. A write enters the window at the end of the cycle. A read goes to its bank, and its data comes
+back one cycle later to the merge, which lays the window over it nibble by nibble. A drain takes the oldest entry
+of every bank that is not read in that cycle to the bank as a whole word. The front-end hold applies. A message
+that its receiver does not expect in its present state is an error, for example read data that arrives when the
+merge expects none, a drain that meets a read at the bank, or a write that finds the window full. At most three
+operations (at C3, C4 and C5) are in flight, and each write is a complete word.
+
+It checks that every read returns, for each nibble, the last write to it, up to and including the write that
+enters in the read's own cycle, that the window and bank together hold the last write of every nibble, that each
+bank drains the entries of one key in write order, that no write is refused, and that the front end never holds
+for more than three cycles in a row. It runs with a window of depth 2, two banks, two keys and a word of two
+nibbles with two values each, under all three masks, once with one key in each bank and once with both keys in
+bank 0.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model (``window_pipeline.m``) follows the host window cycle by cycle, from the read point at C2 to
+window entry at the end of C5. In each cycle the front end offers a key or a bubble to C2, and it may also hold for
+a cause that the model does not decide (report space, the sketch and beacon windows). The host entry is a word of
+two nibbles. The host stage writes nibble 0 at C4 and the cardinality stage writes nibble 1 at C5, each as an
+increment modulo 4, the two parts join in the staging register, and only the complete word enters the window. The
+model has the skip rule at C2, the merge at C3, the bypass registers of both writers, the drains and the hold, and
+no other stall or bypass. A macro that is not read returns unknown data.
+
+It checks that each modify step sees exactly the value of a sequential reference table to which every update is
+applied in order, and never unknown data, that every bank word equals the reference whenever the pipeline and
+window are empty, that no write is refused, and that the window's own hold never lasts more than three cycles in
+a row. It runs with three keys (two share bank 0, one has bank 1), two banks, a window of depth 2 and a bypass
+depth of 2, the parameter that equals the cycles from merge to window entry, as in the RTL.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - message model, one key per bank
+     - 68,256
+     - 20 s
+     - no error
+   * - message model, both keys in bank 0
+     - 68,256
+     - 21 s
+     - no error
+   * - pipeline model
+     - 675,072
+     - 17 s
+     - no error
+   * - pipeline model, depth 3 (by hand)
+     - 1,481,728
+     - 43 s
+     - no error
+   * - pipeline model, spare register between C4 and C5, bypass depth 3 (by hand)
+     - 9,168,768
+     - 271 s
+     - no error
+   * - message model, depth 3, one key per bank (by hand)
+     - 764,576
+     - 309 s
+     - no error
+
+The message model at depth 3 runs past five minutes, so ``make model`` keeps depth 2. With three keys it took
+453 s, so it was cut to two keys in two arrangements. A third key active while the window holds entries of two
+others is then covered only by the pipeline model. The spare register run shows that a register between C4 and
+C5 is safe only when the bypass depth grows with it. The window's own hold reaches three cycles in a row, the
+number of stages from C2 to window entry, and never more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault variant
+     - Error found
+     - States
+   * - skip on the previous update with the same key (DR4)
+     - host modify sees unknown data
+     - 17,634
+   * - spare register between macro output and merge (DR5)
+     - host modify sees stale data
+     - 70,997
+   * - spare register between C4 and C5, bypass depth left at 2 (DR5)
+     - host modify sees stale data
+     - 4,522
+   * - no front-end hold
+     - window refuses a write
+     - 4,287
+   * - a partial word enters the window
+     - invariant "window and bank hold every write" fails
+     - 253
+   * - the read point reads during a hold
+     - drain meets a read
+     - 696
+
+Rules the models fix
+~~~~~~~~~~~~~~~~~~~~
+
+#. A read issued at C2 in cycle t is merged at C3 in cycle t+1 with the window as it stands at the start of that
+   cycle, so it sees a write of the same key that enters the window at the end of cycle t. A later write reaches
+   the update through the bypass.
+#. The window is full when all ``WINDOW_DEPTH`` entries are valid at the start of the cycle. A drain and the
+   entering write take effect at the same clock edge, so a write may take the entry that drains in that cycle.
+#. Each bank drains its own oldest entry, with no order between banks. Order per key follows, because a key
+   belongs to one bank.
+#. A drain writes the whole word, so every window entry must be complete. The modify stages pass on the whole
+   field, including nibbles that an update leaves unchanged, and the mask selects nibbles only in the merge.
+#. The bypass registers shift in every cycle, and a bubble shifts in as an invalid entry. They hold the stage's
+   last two cycles of output, not its last two valid outputs. The youngest valid entry with the key wins over the
+   older one and over the merged word.
+#. The skip decision is made in the cycle in which the update leaves C2. A held update decides again in every
+   cycle of the hold, because the operations at C3 and C4 move on.
+#. A skipped update issues no read, so it never causes the window's hold, and every bank may drain in that cycle.
+   Its fields come entirely from the bypass.
+#. No read is issued in any hold cycle, whatever its cause, and C3 receives a bubble.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model has the host window only. The sketch and beacon windows have one writer at C5, with the same
+timing as the second part of the host entry, and their holds enter the model as holds of another cause, which are
+neither bounded nor checked there. The input buffer, C1, C6, C7 and the report queue are not modelled, and a flush
+is an operation with a key like any other. The modify steps are increments, because tag check, allocation,
+eviction, maximum and sums do not change what is forwarded. Both models keep the window as a list in age order,
+whereas the RTL keeps entries in slots with an age matrix, so the models check the rules and not that
+implementation. Resets, scan and the APB side are not modelled.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Hosts A and B share bank 0 and a dash is a cycle without an update at C2. Each trace is also a testbench case on
+the design, which must give the sequential result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Updates at C2, one per cycle
+     - What goes wrong under the fault
+   * - skip on the previous update with the same key (DR4)
+     - A - - - A
+     - the second A skips its read, its bank drains the first A's entry, and its C4 finds only bubbles in the
+       bypass
+   * - spare register after the macro (DR5)
+     - A - - - A -
+     - the first A's entry drains while the second A's old word waits in the spare register
+   * - spare register between C4 and C5 (DR5)
+     - A - - A
+     - the first A's output has left the two-deep bypass before the second A reaches C4
+   * - no front-end hold
+     - A A A - B A
+     - at depth 2 every entry waits on bank 0 when the third A's write arrives, and the write is refused
+   * - partial word in the window
+     - A, then a write of A's nibble 0 alone, then a read of another bank
+     - the drain writes a nibble that the writer does not own, so the sum and zero count must survive a drain
+       that follows the host's update at once
