@@ -374,8 +374,9 @@ threshold report carries the state after the update.
 Reports leave in the order in which their updates and sweep visits entered the pipeline. The queue holds 64
 reports in its memory plus registers. None is lost, since the front end waits for space. While a report waits
 and ``rpt_ready`` is high, ``rpt_valid`` is high in every cycle. A stall of L cycles on ``rpt_ready`` costs about
-L update slots when every update makes a report. With the queue empty and ``rpt_ready`` high, a report is offered
-at most 9 cycles after its update was accepted.
+L update slots when every update makes a report. Without contention, that is with the queue empty, ``rpt_ready``
+high and no hold of the front end while the update waits, a report is offered at most 9 cycles after its update
+was accepted. Each hold cycle adds one cycle.
 
 Throughput and ordering
 -----------------------
