@@ -1,0 +1,216 @@
+# Martos-HBA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+DESIGN ?= design.json
+
+.PHONY: all
+all: flow
+
+# ---------------------------------------------------------------------------
+# flow: kit set-up, synthesis, floorplan, scan, power grid, placement
+# ---------------------------------------------------------------------------
+
+FLOW_BUILD := build/flow
+FLOW_SETUP := flow/hba/setup.tcl
+FLOW_LIB := flow/lib/flow.tcl
+KIT := $(FLOW_BUILD)/kit/kit.tcl
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+RTL_FILES = $(shell jq -r '.files[]' $(DESIGN) 2>/dev/null)
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+MEASURE := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
+export KIT FLOW_BUILD
+
+# Each stage runs when the content of its inputs changes: its scripts, the previous stage's
+# output and the lines of the block settings that it reads.
+STAGES := kit 01_synth 02_floorplan 03_scan_swap 04_pdn 05_global_place 06_scan_stitch 07_resize 08_detail_place
+
+INPUTS_kit := flow/lib/kit.tcl $(PLATFORM_DIR)/config.mk
+SETTINGS_kit := kit_settings
+INPUTS_01_synth = flow/hba/synth.tcl $(KIT) $(DESIGN) $(RTL_FILES)
+SETTINGS_01_synth := design synth
+INPUTS_02_floorplan := flow/hba/floorplan.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/01_synth.v $(FUNC_SDC)
+SETTINGS_02_floorplan := design floorplan
+INPUTS_03_scan_swap := flow/hba/scan.tcl flow/lib/scan.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/02_floorplan.odb
+SETTINGS_03_scan_swap := design scan
+INPUTS_04_pdn := flow/hba/pdn.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/03_scan_swap.odb
+SETTINGS_04_pdn := design floorplan pdn
+INPUTS_05_global_place := flow/hba/place.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/04_pdn.odb $(FUNC_SDC)
+SETTINGS_05_global_place := design place
+INPUTS_06_scan_stitch := flow/hba/scan.tcl flow/lib/scan.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/05_global_place.odb
+SETTINGS_06_scan_stitch := design scan
+INPUTS_07_resize := flow/hba/place.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/06_scan_stitch.odb $(FUNC_SDC)
+SETTINGS_07_resize := design place
+INPUTS_08_detail_place := flow/hba/place.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/07_resize.odb $(FUNC_SDC)
+SETTINGS_08_detail_place := design place
+
+$(FLOW_BUILD)/%.inputs: $$(INPUTS_$$*) $(FLOW_SETUP) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(INPUTS_$*); grep -E '^set ($(subst $(eval) ,|,$(SETTINGS_$*)))\(' $(FLOW_SETUP); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KIT): $(FLOW_BUILD)/kit.inputs
+	tclsh flow/lib/kit.tcl $(PLATFORM_DIR) $(FLOW_SETUP) $(FLOW_BUILD)/kit
+
+$(FLOW_BUILD)/01_synth.v: $(FLOW_BUILD)/01_synth.inputs
+	DESIGN=$(DESIGN) OUTPUT=$@ $(MEASURE) $(YOSYS) -q -l $(FLOW_BUILD)/01_synth.log -c flow/hba/synth.tcl 2>&1 | tee $(FLOW_BUILD)/01_synth.time
+
+$(FLOW_BUILD)/02_floorplan.odb: $(FLOW_BUILD)/02_floorplan.inputs
+	NETLIST=$(FLOW_BUILD)/01_synth.v SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/02_floorplan.log
+
+$(FLOW_BUILD)/03_scan_swap.odb: $(FLOW_BUILD)/03_scan_swap.inputs
+	INPUT_DB=$(FLOW_BUILD)/02_floorplan.odb FLOW_STEP=swap OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/scan.tcl 2>&1 | tee $(FLOW_BUILD)/03_scan_swap.log
+
+$(FLOW_BUILD)/04_pdn.odb: $(FLOW_BUILD)/04_pdn.inputs
+	INPUT_DB=$(FLOW_BUILD)/03_scan_swap.odb POWER_SOURCES=$(FLOW_BUILD)/power_sources.toml OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/04_pdn.log
+
+$(FLOW_BUILD)/05_global_place.odb: $(FLOW_BUILD)/05_global_place.inputs
+	INPUT_DB=$(FLOW_BUILD)/04_pdn.odb SDC=$(FUNC_SDC) FLOW_STEP=global OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/place.tcl 2>&1 | tee $(FLOW_BUILD)/05_global_place.log
+
+$(FLOW_BUILD)/06_scan_stitch.odb: $(FLOW_BUILD)/06_scan_stitch.inputs
+	INPUT_DB=$(FLOW_BUILD)/05_global_place.odb FLOW_STEP=stitch CHAIN_FILE=$(FLOW_BUILD)/scan_chains.json OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/scan.tcl 2>&1 | tee $(FLOW_BUILD)/06_scan_stitch.log
+
+$(FLOW_BUILD)/07_resize.odb: $(FLOW_BUILD)/07_resize.inputs
+	INPUT_DB=$(FLOW_BUILD)/06_scan_stitch.odb SDC=$(FUNC_SDC) FLOW_STEP=resize OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/place.tcl 2>&1 | tee $(FLOW_BUILD)/07_resize.log
+
+$(FLOW_BUILD)/08_detail_place.odb: $(FLOW_BUILD)/08_detail_place.inputs
+	INPUT_DB=$(FLOW_BUILD)/07_resize.odb SDC=$(FUNC_SDC) FLOW_STEP=detail OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/place.tcl 2>&1 | tee $(FLOW_BUILD)/08_detail_place.log
+
+.PHONY: flow flow-synth flow-floorplan flow-place flow-redo-%
+flow: $(FLOW_BUILD)/08_detail_place.odb
+flow-synth: $(FLOW_BUILD)/01_synth.v
+flow-floorplan: $(FLOW_BUILD)/04_pdn.odb
+flow-place: $(FLOW_BUILD)/08_detail_place.odb
+
+# Reruns one stage and what follows it, from the database that the stage before it saved.
+flow-redo-%:
+	rm -f $(FLOW_BUILD)/$*.inputs
+	$(MAKE) flow
+
+# checks: constraints and layout legality in each mode, then the floorplan and scan targets
+.PHONY: ci-flow flow-checks check-floorplan check-floorplan-rejects
+FLOW_CHECKED_DB ?= $(FLOW_BUILD)/06_scan_stitch.odb
+
+flow-checks: $(FLOW_CHECKED_DB)
+	INPUT_DB=$(FLOW_CHECKED_DB) SDC=$(FUNC_SDC) GRID_BEFORE_LEGAL=1 $(OPENROAD) flow/lib/checks.tcl 2>&1 | tee $(FLOW_BUILD)/checks_func.log
+	INPUT_DB=$(FLOW_CHECKED_DB) SDC=$(SHIFT_SDC) SKIP_LAYOUT=1 FLOW_SCAN_FREE=1 $(OPENROAD) flow/lib/checks.tcl 2>&1 | tee $(FLOW_BUILD)/checks_shift.log
+
+check-floorplan: $(FLOW_CHECKED_DB)
+	INPUT_DB=$(FLOW_CHECKED_DB) SYNTH_STAT=$(FLOW_BUILD)/01_synth.stat.rpt $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log
+
+# The floorplan check must reject a database with a rotated macro.
+check-floorplan-rejects: $(FLOW_CHECKED_DB)
+	INPUT_DB=$(FLOW_CHECKED_DB) OUTPUT_DB=$(FLOW_BUILD)/rotated_macro.odb $(OPENROAD) tests/cases/rotated_macro.tcl
+	if INPUT_DB=$(FLOW_BUILD)/rotated_macro.odb SYNTH_STAT=$(FLOW_BUILD)/01_synth.stat.rpt \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/rotated_macro.log 2>&1; then \
+	    echo "check_floorplan passed a rotated macro"; exit 1; fi
+	grep -q 'orientation R90' $(FLOW_BUILD)/rotated_macro.log
+	echo "check_floorplan rejected the rotated macro"
+
+ci-flow: flow-checks check-floorplan check-floorplan-rejects
+
+# sign-off's early checks (constraints and taps) on the stitched database
+.PHONY: flow-early
+flow-early: $(FLOW_CHECKED_DB)
+	signoff run signoff/hba.toml --early $(FLOW_CHECKED_DB)
+
+# ---------------------------------------------------------------------------
+# own checks: four-state reset run, cell count, SLVT share, statistics proof
+# ---------------------------------------------------------------------------
+
+CHECKS_BUILD := build/checks
+PYTHON ?= python3
+CELLS_NETLIST ?= $(FLOW_BUILD)/01_synth.v
+VT_INPUT ?= $(FLOW_BUILD)/08_detail_place.odb
+VT_SWAP_DB ?= $(FLOW_BUILD)/08_detail_place.odb
+FORMAL_REJECTS := $(CHECKS_BUILD)/formal/rejects
+
+.PHONY: own-checks own-checks-rejects fourstate fourstate-rejects fourstate-elaborated
+.PHONY: check-cells check-cells-rejects check-vt check-vt-rejects formal formal-rejects
+own-checks: fourstate check-cells check-vt formal
+own-checks-rejects: fourstate-rejects check-cells-rejects check-vt-rejects formal-rejects
+
+$(CHECKS_BUILD):
+	mkdir -p $@
+
+fourstate: | $(CHECKS_BUILD)
+	$(PYTHON) scripts/fourstate/run.py --out $(CHECKS_BUILD)/fourstate 2>&1 | tee $(CHECKS_BUILD)/fourstate.log
+
+# The four-state run must reject a stand-in top whose apb_pslverr has no reset.
+fourstate-rejects: | $(CHECKS_BUILD)
+	if $(PYTHON) scripts/fourstate/run.py --rtl tests/cases/fourstate_unreset_error.sv \
+	    --out $(CHECKS_BUILD)/fourstate_rejects > $(CHECKS_BUILD)/fourstate_rejects.log 2>&1; then \
+	    echo "fourstate passed an unreset apb_pslverr"; exit 1; fi
+	grep -q '^UNKNOWN apb_pslverr' $(CHECKS_BUILD)/fourstate_rejects.log
+	echo "fourstate rejected the unreset apb_pslverr"
+
+# Diagnostic only, never a pass of the four-state run: the same run on the RTL as Yosys elaborates it.
+fourstate-elaborated: | $(CHECKS_BUILD)
+	$(PYTHON) scripts/fourstate/run.py --elaborate --out $(CHECKS_BUILD)/fourstate_elaborated 2>&1 \
+	    | tee $(CHECKS_BUILD)/fourstate_elaborated.log
+
+check-cells: | $(CHECKS_BUILD)
+	$(PYTHON) scripts/check_cells.py $(CELLS_NETLIST) 2>&1 | tee $(CHECKS_BUILD)/check_cells.log
+
+# The count must fail on a missing netlist and above 1.5 times the plan, and leave macros out: the test
+# netlist has 15 cells and 5 macros, so it passes a plan of 10 only if the macros are not counted.
+check-cells-rejects: | $(CHECKS_BUILD)
+	if $(PYTHON) scripts/check_cells.py $(CHECKS_BUILD)/missing.v > $(CHECKS_BUILD)/cells_missing.log 2>&1; then \
+	    echo "check_cells passed a missing netlist"; exit 1; fi
+	$(PYTHON) scripts/check_cells.py tests/cases/cells_at_plan.v --planned 10
+	if $(PYTHON) scripts/check_cells.py tests/cases/cells_at_plan.v --planned 9 > $(CHECKS_BUILD)/cells_over.log 2>&1; then \
+	    echo "check_cells passed 15 cells against a plan of 9"; exit 1; fi
+	grep -q 'over 1.5 times' $(CHECKS_BUILD)/cells_over.log
+	echo "check_cells rejected the missing netlist and the oversized one"
+
+check-vt: | $(CHECKS_BUILD)
+	$(PYTHON) scripts/check_vt.py $(VT_INPUT) 2>&1 | tee $(CHECKS_BUILD)/check_vt.log
+
+# The share must fail on a netlist with two SLVT cells of four, which would pass if its fill and taps
+# counted, and on the database with every second LVT cell swapped for SLVT.
+check-vt-rejects: | $(CHECKS_BUILD)
+	if $(PYTHON) scripts/check_vt.py tests/cases/slvt_over_cap.v > $(CHECKS_BUILD)/vt_netlist.log 2>&1; then \
+	    echo "check_vt passed a netlist at 50% SLVT"; exit 1; fi
+	grep -q 'above 32%' $(CHECKS_BUILD)/vt_netlist.log
+	openroad -python -no_splash -exit tests/cases/slvt_swap.py $(VT_SWAP_DB) $(CHECKS_BUILD)/slvt_swapped.odb
+	if $(PYTHON) scripts/check_vt.py $(CHECKS_BUILD)/slvt_swapped.odb > $(CHECKS_BUILD)/vt_database.log 2>&1; then \
+	    echo "check_vt passed a database at 50% SLVT"; exit 1; fi
+	grep -q 'above 32%' $(CHECKS_BUILD)/vt_database.log
+	echo "check_vt rejected both"
+
+# sby stops make on any result but PASS, a time-out and an undecided proof included.
+formal: | $(CHECKS_BUILD)
+	cd formal && sby -f -d ../$(CHECKS_BUILD)/formal/statistics_prove hba_statistics.sby prove
+	cd formal && sby -f -d ../$(CHECKS_BUILD)/formal/statistics_cover hba_statistics.sby cover
+	grep -q '^PASS' $(CHECKS_BUILD)/formal/statistics_prove/status
+	grep -q '^PASS' $(CHECKS_BUILD)/formal/statistics_cover/status
+
+# The proof must fail on a copy whose holding register captures in every cycle.
+formal-rejects: | $(CHECKS_BUILD)
+	rm -rf $(FORMAL_REJECTS)
+	mkdir -p $(FORMAL_REJECTS)/rtl $(FORMAL_REJECTS)/formal
+	cp rtl/hba_pkg.sv rtl/hba_statistics.sv rtl/hba_clock_gate.sv $(FORMAL_REJECTS)/rtl
+	cp formal/hba_statistics.sby formal/hba_statistics_check.sv $(FORMAL_REJECTS)/formal
+	patch -p1 -d $(FORMAL_REJECTS) < tests/cases/statistics_holding_every_cycle.patch
+	cd $(FORMAL_REJECTS)/formal && if sby -f -d ../prove hba_statistics.sby prove > ../prove.log 2>&1; then \
+	    echo "the statistics proof passed a holding register that captures in every cycle"; exit 1; fi
+	grep -q '^FAIL' $(FORMAL_REJECTS)/prove/status
+	echo "the statistics proof rejected the holding register that captures in every cycle"
+
+.PHONY: FORCE
+FORCE:

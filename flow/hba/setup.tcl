@@ -1,0 +1,69 @@
+# Martos-HBA block settings, by stage of the flow
+
+set design(name) hba
+set design(threads) 8
+
+# kit
+set kit_settings(base_vt) LVT
+set kit_settings(fast_vt) SLVT
+set kit_settings(fast_vt_cap) 0.32
+set kit_settings(extra_dont_use) {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*}
+set kit_settings(macros) {fakeram_256x128 fakeram7_64x256}
+
+# synthesis
+set synth(clock_period_ps) 1000
+set synth(margin_ps) 250
+
+# floorplan
+set floorplan(utilization) 0.54
+set floorplan(aspect) 1.6
+set floorplan(core_margin) 2.16
+set floorplan(halo) 1.08
+set floorplan(pin_channel) 16.2
+set floorplan(mouth_depth) 10.8
+set floorplan(min_row_width) 14.0
+set floorplan(pin_layers_horizontal) {M4 M6}
+set floorplan(pin_layers_vertical) {M5}
+
+# Core size in um, empty until RTL freeze, then fixed here.
+set floorplan(core_width) ""
+set floorplan(core_height) ""
+
+# power grid
+set pdn(mesh_width) 1.6
+set pdn(mesh_spacing) 10.9
+set pdn(mesh_pitch) 25.0
+set pdn(mesh_offset) 5.0
+set pdn(cut_pitch_m5_m8) {0.34 0.08}
+set pdn(cut_pitch_m8_m9) 0.114
+set pdn(bump_pitch) 50.0
+
+# placement
+set place(density) 0.62
+set place(setup_margin) 20
+
+# scan
+set scan(clk_chains) 8
+set scan(pclk_chains) 1
+set scan(flop_prefix) DFFHQN
+set scan(scan_prefix) SDFH
+set scan(synchronizer_stage) {^(.*)\.stage([0-9]+)(\\\[[0-9]+\\\])?\$}
+set scan(row_height) 10.8
+
+# floorplan and scan check
+set check(utilization_tolerance) 0.01
+set check(aspect_tolerance) 0.01
+set check(centre_tolerance) 0.10
+set check(macros) 21
+set check(channel_blockages) 11
+set check(top_signal_layer) M7
+set check(pin_sides) {
+    upd_* west
+    rpt_* east
+    apb_* north
+    pclk north
+    presetn north
+    scan_* south
+    clk south
+    rst_n south
+}
