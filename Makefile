@@ -212,5 +212,29 @@ formal-rejects: | $(CHECKS_BUILD)
 	grep -q '^FAIL' $(FORMAL_REJECTS)/prove/status
 	echo "the statistics proof rejected the holding register that captures in every cycle"
 
+# ---------------------------------------------------------------------------
+# verification: sign-off's bench checks, the reference model, the window models
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+GATE := scripts/pending_gate.sh
+
+.PHONY: bench model-test ci
+bench:
+	signoff run signoff/hba.toml --only $(SIGNOFF_CI_CHECKS)
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+include model/murphi/Makefile
+
+# ---------------------------------------------------------------------------
+# continuous integration, the README's test command
+# ---------------------------------------------------------------------------
+
+ci: bench model-test ci-flow flow-early
+	$(GATE) fourstate -- $(MAKE) --no-print-directory fourstate
+	$(GATE) cells -- $(MAKE) --no-print-directory check-cells
+
 .PHONY: FORCE
 FORCE:

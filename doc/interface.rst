@@ -545,10 +545,11 @@ access.
 Core reset
 ~~~~~~~~~~
 
-Let edge 0 be the first rising edge of ``clk`` at which ``rst_n`` is low. ``upd_ready`` is low from edge 3 on, and
-the input buffer and pipeline are in reset from edge 4 on, so no transfer takes place while they are in reset.
-The updates accepted before edge 3 are discarded unless already written to the tables, which are cleared anyway.
-``rpt_valid`` is low from edge 4 on and any offered report is withdrawn. The report queue, the statistics, ``E``
+Let edge 0 be the first rising edge of ``clk`` at which ``rst_n`` is low. The ``upd_ready`` flop is cleared at edge
+3, so the last transfer can take place at edge 3 and ``upd_ready`` is low in every cycle after it. The input
+buffer and the pipeline see their reset in the cycle after edge 3 and are cleared at edge 4, so no transfer takes
+place in a cycle in which they are in reset. Updates accepted up to edge 3 are discarded. ``rpt_valid`` is cleared
+at edge 4 and any offered report is withdrawn. The report queue, the statistics, ``E``
 and the sweep are cleared.
 
 After ``rst_n`` rises, the slice walks its host table and writes every entry invalid, which takes 256 cycles.

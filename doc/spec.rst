@@ -158,11 +158,15 @@ own kinds at C5. Because one report carries every kind in its kind field, no arb
 A stage sets its reported flag only when the operation makes a threshold report, so a kind displaced by an
 eviction or epoch report stays owed. C6 assembles the report from the three stages' outputs, and C7 pushes it.
 
-The report queue holds 64 reports in its macro, with a register FIFO of eight entries between C7 and the macro
-and an output register at the port. The macro has one port, so it is read whenever it holds reports and the
-output side has room, and C7 writes only into the register FIFO, which spills into the macro in cycles without a
-read. The front end holds while the free space is less than the reports that the operations already in flight
-can still make, so no report is lost.
+The report queue has three parts in order: a register FIFO of eight entries after C7, the 64-entry macro, and an
+output FIFO of three entries whose head drives ``rpt_valid`` and ``rpt_data``, 75 reports in all. When the parts
+behind it are empty, a report passes straight to the output FIFO and ``rpt_valid`` rises in the cycle after the
+C7 push. The macro has one port, so it is read at full rate whenever it holds reports and the output FIFO has
+room, and the register FIFO spills into it only in cycles without a read. While the macro holds reports it takes
+no writes, so the only space the queue can promise is the register FIFO's. The front end therefore holds while
+C2 holds an operation and the register FIFO's free entries are fewer than the valid operations from C2 to C7,
+each of which can make one report. A stall of L cycles on ``rpt_ready`` with one report per update then costs
+about L update slots (0 for L = 1, 20 for L = 20, as measured on the unit bench).
 
 When the epoch advances, the sweep enters one flush operation per host index into C1. Flushes take every slot
 that carries no update, and while the sweep has indices left the front end also gives one slot in 16 to it, so a
