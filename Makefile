@@ -25,13 +25,20 @@ SHIFT_SDC := constraints/shift.sdc
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN) 2>/dev/null)
 
 YOSYS := yosys
+KLAYOUT := klayout
+PYTHON_EXE ?= python3
+# The routed database that finishing takes: 12_eco once an ECO round is part of the flow.
+ROUTED ?= 11_detail_route
+ECO_SPEF_DIR ?= build/signoff/hba/parasitics
 OPENROAD := openroad -no_init -no_splash -exit
 MEASURE := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
+FLOW_THREADS := 8
 export KIT FLOW_BUILD
 
 # Each stage runs when the content of its inputs changes: its scripts, the previous stage's
 # output and the lines of the block settings that it reads.
-STAGES := kit 01_synth 02_floorplan 03_scan_swap 04_pdn 05_global_place 06_scan_stitch 07_resize 08_detail_place
+STAGES := kit 01_synth 02_floorplan 03_scan_swap 04_pdn 05_global_place 06_scan_stitch 07_resize 08_detail_place \
+          09_clock 10_global_route 11_detail_route 12_eco 13_final
 
 INPUTS_kit := flow/lib/kit.tcl $(PLATFORM_DIR)/config.mk
 SETTINGS_kit := kit_settings
@@ -51,6 +58,16 @@ INPUTS_07_resize := flow/hba/place.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/06_scan_
 SETTINGS_07_resize := design place
 INPUTS_08_detail_place := flow/hba/place.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/07_resize.odb $(FUNC_SDC)
 SETTINGS_08_detail_place := design place
+INPUTS_09_clock := flow/hba/clock.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/08_detail_place.odb $(FUNC_SDC)
+SETTINGS_09_clock := design cts
+INPUTS_10_global_route := flow/hba/route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/09_clock.odb $(FUNC_SDC)
+SETTINGS_10_global_route := design route
+INPUTS_11_detail_route := flow/hba/route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/10_global_route.odb $(FUNC_SDC)
+SETTINGS_11_detail_route := design route
+INPUTS_12_eco := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/11_detail_route.odb $(FUNC_SDC)
+SETTINGS_12_eco := design route eco
+INPUTS_13_final = flow/hba/final.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/$(ROUTED).odb $(FUNC_SDC)
+SETTINGS_13_final := design final
 
 $(FLOW_BUILD)/%.inputs: $$(INPUTS_$$*) $(FLOW_SETUP) FORCE
 	@mkdir -p $(@D)
@@ -91,16 +108,71 @@ $(FLOW_BUILD)/08_detail_place.odb: $(FLOW_BUILD)/08_detail_place.inputs
 	INPUT_DB=$(FLOW_BUILD)/07_resize.odb SDC=$(FUNC_SDC) FLOW_STEP=detail OUTPUT_DB=$@ \
 	$(MEASURE) $(OPENROAD) flow/hba/place.tcl 2>&1 | tee $(FLOW_BUILD)/08_detail_place.log
 
-.PHONY: flow flow-synth flow-floorplan flow-place flow-redo-%
-flow: $(FLOW_BUILD)/08_detail_place.odb
+$(FLOW_BUILD)/09_clock.odb: $(FLOW_BUILD)/09_clock.inputs
+	INPUT_DB=$(FLOW_BUILD)/08_detail_place.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/clock.tcl 2>&1 | tee $(FLOW_BUILD)/09_clock.log
+
+$(FLOW_BUILD)/09_clock.skew.rpt: $(FLOW_BUILD)/09_clock.odb
+	$(MAKE) clock-report CLOCK_DB=$< CLOCK_REPORT=$@
+
+$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/10_global_route.inputs
+	INPUT_DB=$(FLOW_BUILD)/09_clock.odb SDC=$(FUNC_SDC) FLOW_STEP=global OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/route.tcl 2>&1 | tee $(FLOW_BUILD)/10_global_route.log
+
+$(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/11_detail_route.inputs
+	INPUT_DB=$(FLOW_BUILD)/10_global_route.odb SDC=$(FUNC_SDC) FLOW_STEP=detail OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/route.tcl 2>&1 | tee $(FLOW_BUILD)/11_detail_route.log
+
+# The ECO round works on the routed database, with sign-off's parasitics when a sign-off run left them.
+$(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_eco.inputs
+	INPUT_DB=$(FLOW_BUILD)/11_detail_route.odb SDC=$(FUNC_SDC) SPEF_DIR=$(ECO_SPEF_DIR) OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/eco.tcl 2>&1 | tee $(FLOW_BUILD)/12_eco.log
+
+$(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/13_final.inputs
+	INPUT_DB=$(FLOW_BUILD)/$(ROUTED).odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/final.tcl 2>&1 | tee $(FLOW_BUILD)/13_final.log
+
+# GDS from the final DEF, with the platform's layer map and the cells kept as instances. KLayout
+# reads the technology file's LEF paths relative to the DEF, which lies beside it.
+KIT_LEFS = $(shell tclsh <<< 'source $(KIT); puts [concat $$kit::tech_lef $$kit::cell_lefs $$kit::macro_lefs]')
+KIT_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FLOW_BUILD)/13_final.gds: $(FLOW_BUILD)/13_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' $(MEASURE) $(KLAYOUT) -zz -rd design_name=hba -rd in_def=$(basename $@).def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(basename $@).stream.log
+
+# small layout picture for the run records
+LAYOUT_PICTURE ?= runs/layout.png
+.PHONY: layout-picture
+layout-picture: $(FLOW_BUILD)/13_final.gds
+	$(KLAYOUT) -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$(LAYOUT_PICTURE) -rd width=960 \
+	    -r scripts/layout_picture.py
+
+.PHONY: flow flow-synth flow-floorplan flow-place flow-clock flow-route flow-final flow-eco flow-redo-%
+flow: $(FLOW_BUILD)/13_final.gds
 flow-synth: $(FLOW_BUILD)/01_synth.v
 flow-floorplan: $(FLOW_BUILD)/04_pdn.odb
 flow-place: $(FLOW_BUILD)/08_detail_place.odb
+flow-clock: $(FLOW_BUILD)/09_clock.skew.rpt
+flow-route: $(FLOW_BUILD)/11_detail_route.odb
+flow-final: $(FLOW_BUILD)/13_final.gds
+flow-eco: $(FLOW_BUILD)/12_eco.odb
 
 # Reruns one stage and what follows it, from the database that the stage before it saved.
 flow-redo-%:
 	rm -f $(FLOW_BUILD)/$*.inputs
-	$(MAKE) flow
+	$(MAKE) flow-final
+
+# skew and insertion delay at the registers and SRAM clock pins, every corner
+.PHONY: clock-report
+CLOCK_DB ?= $(FLOW_BUILD)/13_final.odb
+CLOCK_REPORT ?= $(FLOW_BUILD)/13_final.skew.rpt
+CLOCK_SPEF_DIR ?=
+clock-report:
+	INPUT_DB=$(CLOCK_DB) SDC=$(FUNC_SDC) SPEF_DIR=$(CLOCK_SPEF_DIR) OUTPUT=$(CLOCK_REPORT) $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	    | tee $(basename $(CLOCK_REPORT)).log
 
 # checks: constraints and layout legality in each mode, then the floorplan and scan targets
 .PHONY: ci-flow flow-checks check-floorplan check-floorplan-rejects
@@ -128,6 +200,28 @@ ci-flow: flow-checks check-floorplan check-floorplan-rejects
 .PHONY: flow-early
 flow-early: $(FLOW_CHECKED_DB)
 	signoff run signoff/hba.toml --early $(FLOW_CHECKED_DB)
+
+# ---------------------------------------------------------------------------
+# sign-off: the whole build to GDS, the signoff command, then our own checks on the final database
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff signoff-flow
+SIGNOFF_OUT ?= build/signoff/hba
+SIGNOFF_ONLY ?= timing,layout,decks,logic
+
+# Every step runs even when one before it fails, and the target fails at the end if any did.
+signoff:
+	$(MAKE) flow
+	failed=0; \
+	signoff run signoff/hba.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW_BUILD)/signoff.log || failed=1; \
+	$(MAKE) own-checks VT_INPUT=$(FLOW_BUILD)/13_final.odb || failed=1; \
+	$(MAKE) check-floorplan FLOW_CHECKED_DB=$(FLOW_BUILD)/13_final.odb || failed=1; \
+	exit $$failed
+
+# The flow's own sign-off groups on the routed block, while working; the out folder is the flow's own.
+signoff-flow: $(FLOW_BUILD)/13_final.gds
+	signoff run signoff/hba.toml -j $(FLOW_THREADS) --only $(SIGNOFF_ONLY) --out build/signoff/hba.flow 2>&1 \
+	    | tee $(FLOW_BUILD)/signoff_flow.log
 
 # ---------------------------------------------------------------------------
 # own checks: four-state reset run, cell count, SLVT share, statistics proof
@@ -227,6 +321,24 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 include model/murphi/Makefile
+
+# ---------------------------------------------------------------------------
+# sizing: synthesized cells at each legal window depth
+# ---------------------------------------------------------------------------
+
+SIZING_BUILD := build/sizing
+SIZING_DEPTHS := 3 4 5 6
+
+.PHONY: sizing
+sizing: $(KIT)
+	mkdir -p $(SIZING_BUILD)
+	for depth in $(SIZING_DEPTHS); do \
+	    KIT=$(KIT) DESIGN=$(DESIGN) WINDOW_DEPTH=$$depth OUTPUT=$(SIZING_BUILD)/depth$$depth.v \
+	    $(YOSYS) -q -l $(SIZING_BUILD)/depth$$depth.log -c flow/hba/synth.tcl > $(SIZING_BUILD)/depth$$depth.out 2>&1 & \
+	done; wait
+	for depth in $(SIZING_DEPTHS); do \
+	    printf 'depth %s: %s\n' $$depth "$$(grep '^synthesis:' $(SIZING_BUILD)/depth$$depth.out | tail -1)"; \
+	done | tee $(SIZING_BUILD)/sizing.txt
 
 # ---------------------------------------------------------------------------
 # continuous integration, the README's test command

@@ -58,7 +58,20 @@
     ],
     "inc": [],
     "data": [],
-    "plusargs": null
+    "plusargs": [
+      "+test=workload",
+      "+test=same_key",
+      "+test=bank_conflict",
+      "+test=evict_storm",
+      "+test=holds",
+      "+test=epoch",
+      "+test=thresholds",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=random"
+    ],
+    "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": "model/hba.py",

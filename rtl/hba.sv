@@ -2,7 +2,7 @@
 module hba
   import hba_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 4
+  parameter int WINDOW_DEPTH = 5
 ) (
   // core clock and reset
   input  logic         clk,

@@ -22,6 +22,10 @@ foreach library [concat $kit::lib_ss $kit::macro_libs] {
 # elaborate
 set slang_args [list -D SYNTHESIS --top $top --ignore-assertions]
 foreach path [dict get $design_json inc] { lappend slang_args -I $path }
+# Window depth other than the RTL's default, for the sizing runs only
+if {[info exists ::env(WINDOW_DEPTH)]} {
+    lappend slang_args -G WINDOW_DEPTH=$::env(WINDOW_DEPTH)
+}
 if {[dict exists $design_json defines]} {
     foreach define [dict get $design_json defines] { lappend slang_args -D $define }
 }
