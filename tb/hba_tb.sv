@@ -1,0 +1,2088 @@
+// Martos-HBA top-level testbench
+module hba_tb;
+  import hba_tb_pkg::*;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic upd_valid = 1'b0;
+  logic [255:0] upd_data = '0;
+  logic upd_ready;
+  logic rpt_valid;
+  logic [255:0] rpt_data;
+  logic rpt_ready = 1'b1;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  hba dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .upd_valid(upd_valid),
+    .upd_data(upd_data),
+    .upd_ready(upd_ready),
+    .rpt_valid(rpt_valid),
+    .rpt_data(rpt_data),
+    .rpt_ready(rpt_ready),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  bit trace = 1'b0;
+  real watchdog_us = 400.0;
+
+  // The APB clock is offset by an odd amount so that its edges never meet the core clock's.
+  localparam real PCLK_HALF_NS = 5.0;
+  localparam real PCLK_PHASE_NS = 3.3;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_PHASE_NS);
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
+  end
+
+  // random numbers, one generator per process so that runs repeat on any netlist
+  longint unsigned stimulus_state = 64'h2545_F491_4F6C_DD1D;
+  longint unsigned edge_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic longint unsigned next_random(inout longint unsigned state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  endfunction
+
+  function automatic int unsigned below(int unsigned limit);
+    if (limit == 0) return 0;
+    return int'(next_random(stimulus_state) % longint'(limit));
+  endfunction
+
+  function automatic bit [31:0] random32();
+    return next_random(stimulus_state) >> 16;
+  endfunction
+
+  // the model and the hash inverses
+  hba_model model = new();
+  hash_inverse source_inverse = new(32'h04C1_1DB7);
+  hash_inverse destination_inverse = new(32'h1EDC_6F41);
+
+  // failures
+  longint cycle = 0;
+
+  function automatic void fail(input string reason);
+    $display("BENCH FAIL: %s [test %s, cycle %0d, time %0t ps]", reason, test_name, cycle, $time);
+    $finish;
+  endfunction
+
+  function automatic void note(input string text);
+    $display("NOTE %s", text);
+  endfunction
+
+  function automatic void trace_line(input string text);
+    if (trace) $display("TRACE %s", text);
+  endfunction
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: the run did not finish within %0.1f us", watchdog_us));
+  end
+
+  // core reset sequence as the ports see it
+  bit checking = 1'b0;
+  bit in_core_sequence = 1'b0;
+  longint core_start = 0;
+  longint core_rise = -1;
+  bit core_cleared = 1'b0;
+  bit core_rise_traced = 1'b0;
+  longint walk_seen = -1;
+  localparam int WALK_CYCLES = 256;
+  localparam int WALK_SLACK = 16;
+
+  // ENABLE as the bench knows it from its own writes
+  bit enable_clear_known = 1'b1;
+  bit enable_set_known = 1'b0;
+
+  // update driver
+  typedef struct {
+    bit [255:0] data;
+    int gap;
+    int withdraw;
+  } stimulus_t;
+  stimulus_t stimulus[$];
+  stimulus_t current;
+  bit have_current = 1'b0;
+  int gap_left = 0;
+  int offered_cycles = 0;
+
+  // report-ready patterns
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+  localparam int READY_LOW = 3;
+  int ready_mode = READY_HIGH;
+  int ready_low_percent = 0;
+  int burst_period = 50;
+  int burst_min = 1;
+  int burst_max = 8;
+  int burst_timer = 0;
+  int burst_left = 0;
+  longint ready_low_cycles = 0;
+  longint stalls = 0;
+
+  // measurement window
+  bit measuring = 1'b0;
+  longint measure_first_offer = -1;
+  longint measure_last_accept = -1;
+  longint measure_accepted = 0;
+  longint measure_ready_low = 0;
+
+  // monitor state
+  longint accepted_total = 0;
+  longint discarded_total = 0;
+  longint reports_total = 0;
+  longint last_accept_cycle = -100;
+  longint last_ready_low_cycle = -100;
+  longint ready_low_before_offer = -100;
+  longint offer_start = 0;
+  bit prev_rpt_valid = 1'b0;
+  bit prev_rpt_ready = 1'b0;
+  logic [255:0] prev_rpt_data = '0;
+  int idle_bound = 13;
+  int latency_worst = -1;
+  int latency_threshold_worst = -1;
+  longint latency_samples = 0;
+  bit no_wait_watch = 1'b0;
+  string no_wait_reason = "";
+  longint index_report_cycle[HOSTS];
+  longint index_report_accepted[HOSTS];
+  longint sweeps_seen = 0;
+  longint sweep_start_accepted = 0;
+  longint last_statistics[12];
+  longint waits_seen = 0;
+
+  always @(posedge clk) begin : port_edge
+    bit upd_taken;
+    bit rpt_taken;
+    bit next_ready;
+    longint edge_number;
+    int owed_before;
+    int latency;
+    string problem;
+
+    cycle++;
+    upd_taken = upd_valid && upd_ready;
+    rpt_taken = rpt_valid && rpt_ready;
+
+    // core reset: edge 0 is the first rising edge with rst_n low
+    if (!rst_n && (!in_core_sequence || core_rise >= 0)) begin
+      in_core_sequence = 1'b1;
+      core_start = cycle;
+      core_rise = -1;
+      core_cleared = 1'b0;
+      core_rise_traced = 1'b0;
+    end
+    if (in_core_sequence && rst_n && core_rise < 0) core_rise = cycle;
+    edge_number = in_core_sequence ? cycle - core_start : -1;
+
+    if (in_core_sequence && checking) begin
+      if (edge_number >= 3 && upd_ready) begin
+        if (core_rise >= 0 && cycle >= core_rise + WALK_CYCLES) begin
+          walk_seen = cycle - core_rise;
+          if (!enable_set_known && enable_clear_known)
+            fail("upd_ready rose after the walk although ENABLE is clear (Settings)");
+          if (walk_seen > WALK_CYCLES + WALK_SLACK)
+            fail($sformatf("upd_ready rose %0d cycles after rst_n rose, later than the 256-cycle walk allows (Core reset)", walk_seen));
+          note($sformatf("walk over: upd_ready rose %0d cycles after rst_n rose", walk_seen));
+          in_core_sequence = 1'b0;
+        end
+        else if (core_rise < 0) begin
+          fail($sformatf("upd_ready high at edge %0d of a core reset, expected low from edge 3 on (Core reset)", edge_number));
+        end
+        else begin
+          fail($sformatf("upd_ready high %0d cycles after rst_n rose, during the 256-cycle table walk (Core reset)", cycle - core_rise));
+        end
+      end
+      if (in_core_sequence && edge_number >= 4 && rpt_valid)
+        fail($sformatf("rpt_valid high at edge %0d of a core reset or during the walk, expected low from edge 4 on (Core reset)", edge_number));
+      if (in_core_sequence && core_rise >= 0 && cycle > core_rise + WALK_CYCLES + WALK_SLACK) begin
+        if (enable_set_known)
+          fail($sformatf("upd_ready still low %0d cycles after rst_n rose with ENABLE set (Core reset)", cycle - core_rise));
+        in_core_sequence = 1'b0;
+      end
+    end
+
+    // the core state is gone from edge 4 on; the configuration stays
+    if (in_core_sequence && edge_number == 4 && !core_cleared) begin
+      model.core_reset();
+      model.copy = settings_from_registers();
+      core_cleared = 1'b1;
+      trace_line("RESET core 0");
+    end
+    if (core_cleared && core_rise >= 0 && !core_rise_traced) begin
+      trace_line("RESET core 1");
+      core_rise_traced = 1'b1;
+    end
+
+    // offers seen at the report port
+    if (rpt_valid && !(prev_rpt_valid && !prev_rpt_ready)) begin
+      offer_start = cycle;
+      ready_low_before_offer = last_ready_low_cycle;
+    end
+
+    // stable while valid and not ready
+    if (checking && prev_rpt_valid && !prev_rpt_ready && !in_core_sequence) begin
+      if (!rpt_valid)
+        fail("rpt_valid fell before the report was taken (Ports: valid and data hold until taken)");
+      if (rpt_data !== prev_rpt_data)
+        fail($sformatf("rpt_data changed while rpt_valid was high and rpt_ready low (Ports)\n  was %s\n  now %s",
+                       describe_report(prev_rpt_data), describe_report(rpt_data)));
+    end
+
+    // reports taken
+    if (checking && rpt_taken) begin
+      reports_total++;
+      trace_line($sformatf("RPT %0d %064h", cycle, rpt_data));
+      if (!model.take_report(rpt_data))
+        fail($sformatf("report not owed at this point (Thresholds and reports, Report format, Epochs)\n  taken    %s%s",
+                       describe_report(rpt_data), model.explain_mismatch(rpt_data)));
+      if (model.last_from_sweep && model.last_index >= 0) begin
+        index_report_cycle[model.last_index] = cycle;
+        index_report_accepted[model.last_index] = accepted_total;
+      end
+      if (!model.last_from_sweep && model.last_taken.qualified && ready_low_before_offer < model.last_taken.accept_cycle) begin
+        latency = int'(offer_start - model.last_taken.accept_cycle);
+        latency_samples++;
+        if (latency > latency_worst) latency_worst = latency;
+        if (rpt_data[1:0] == 2'b00 && latency > latency_threshold_worst) latency_threshold_worst = latency;
+        if (latency > 9)
+          fail($sformatf("report offered %0d cycles after its update was accepted with the queue empty, at most 9 allowed (Report format)", latency));
+      end
+    end
+
+    // no idle port while a report waits
+    if (checking && !in_core_sequence && idle_bound > 0 && rpt_ready && !rpt_valid && model.expected.size() > 0) begin
+      if (cycle - model.expected[0].accept_cycle >= idle_bound)
+        fail($sformatf("rpt_valid low with rpt_ready high while the report of the update accepted at cycle %0d waits (Report format)\n  owed %s",
+                       model.expected[0].accept_cycle, describe_report(model.expected[0].data)));
+    end
+
+    // updates taken
+    if (checking && upd_taken) begin
+      if (in_core_sequence && edge_number >= 0 && edge_number <= 2) begin
+        discarded_total++;
+        trace_line($sformatf("UPD %0d %064h", cycle, upd_data));
+      end
+      else begin
+        accepted_total++;
+        trace_line($sformatf("UPD %0d %064h", cycle, upd_data));
+        owed_before = model.expected.size();
+        problem = model.process_update(upd_data, cycle);
+        if (problem != "") fail({"bench stimulus: ", problem});
+        if (model.sweeps_started != sweeps_seen) begin
+          sweeps_seen = model.sweeps_started;
+          sweep_start_accepted = accepted_total;
+        end
+        if (owed_before == 0 && model.expected.size() > 0 && model.pending_count == 0 && cycle - last_accept_cycle >= 12)
+          model.expected[model.expected.size() - 1].qualified = 1'b1;
+        last_accept_cycle = cycle;
+        if (measuring) begin
+          measure_accepted++;
+          measure_last_accept = cycle;
+        end
+      end
+    end
+
+    // waits seen by the tracker
+    if (checking && upd_valid && !upd_ready) begin
+      waits_seen++;
+      if (no_wait_watch) fail(no_wait_reason);
+    end
+
+    // ENABLE clear keeps the port closed
+    if (checking && enable_clear_known && upd_ready && !in_core_sequence)
+      fail("upd_ready high while ENABLE is clear (Settings)");
+
+    // report-ready pattern
+    case (ready_mode)
+      READY_RANDOM: next_ready = (next_random(edge_state) % 100) >= longint'(ready_low_percent);
+      READY_BURSTS: begin
+        if (burst_left > 0) begin
+          burst_left--;
+          next_ready = 1'b0;
+        end
+        else begin
+          burst_timer++;
+          next_ready = 1'b1;
+          if (burst_timer >= burst_period) begin
+            burst_timer = 0;
+            burst_left = burst_min + int'(next_random(edge_state) % longint'(burst_max - burst_min + 1)) - 1;
+            next_ready = 1'b0;
+            stalls++;
+          end
+        end
+      end
+      READY_LOW: next_ready = 1'b0;
+      default: next_ready = 1'b1;
+    endcase
+    rpt_ready <= next_ready;
+    if (!next_ready) ready_low_cycles++;
+    if (!next_ready && measuring) measure_ready_low++;
+
+    // update offer
+    if (upd_taken) begin
+      have_current = 1'b0;
+    end
+    else if (have_current && gap_left == 0 && current.withdraw > 0 && offered_cycles >= current.withdraw) begin
+      have_current = 1'b0;
+    end
+    if (!have_current && stimulus.size() > 0) begin
+      current = stimulus.pop_front();
+      have_current = 1'b1;
+      gap_left = current.gap;
+      offered_cycles = 0;
+    end
+    if (have_current && gap_left == 0) begin
+      upd_valid <= 1'b1;
+      upd_data <= current.data;
+      offered_cycles++;
+      if (measuring && measure_first_offer < 0) measure_first_offer = cycle;
+    end
+    else begin
+      upd_valid <= 1'b0;
+      upd_data <= {next_random(edge_state), next_random(edge_state), next_random(edge_state), next_random(edge_state)};
+      if (have_current) gap_left--;
+    end
+
+    prev_rpt_valid = rpt_valid;
+    prev_rpt_ready = rpt_ready;
+    prev_rpt_data = rpt_data;
+    if (!rpt_ready) last_ready_low_cycle = cycle;
+  end
+
+  // APB side checks
+  bit apb_checking = 1'b0;
+  int apb_reset_edges = 0;
+  longint apb_accesses = 0;
+  longint apb_wait_total = 0;
+  int apb_wait_worst = 0;
+
+  always @(posedge pclk) begin : apb_edge
+    if (!presetn) begin
+      apb_reset_edges++;
+      if (apb_checking && apb_reset_edges >= 3 && (apb_pready || apb_pslverr))
+        fail("apb_pready or apb_pslverr high while presetn is low (APB reset)");
+    end
+    else begin
+      apb_reset_edges = 0;
+      if (apb_psel && apb_penable && apb_pready) apb_accesses++;
+    end
+  end
+
+  // APB master
+  bit apb_busy = 1'b0;
+
+  // Inputs change 1 ns after a pclk edge and outputs are sampled at the falling edge, so that neither meets the
+  // edge at which the slave's flops take them.
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit abandoned);
+    int waits;
+    rdata = '0;
+    error = 1'b0;
+    abandoned = 1'b0;
+    if (apb_busy) fail("bench: two APB accesses at once");
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #1;
+    if (!presetn) begin
+      abandoned = 1'b1;
+      apb_busy = 1'b0;
+      return;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : random32();
+    @(posedge pclk);
+    #1;
+    if (!presetn) begin
+      abandoned = 1'b1;
+    end
+    else begin
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(negedge pclk);
+        if (!presetn) begin
+          abandoned = 1'b1;
+          break;
+        end
+        if (apb_pready) begin
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          @(posedge pclk);
+          #1;
+          break;
+        end
+        waits++;
+        if (waits > 400) fail($sformatf("APB access to 0x%03x not answered within 400 pclk cycles (APB)", address));
+      end
+      apb_wait_total += waits;
+      if (waits > apb_wait_worst) apb_wait_worst = waits;
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = 12'(random32());
+    apb_pwdata = random32();
+    apb_busy = 1'b0;
+  endtask
+
+  // register shadow of the read-write registers, by word offset
+  bit [31:0] shadow[12];
+
+  function automatic bit [31:0] register_mask(input bit [11:0] address);
+    case (address)
+      REG_CTRL: return 32'h0000_0701;
+      REG_EPOCH_CFG: return 32'h0000_3F3F;
+      REG_REPORT_EN: return 32'h0000_001F;
+      REG_BYTES_THR_LO: return 32'hFFFF_FFFF;
+      REG_BYTES_THR_HI: return 32'h0000_00FF;
+      REG_SYN_THR: return 32'h0000_FFFF;
+      REG_SKETCH_THR: return 32'h00FF_FFFF;
+      REG_BEACON_CFG: return 32'h0000_0FFF;
+      REG_BEACON_GAP: return 32'h00FF_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic settings_t settings_from_registers();
+    settings_t settings;
+    settings.slice = shadow[REG_CTRL >> 2][10:8];
+    settings.epoch_shift = shadow[REG_EPOCH_CFG >> 2][5:0];
+    settings.beacon_shift = shadow[REG_EPOCH_CFG >> 2][13:8];
+    settings.report_enable = shadow[REG_REPORT_EN >> 2][4:0];
+    settings.bytes_threshold = {shadow[REG_BYTES_THR_HI >> 2][7:0], shadow[REG_BYTES_THR_LO >> 2]};
+    settings.syn_threshold = shadow[REG_SYN_THR >> 2][15:0];
+    settings.sketch_threshold = shadow[REG_SKETCH_THR >> 2][23:0];
+    settings.streak_threshold = shadow[REG_BEACON_CFG >> 2][7:0];
+    settings.tolerance_shift = shadow[REG_BEACON_CFG >> 2][11:8];
+    settings.beacon_gap = shadow[REG_BEACON_GAP >> 2][23:0];
+    return settings;
+  endfunction
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] data, input bit expect_error = 1'b0);
+    bit [31:0] rdata;
+    bit error;
+    bit abandoned;
+    bit clear_before;
+    bit [31:0] previous;
+    clear_before = enable_clear_known;
+    previous = shadow[REG_CTRL >> 2];
+    if (address == REG_CTRL && data[0]) begin
+      if (!previous[0] && data[10:8] != previous[10:8])
+        fail("bench: a write that sets ENABLE must not also change SLICE");
+      if (!expect_error) begin
+        shadow[REG_CTRL >> 2] = data & register_mask(REG_CTRL);
+        model.copy = settings_from_registers();
+        shadow[REG_CTRL >> 2] = previous;
+      end
+      enable_clear_known = 1'b0;
+    end
+    apb_access(1'b1, address, data, rdata, error, abandoned);
+    if (abandoned) return;
+    if (error != expect_error)
+      fail($sformatf("write of 0x%08x to 0x%03x answered with apb_pslverr = %0d, expected %0d (Registers, Resets)",
+                     data, address, error, expect_error));
+    if (!error) begin
+      if (register_mask(address) != 0 && address < 12'h030) shadow[address >> 2] = data & register_mask(address);
+      trace_line($sformatf("CFG 0x%03x 0x%08x", address, data));
+      if (address == REG_CTRL) begin
+        enable_set_known = data[0];
+        enable_clear_known = !data[0];
+      end
+    end
+    else begin
+      enable_clear_known = clear_before;
+    end
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    bit abandoned;
+    apb_access(1'b0, address, 32'h0, data, error, abandoned);
+    if (abandoned) fail("bench: a read was abandoned by an APB reset that the test did not plan");
+    if (error != expect_error)
+      fail($sformatf("read of 0x%03x answered with apb_pslverr = %0d, expected %0d (Registers, Resets)", address, error, expect_error));
+    if (error && data != 0)
+      fail($sformatf("read of 0x%03x with apb_pslverr = 1 returned 0x%08x, expected 0 (Registers, Core reset)", address, data));
+  endtask
+
+  task automatic apb_expect(input bit [11:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data != expected)
+      fail($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x (Registers)", what, address, data, expected));
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    apb_read(REG_STATUS, status);
+  endtask
+
+  task automatic wait_idle(input int polls = 400);
+    bit [31:0] status;
+    for (int i = 0; i < polls; i++) begin
+      read_status(status);
+      if (status[STATUS_IDLE]) return;
+    end
+    fail("STATUS.IDLE never set after the slice was disabled (Registers, Settings)");
+  endtask
+
+  // clock helpers
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_sent(input int limit = 200000);
+    int waited;
+    waited = 0;
+    while (have_current || stimulus.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) fail($sformatf("updates still not taken after %0d cycles (Throughput and ordering)", limit));
+    end
+  endtask
+
+  task automatic wait_reports(input int limit = 40000);
+    int waited;
+    waited = 0;
+    while (model.expected.size() > 0 || model.pending_count > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        if (model.expected.size() > 0)
+          fail($sformatf("%0d owed reports never arrived; the first is %s (Thresholds and reports)", model.expected.size(),
+                         describe_report(model.expected[0].data)));
+        fail($sformatf("%0d hosts of an older epoch were never reported; the first is at index %0d (Epochs)",
+                       model.pending_count, model.first_pending()));
+      end
+    end
+  endtask
+
+  task automatic settle();
+    wait_sent();
+    wait_cycles(24);
+    wait_reports();
+  endtask
+
+  // stimulus helpers
+  bit [47:0] timestamp = 48'h0;
+
+  function automatic bit [47:0] tick(input int step);
+    timestamp += 48'(step);
+    return timestamp;
+  endfunction
+
+  function automatic bit [31:0] host_at(input bit [2:0] slice, input int index, input bit [18:0] tag);
+    return source_inverse.address_of({slice, tag, 10'(index)});
+  endfunction
+
+  function automatic bit [31:0] random_host(input bit [2:0] slice);
+    return source_inverse.address_of({slice, 29'(random32())});
+  endfunction
+
+  function automatic bit [31:0] host_in_bank(input bit [2:0] slice, input int bank);
+    bit [31:0] hash;
+    hash = {slice, 29'(random32())};
+    hash[1:0] = 2'(bank);
+    return source_inverse.address_of(hash);
+  endfunction
+
+  function automatic bit [31:0] destination_for(input int register_index, input int rank);
+    bit [31:0] hash;
+    bit [25:0] upper;
+    bit [25:0] noise;
+    noise = 26'(random32());
+    if (rank >= 15) upper = noise >> 14;
+    else upper = (26'h1 << (26 - rank)) | (noise & ((26'h1 << (26 - rank)) - 26'h1));
+    hash = {upper, 6'(register_index)};
+    return destination_inverse.address_of(hash);
+  endfunction
+
+  function automatic bit [255:0] make_update(input bit [31:0] source, input bit [31:0] destination,
+                                             input bit [31:0] byte_delta, input bit [15:0] packet_delta,
+                                             input bit [7:0] flags, input bit [15:0] port, input bit [47:0] time_value);
+    return pack_update(source, destination, port, byte_delta, packet_delta, flags, time_value,
+                       {random32(), random32()});
+  endfunction
+
+  function automatic bit [255:0] traffic(input bit [31:0] source, input bit [31:0] destination, input bit [47:0] time_value);
+    bit [7:0] flags;
+    bit [15:0] port;
+    flags = 8'(random32()) & 8'h17;
+    port = (below(4) == 0) ? 16'(below(1024)) : 16'(1024 + below(64000));
+    return make_update(source, destination, 32'(40 + below(1460)), 16'(1 + below(4)), flags, port, time_value);
+  endfunction
+
+  task automatic send(input bit [255:0] data, input int gap = 0, input int withdraw = 0);
+    stimulus_t item;
+    item.data = data;
+    item.gap = gap;
+    item.withdraw = withdraw;
+    stimulus.push_back(item);
+  endtask
+
+  // settings
+  function automatic settings_t base_settings(input bit [2:0] slice);
+    settings_t settings;
+    settings = '0;
+    settings.slice = slice;
+    settings.epoch_shift = 6'd40;
+    settings.beacon_shift = 6'd0;
+    settings.report_enable = 5'b11111;
+    settings.bytes_threshold = 40'd100_000;
+    settings.syn_threshold = 16'd20;
+    settings.sketch_threshold = 24'h1C_0000;
+    settings.streak_threshold = 8'd4;
+    settings.tolerance_shift = 4'd2;
+    settings.beacon_gap = 24'd2;
+    return settings;
+  endfunction
+
+  task automatic enable_slice();
+    bit [31:0] status;
+    read_status(status);
+    if (!status[STATUS_IDLE] || status[STATUS_ACTIVE])
+      fail($sformatf("STATUS 0x%08x before enabling, expected IDLE set and ACTIVE clear (Registers)", status));
+    apb_write(REG_CTRL, shadow[REG_CTRL >> 2] | 32'h1);
+  endtask
+
+  task automatic disable_slice();
+    apb_write(REG_CTRL, shadow[REG_CTRL >> 2] & ~32'h1);
+    wait_idle();
+  endtask
+
+  task automatic configure(input settings_t settings);
+    if (shadow[REG_CTRL >> 2][0]) disable_slice();
+    apb_write(REG_EPOCH_CFG, {18'h0, settings.beacon_shift, 2'b00, settings.epoch_shift});
+    apb_write(REG_REPORT_EN, {27'h0, settings.report_enable});
+    apb_write(REG_BYTES_THR_LO, settings.bytes_threshold[31:0]);
+    apb_write(REG_BYTES_THR_HI, {24'h0, settings.bytes_threshold[39:32]});
+    apb_write(REG_SYN_THR, {16'h0, settings.syn_threshold});
+    apb_write(REG_SKETCH_THR, {8'h0, settings.sketch_threshold});
+    apb_write(REG_BEACON_CFG, {20'h0, settings.tolerance_shift, settings.streak_threshold});
+    apb_write(REG_BEACON_GAP, {8'h0, settings.beacon_gap});
+    apb_write(REG_CTRL, {21'h0, settings.slice, 8'h00});
+    enable_slice();
+  endtask
+
+  // statistics against the model
+  string accepted_reading = "";
+  string evictions_reading = "";
+
+  task automatic check_statistics(input string label);
+    bit [31:0] low;
+    bit [31:0] high;
+    longint value[12];
+    for (int k = 0; k < 12; k++) begin
+      apb_read(REG_STAT + 12'(8 * k), low);
+      apb_read(REG_STAT + 12'(8 * k + 4), high);
+      if (high != 0) fail($sformatf("%s: STAT_HI %0d reads 0x%08x, expected 0 (Statistics)", label, k, high));
+      value[k] = longint'(low);
+    end
+    if (value[STAT_ACCEPTED] == model.stat[STAT_ACCEPTED] && value[STAT_ACCEPTED] != model.accepted_all) begin
+      if (accepted_reading == "all") fail($sformatf("%s: STAT 0 counts misrouted updates only some of the time", label));
+      accepted_reading = "routed";
+    end
+    else if (value[STAT_ACCEPTED] == model.accepted_all && value[STAT_ACCEPTED] != model.stat[STAT_ACCEPTED]) begin
+      if (accepted_reading == "routed") fail($sformatf("%s: STAT 0 counts misrouted updates only some of the time", label));
+      accepted_reading = "all";
+    end
+    else if (value[STAT_ACCEPTED] != model.stat[STAT_ACCEPTED]) begin
+      fail($sformatf("%s: STAT 0 (updates accepted) is %0d, expected %0d, or %0d counting misrouted ones (Statistics)",
+                     label, value[STAT_ACCEPTED], model.stat[STAT_ACCEPTED], model.accepted_all));
+    end
+    if (value[STAT_MISROUTED] != model.stat[STAT_MISROUTED])
+      fail($sformatf("%s: STAT 1 (misrouted) is %0d, expected %0d (Statistics)", label, value[STAT_MISROUTED], model.stat[STAT_MISROUTED]));
+    if (value[STAT_EVICTIONS] < model.stat[STAT_EVICTIONS] ||
+        value[STAT_EVICTIONS] > model.stat[STAT_EVICTIONS] + model.evictions_other_epoch)
+      fail($sformatf("%s: STAT 2 (evictions) is %0d, expected %0d, or up to %0d more counting hosts of older epochs (Statistics)",
+                     label, value[STAT_EVICTIONS], model.stat[STAT_EVICTIONS], model.evictions_other_epoch));
+    if (model.evictions_other_epoch > 0 && value[STAT_EVICTIONS] == model.stat[STAT_EVICTIONS]) evictions_reading = "current epoch only";
+    if (model.evictions_other_epoch > 0 && value[STAT_EVICTIONS] == model.stat[STAT_EVICTIONS] + model.evictions_other_epoch)
+      evictions_reading = "older epochs too";
+    for (int k = STAT_EVICT_REPORTS; k <= STAT_BEACON; k++) begin
+      if (value[k] != model.stat[k])
+        fail($sformatf("%s: STAT %0d (reports by kind) is %0d, expected %0d (Statistics)", label, k, value[k], model.stat[k]));
+    end
+    for (int k = STAT_HOLD_WINDOW; k <= STAT_SKIPPED; k++) begin
+      if (value[k] > cycle) fail($sformatf("%s: STAT %0d is %0d, more than the cycles run (Statistics)", label, k, value[k]));
+    end
+    if (value[STAT_SKIPPED] > model.accepted_all)
+      fail($sformatf("%s: STAT 11 (skipped reads) is %0d, more than the %0d updates accepted (Statistics)", label,
+                     value[STAT_SKIPPED], model.accepted_all));
+    if (value[STAT_HOLD_SWEEP] > 1024 * model.sweeps_started)
+      fail($sformatf("%s: STAT 10 (sweep slots) is %0d, more than one per index of %0d sweeps (Statistics)", label,
+                     value[STAT_HOLD_SWEEP], model.sweeps_started));
+    note($sformatf("%s statistics: accepted %0d misrouted %0d evictions %0d reports evict %0d epoch %0d traffic %0d sketch %0d beacon %0d, holds window %0d report %0d sweep %0d, skipped reads %0d",
+                   label, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7],
+                   value[8], value[9], value[10], value[11]));
+    last_statistics = value;
+  endtask
+
+  task automatic read_statistic(input int k, output longint value);
+    bit [31:0] low;
+    bit [31:0] high;
+    apb_read(REG_STAT + 12'(8 * k), low);
+    apb_read(REG_STAT + 12'(8 * k + 4), high);
+    value = {high[15:0], low};
+  endtask
+
+  // a timestamp at least as late as every one so far whose epoch is the given one
+  function automatic bit [47:0] timestamp_for_epoch(input bit [15:0] epoch, input int shift);
+    bit [47:0] base;
+    bit [15:0] step;
+    base = timestamp >> shift;
+    step = epoch - base[15:0];
+    if (step == 0) return timestamp;
+    timestamp = (base + 48'(step)) << shift;
+    return timestamp;
+  endfunction
+
+  // the end of every run: a new epoch sweeps every host out, so each update's effect is seen once more
+  task automatic drain_and_check(input string label);
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [15:0] target;
+    bit [31:0] source;
+    longint advance_cycle;
+    int polls;
+    settings_t settings;
+    ready_mode = READY_HIGH;
+    idle_bound = 13;
+    settle();
+    settings = settings_from_registers();
+    if (!settings.report_enable[KIND_EPOCH] || !enable_set_known) begin
+      settings.report_enable[KIND_EPOCH] = 1'b1;
+      configure(settings);
+    end
+    if (model.epoch_valid) begin
+      target = model.epoch_now + 16'd7;
+      source = random_host(model.copy.slice);
+      send(make_update(source, random32(), 32'd100, 16'd1, 8'h10, 16'd2000, timestamp_for_epoch(target, model.copy.epoch_shift)));
+      wait_sent();
+      advance_cycle = last_accept_cycle;
+      read_status(status);
+      if (!status[STATUS_SWEEP] || status[STATUS_IDLE])
+        fail($sformatf("%s: STATUS 0x%08x read %0d cycles after the epoch advanced, expected SWEEP set and IDLE clear (Epochs, Registers)",
+                       label, status, cycle - advance_cycle));
+      polls = 0;
+      while (status[STATUS_SWEEP] || !status[STATUS_IDLE]) begin
+        read_status(status);
+        polls++;
+        if (polls > 2000) fail($sformatf("%s: the sweep never ended (Epochs)", label));
+      end
+      if (cycle - advance_cycle < 1024)
+        fail($sformatf("%s: the sweep ended %0d cycles after the advancing update, faster than one index a cycle (Epochs)",
+                       label, cycle - advance_cycle));
+      wait_reports();
+      apb_expect(REG_EPOCH, {16'h0, model.epoch_now}, {label, " EPOCH"});
+    end
+    read_status(status);
+    if (status[STATUS_EPOCH_VALID] != model.epoch_valid || !status[STATUS_IDLE] || status[STATUS_WALK] || status[STATUS_SWEEP])
+      fail($sformatf("%s: STATUS 0x%08x at rest, expected IDLE set, WALK and SWEEP clear, EPOCH_VALID %0d (Registers)",
+                     label, status, model.epoch_valid));
+    check_statistics(label);
+  endtask
+
+  // power-on: both resets, then the table walk
+  task automatic power_on();
+    bit [31:0] data;
+    bit error;
+    bit abandoned;
+    int polls;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trace_line("RESET core 0");
+    trace_line("RESET apb 0");
+    repeat (6) @(posedge pclk);
+    apb_checking = 1'b1;
+    #(2.1);
+    presetn = 1'b1;
+    trace_line("RESET apb 1");
+    enable_clear_known = 1'b1;
+    enable_set_known = 1'b0;
+    for (int k = 0; k < 12; k++) shadow[k] = 32'h0;
+    model.copy = settings_from_registers();
+    wait (cycle >= 16);
+    checking = 1'b1;
+    wait (cycle >= 64);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    polls = 0;
+    do begin
+      apb_access(1'b0, REG_ID, 32'h0, data, error, abandoned);
+      if (error && data != 0) fail("read during the walk with apb_pslverr = 1 returned data (Core reset)");
+      polls++;
+      if (polls > 100) fail("the table walk after power-on never ended (Core reset)");
+    end while (error);
+    if (data != ID_VALUE) fail($sformatf("ID reads 0x%08x after power-on, expected 0x%08x (Registers)", data, ID_VALUE));
+    apb_expect(REG_STATUS, 32'h0000_0004, "STATUS after power-on");
+  endtask
+
+  // resets during a run
+  task automatic core_reset(input int low_cycles);
+    @(posedge clk);
+    #(period_ns * (0.15 + 0.7 * real'(below(100)) / 100.0));
+    rst_n = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * (0.15 + 0.7 * real'(below(100)) / 100.0));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input int low_pclk_cycles);
+    #(0.7 + real'(below(80)) / 10.0);
+    presetn = 1'b0;
+    trace_line("RESET apb 0");
+    enable_set_known = 1'b0;
+    enable_clear_known = 1'b0;
+    for (int k = 0; k < 12; k++) shadow[k] = 32'h0;
+    repeat (low_pclk_cycles) @(posedge pclk);
+    #(0.4 + real'(below(80)) / 10.0);
+    presetn = 1'b1;
+    trace_line("RESET apb 1");
+    enable_clear_known = 1'b1;
+    apb_accesses = 0;
+  endtask
+
+  // every read-write register is back at 0 after an APB reset
+  task automatic expect_registers_cleared(input string label);
+    bit [11:0] offsets[9] = '{REG_CTRL, REG_EPOCH_CFG, REG_REPORT_EN, REG_BYTES_THR_LO, REG_BYTES_THR_HI,
+                              REG_SYN_THR, REG_SKETCH_THR, REG_BEACON_CFG, REG_BEACON_GAP};
+    foreach (offsets[i]) apb_expect(offsets[i], 32'h0, label);
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(4);
+    if (model.expected.size() != 0 || model.pending_count != 0)
+      fail($sformatf("%0d reports still owed at the end (Thresholds and reports)", model.expected.size() + model.pending_count));
+    note($sformatf("%0d updates accepted (%0d discarded by resets), %0d reports taken, %0d APB wait cycles worst",
+                   accepted_total, discarded_total, reports_total, apb_wait_worst));
+    if (accepted_reading != "") note($sformatf("STAT 0 reading: counts %s updates", accepted_reading));
+    if (evictions_reading != "") note($sformatf("STAT 2 reading: counts evictions of hosts of %s", evictions_reading));
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // hashes against the worked example of the specification
+  task automatic check_hashes();
+    bit [31:0] hash;
+    bit [31:0] value;
+    hash = source_hash(32'h0A00_0001);
+    if (hash != 32'h4131_AD64 || hash[31:29] != 3'd2 || hash[9:0] != 10'h164)
+      fail($sformatf("bench: source hash of 0x0A000001 is 0x%08x, the worked example gives 0x4131AD64", hash));
+    hash = destination_hash(32'hC0A8_0001);
+    if (hash != 32'hF59F_97D5 || hash[5:0] != 6'd21 || sketch_rank(hash) != 4'd1)
+      fail($sformatf("bench: destination hash of 0xC0A80001 is 0x%08x, the worked example gives 0xF59F97D5", hash));
+    for (int i = 0; i < 64; i++) begin
+      value = random32();
+      if (source_hash(source_inverse.address_of(value)) != value) fail("bench: source hash inverse");
+      if (destination_hash(destination_inverse.address_of(value)) != value) fail("bench: destination hash inverse");
+    end
+    for (int rank = 1; rank <= 15; rank++) begin
+      if (sketch_rank(destination_hash(destination_for(5, rank))) != 4'(rank)) fail("bench: sketch rank generator");
+    end
+  endtask
+
+  // a stream whose rate is measured from its first offer to its last acceptance
+  longint stream_cycles = 0;
+  longint stream_accepted = 0;
+  longint stream_ready_low = 0;
+
+  task automatic start_measure();
+    measure_first_offer = -1;
+    measure_last_accept = -1;
+    measure_accepted = 0;
+    measure_ready_low = 0;
+    measuring = 1'b1;
+  endtask
+
+  task automatic stop_measure();
+    wait_sent();
+    measuring = 1'b0;
+    stream_accepted = measure_accepted;
+    stream_cycles = (measure_first_offer < 0) ? 0 : measure_last_accept - measure_first_offer;
+    stream_ready_low = measure_ready_low;
+  endtask
+
+  task automatic expect_half_rate(input string label);
+    stop_measure();
+    if (stream_cycles > 2 * stream_accepted + 8)
+      fail($sformatf("%s: %0d updates took %0d cycles, slower than one every two cycles (Throughput and ordering)",
+                     label, stream_accepted, stream_cycles));
+    note($sformatf("%s: %0d updates in %0d cycles", label, stream_accepted, stream_cycles));
+  endtask
+
+  // the sustained workload: uniform hosts, one update offered per cycle, one epoch
+  task automatic test_workload();
+    settings_t settings;
+    bit [31:0] hot[48];
+    bit [31:0] hot_destination[48][2];
+    bit [31:0] warm[600];
+    bit [31:0] cold[2000];
+    bit [31:0] source;
+    bit [31:0] destination;
+    int pick;
+    int which;
+    real microseconds;
+    real rate;
+    localparam int COUNT = 20000;
+
+    settings = base_settings(3'd3);
+    settings.beacon_shift = 6'd4;
+    settings.bytes_threshold = 40'd100_000;
+    settings.syn_threshold = 16'd30;
+    settings.streak_threshold = 8'd5;
+    settings.tolerance_shift = 4'd1;
+    settings.beacon_gap = 24'd1;
+    configure(settings);
+    timestamp = 48'h10_0000;
+    foreach (hot[i]) begin
+      hot[i] = random_host(3'd3);
+      hot_destination[i][0] = random32();
+      hot_destination[i][1] = random32();
+    end
+    foreach (warm[i]) warm[i] = random_host(3'd3);
+    foreach (cold[i]) cold[i] = random_host(3'd3);
+
+    idle_bound = 13;
+    start_measure();
+    for (int n = 0; n < COUNT; n++) begin
+      pick = below(100);
+      if (pick < 40) begin
+        which = below(48);
+        source = hot[which];
+        destination = (below(4) != 0) ? hot_destination[which][below(2)] : random32();
+      end
+      else if (pick < 80) begin
+        source = warm[below(600)];
+        destination = random32();
+      end
+      else begin
+        source = cold[below(2000)];
+        destination = random32();
+      end
+      send(traffic(source, destination, tick(below(3))));
+    end
+    stop_measure();
+    microseconds = real'(stream_cycles) * period_ns / 1000.0;
+    rate = real'(stream_accepted) / microseconds;
+    note($sformatf("workload: %0d updates accepted in %0d cycles of %0.3f ns, %0d waits seen", stream_accepted,
+                   stream_cycles, period_ns, waits_seen));
+    $display("FIGURE updates_per_us %0.1f", rate);
+    $display("FIGURE workload_start_ns %0.1f", real'(measure_first_offer) * period_ns);
+    $display("FIGURE workload_end_ns %0.1f", real'(measure_last_accept) * period_ns);
+    if (rate < 0.95 * 1000.0 / period_ns)
+      fail($sformatf("workload ran at %0.1f updates per us, far below one per cycle (Throughput and ordering)", rate));
+    drain_and_check("workload");
+  endtask
+
+  // same host and same key at every spacing, with and without holds between
+  task automatic test_same_key();
+    settings_t settings;
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] others[16];
+    bit [31:0] destination;
+    int bank;
+    int index;
+    int register_index;
+    int lengths[3] = '{2, 8, 40};
+
+    settings = base_settings(3'd1);
+    settings.bytes_threshold = 40'h80_0000_0000;
+    settings.syn_threshold = 16'hFFFF;
+    settings.sketch_threshold = 24'h10_0000;
+    settings.streak_threshold = 8'd4;
+    settings.tolerance_shift = 4'd3;
+    settings.beacon_gap = 24'd0;
+    configure(settings);
+    timestamp = 48'h1000;
+    idle_bound = 9;
+
+    // one host back to back never waits
+    foreach (lengths[l]) begin
+      settle();
+      first = random_host(3'd1);
+      destination = random32();
+      register_index = below(64);
+      no_wait_reason = "a stream to one host waited (Throughput and ordering: updates to one host never wait)";
+      no_wait_watch = 1'b1;
+      for (int i = 0; i < lengths[l]; i++) begin
+        if (i % 3 == 1) send(traffic(first, destination_for(register_index, 1 + (i % 15)), tick(1)));
+        else send(traffic(first, destination, tick(1 + below(2))));
+      end
+      wait_sent();
+      no_wait_watch = 1'b0;
+    end
+
+    // pairs at spacing 1 to 6
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      for (int variant = 0; variant < 5; variant++) begin
+        settle();
+        first = random_host(3'd1);
+        index = model.index_of(first);
+        bank = index % 4;
+        register_index = below(64);
+        destination = random32();
+        case (variant)
+          0: begin
+            // idle cycles between, same host
+            no_wait_reason = "a host updated at a spacing of idle cycles waited (Throughput and ordering)";
+            no_wait_watch = 1'b1;
+            send(traffic(first, destination_for(register_index, 2), tick(1)));
+            send(traffic(first, destination_for(register_index, 6), tick(1)), spacing - 1);
+            send(traffic(first, destination, tick(3)), spacing - 1);
+            send(traffic(first, destination, tick(3)), spacing - 1);
+            wait_sent();
+            no_wait_watch = 1'b0;
+          end
+          1: begin
+            // other banks between
+            for (int f = 0; f < 16; f++) others[f] = host_in_bank(3'd1, (bank + 1 + f % 3) % 4);
+            send(traffic(first, destination_for(register_index, 3), tick(1)));
+            for (int f = 0; f < spacing - 1; f++) send(traffic(others[f], random32(), tick(below(2))));
+            send(traffic(first, destination_for(register_index, 7), tick(1)));
+            for (int f = 0; f < spacing - 1; f++) send(traffic(others[8 + f], random32(), tick(below(2))));
+            send(traffic(first, destination_for(register_index, 4), tick(1)));
+          end
+          2: begin
+            // the bank is busy with other hosts, so the front end holds between the pair
+            for (int f = 0; f < 16; f++) others[f] = host_in_bank(3'd1, bank);
+            for (int f = 0; f < 14; f++) begin
+              if (f == 2 || f == 2 + spacing) send(traffic(first, destination_for(register_index, 2 + f), tick(1)));
+              else send(traffic(others[f], random32(), tick(below(2))));
+            end
+          end
+          3: begin
+            // two hosts at one index, each displacing the other
+            second = host_at(3'd1, index, 19'(random32()));
+            send(traffic(first, destination, tick(1)));
+            send(traffic(second, destination, tick(1)), spacing - 1);
+            send(traffic(first, destination, tick(1)), spacing - 1);
+            send(traffic(second, random32(), tick(1)), spacing - 1);
+          end
+          default: begin
+            // same destination at a steady beat, so the beacon streak depends on every forwarded write
+            no_wait_reason = "a host updated at a steady beat waited (Throughput and ordering)";
+            no_wait_watch = 1'b1;
+            for (int i = 0; i < 6; i++) send(traffic(first, destination, tick(7)), (i == 0) ? 0 : spacing - 1);
+            wait_sent();
+            no_wait_watch = 1'b0;
+          end
+        endcase
+      end
+    end
+
+    // same key three and four apart in one bank, back to back
+    for (int repeat_index = 0; repeat_index < 12; repeat_index++) begin
+      settle();
+      bank = below(4);
+      first = host_in_bank(3'd1, bank);
+      for (int f = 0; f < 3; f++) others[f] = host_in_bank(3'd1, bank);
+      register_index = below(64);
+      send(traffic(first, destination_for(register_index, 1), tick(1)));
+      send(traffic(others[0], random32(), tick(1)));
+      send(traffic(others[1], random32(), tick(1)));
+      send(traffic(first, destination_for(register_index, 3), tick(1)));
+      send(traffic(others[0], random32(), tick(1)));
+      send(traffic(others[1], random32(), tick(1)));
+      send(traffic(others[2], random32(), tick(1)));
+      send(traffic(first, destination_for(register_index, 9), tick(1)));
+      send(traffic(others[2], random32(), tick(1)));
+      send(traffic(first, destination_for(register_index, 5), tick(1)));
+    end
+
+    // counters saturate
+    settle();
+    first = random_host(3'd1);
+    no_wait_reason = "a saturating stream to one host waited (Throughput and ordering)";
+    no_wait_watch = 1'b1;
+    for (int i = 0; i < 300; i++) send(make_update(first, random32(), 32'hFFFF_FFFF, 16'hFFFF, 8'h06, 16'd80, tick(1)));
+    wait_sent();
+    no_wait_watch = 1'b0;
+    drain_and_check("same_key");
+  endtask
+
+  // different hosts in one bank
+  task automatic test_bank_conflict();
+    settings_t settings;
+    bit [31:0] pool[32];
+    bit [31:0] pair[20][2];
+    int current_host[20];
+    int slot;
+    bit [31:0] hash;
+
+    settings = base_settings(3'd7);
+    settings.bytes_threshold = 40'd50_000;
+    settings.syn_threshold = 16'd10;
+    configure(settings);
+    timestamp = 48'h2000;
+    idle_bound = 13;
+
+    // distinct hosts in one bank
+    start_measure();
+    for (int i = 0; i < 160; i++) send(traffic(host_in_bank(3'd7, 2), random32(), tick(below(2))));
+    expect_half_rate("bank 2, 160 distinct hosts");
+
+    // seven hosts of one bank in turn
+    settle();
+    for (int i = 0; i < 7; i++) pool[i] = host_in_bank(3'd7, 0);
+    start_measure();
+    for (int i = 0; i < 210; i++) send(traffic(pool[i % 7], (i % 2) ? random32() : 32'hC0A8_0001, tick(1)));
+    expect_half_rate("bank 0, seven hosts in turn");
+
+    // two hosts of one bank alternating
+    settle();
+    pool[0] = host_in_bank(3'd7, 3);
+    pool[1] = host_in_bank(3'd7, 3);
+    start_measure();
+    for (int i = 0; i < 120; i++) send(traffic(pool[i % 2], random32(), tick(below(2))));
+    expect_half_rate("bank 3, two hosts alternating");
+
+    // a skewed mix, mostly one bank
+    settle();
+    for (int i = 0; i < 30; i++) pool[i] = host_in_bank(3'd7, 1);
+    start_measure();
+    for (int i = 0; i < 400; i++) begin
+      if (below(10) < 7) send(traffic(pool[below(30)], random32(), tick(below(2))));
+      else send(traffic(host_in_bank(3'd7, 2 + below(2)), random32(), tick(below(2))));
+    end
+    expect_half_rate("mostly bank 1");
+
+    // pairs of hosts at twenty indices of one bank, displacing each other
+    settle();
+    for (int i = 0; i < 20; i++) begin
+      hash = {3'd7, 29'(random32())};
+      hash[1:0] = 2'd0;
+      pair[i][0] = source_inverse.address_of(hash);
+      hash[28:10] = ~hash[28:10];
+      pair[i][1] = source_inverse.address_of(hash);
+      current_host[i] = 0;
+    end
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 15;
+    start_measure();
+    for (int i = 0; i < 300; i++) begin
+      slot = below(20);
+      current_host[slot] = below(3) == 0 ? current_host[slot] : 1 - current_host[slot];
+      send(traffic(pair[slot][current_host[slot]], random32(), tick(below(2))));
+    end
+    stop_measure();
+    ready_mode = READY_HIGH;
+    drain_and_check("bank_conflict");
+  endtask
+
+  // one report per update, with short stalls on rpt_ready
+  task automatic test_evict_storm();
+    settings_t settings;
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] hash;
+    bit [31:0] set_one[256];
+    bit [31:0] set_two[256];
+    bit at_one[256];
+    int index;
+    int slot;
+    longint lost;
+
+    settings = base_settings(3'd2);
+    settings.report_enable = 5'b00111;
+    settings.bytes_threshold = 40'h80_0000_0000;
+    settings.syn_threshold = 16'hFFFF;
+    configure(settings);
+    timestamp = 48'h3000;
+
+    // two hosts at one index
+    first = random_host(3'd2);
+    index = model.index_of(first);
+    second = host_at(3'd2, index, 19'(random32()));
+    send(traffic(first, random32(), tick(1)));
+    settle();
+    idle_bound = 9;
+    ready_mode = READY_BURSTS;
+    burst_period = 60;
+    burst_min = 1;
+    burst_max = 8;
+    start_measure();
+    for (int i = 0; i < 1500; i++) send(traffic((i % 2) ? first : second, random32(), tick(below(2))));
+    stop_measure();
+    lost = stream_cycles - stream_accepted;
+    note($sformatf("storm at one index: %0d updates in %0d cycles, %0d cycles of rpt_ready low, %0d update slots lost",
+                   stream_accepted, stream_cycles, stream_ready_low, lost));
+    if (lost > stream_ready_low + 16)
+      fail($sformatf("storm at one index lost %0d update slots to %0d stalled cycles, more than about one per stalled cycle (Report format)",
+                     lost, stream_ready_low));
+
+    // after the stalls the port runs at full rate again
+    ready_mode = READY_HIGH;
+    start_measure();
+    for (int i = 0; i < 300; i++) send(traffic((i % 2) ? first : second, random32(), tick(below(2))));
+    stop_measure();
+    if (stream_cycles > stream_accepted + stream_accepted / 10)
+      fail($sformatf("after the stalls %0d updates took %0d cycles (Report format: a stall costs about its own length)",
+                     stream_accepted, stream_cycles));
+    note($sformatf("storm after stalls: %0d updates in %0d cycles", stream_accepted, stream_cycles));
+
+    // many indices in every bank, each update displacing the other host
+    settle();
+    for (int i = 0; i < 256; i++) begin
+      hash = {3'd2, 29'(random32())};
+      hash[9:0] = 10'(i * 4 + (i % 4));
+      set_one[i] = source_inverse.address_of(hash);
+      hash[28:10] = ~hash[28:10];
+      set_two[i] = source_inverse.address_of(hash);
+      at_one[i] = 1'b1;
+      send(traffic(set_one[i], random32(), tick(below(2))));
+    end
+    settle();
+    idle_bound = 13;
+    ready_mode = READY_BURSTS;
+    burst_period = 50;
+    start_measure();
+    for (int i = 0; i < 1600; i++) begin
+      slot = below(256);
+      at_one[slot] = !at_one[slot];
+      send(traffic(at_one[slot] ? set_one[slot] : set_two[slot], random32(), tick(below(2))));
+    end
+    stop_measure();
+    lost = stream_cycles - stream_accepted;
+    note($sformatf("storm over 256 indices: %0d updates in %0d cycles, %0d cycles of rpt_ready low, %0d update slots lost",
+                   stream_accepted, stream_cycles, stream_ready_low, lost));
+    if (lost > stream_ready_low + stream_cycles / 20 + 16)
+      fail($sformatf("storm over 256 indices lost %0d update slots to %0d stalled cycles (Report format)", lost, stream_ready_low));
+    ready_mode = READY_HIGH;
+    drain_and_check("evict_storm");
+  endtask
+  // long holds for window space and for report space
+  task automatic test_holds();
+    settings_t settings;
+    bit [31:0] pool[40];
+    bit [31:0] set_one[64];
+    bit [31:0] set_two[64];
+    bit at_one[64];
+    bit [31:0] hash;
+    int slot;
+    longint held_before;
+    longint held_after;
+    longint accepted_before;
+
+    settings = base_settings(3'd0);
+    settings.bytes_threshold = 40'd30_000;
+    settings.syn_threshold = 16'd8;
+    settings.sketch_threshold = 24'h1D_0000;
+    settings.streak_threshold = 8'd3;
+    configure(settings);
+    timestamp = 48'h4000;
+    idle_bound = 13;
+
+    // window holds: forty hosts of one bank, repeats close together
+    for (int i = 0; i < 40; i++) pool[i] = host_in_bank(3'd0, 1);
+    start_measure();
+    for (int i = 0; i < 500; i++) begin
+      slot = (below(4) == 0) ? (i % 3) : below(40);
+      send(traffic(pool[slot], (slot < 3) ? 32'h0A0B_0C0D : random32(), tick(below(3))));
+    end
+    expect_half_rate("window holds, bank 1");
+
+    // report-space holds: one report per update while rpt_ready stays low for 400 cycles
+    settle();
+    for (int i = 0; i < 64; i++) begin
+      hash = {3'd0, 29'(random32())};
+      hash[9:0] = 10'(i * 16 + (i % 4));
+      set_one[i] = source_inverse.address_of(hash);
+      hash[28:10] = ~hash[28:10];
+      set_two[i] = source_inverse.address_of(hash);
+      at_one[i] = 1'b1;
+      send(traffic(set_one[i], random32(), tick(1)));
+    end
+    settle();
+    read_statistic(STAT_HOLD_REPORT, held_before);
+    ready_mode = READY_LOW;
+    accepted_before = accepted_total;
+    for (int i = 0; i < 700; i++) begin
+      slot = below(64);
+      at_one[slot] = !at_one[slot];
+      send(traffic(at_one[slot] ? set_one[slot] : set_two[slot], random32(), tick(below(2))));
+    end
+    wait_cycles(400);
+    note($sformatf("report-space hold: %0d updates taken during 400 cycles of rpt_ready low", accepted_total - accepted_before));
+    if (accepted_total - accepted_before > 160)
+      fail($sformatf("%0d updates, each owing a report, were taken while no report could leave; the queue holds 64 plus registers (Report format)",
+                     accepted_total - accepted_before));
+    ready_mode = READY_HIGH;
+    settle();
+    read_statistic(STAT_HOLD_REPORT, held_after);
+    note($sformatf("report-space hold: STAT 9 rose by %0d", held_after - held_before));
+    if (held_after - held_before < 400 - 160)
+      fail($sformatf("STAT 9 rose by %0d during a 400-cycle stall with one report per update (Statistics)", held_after - held_before));
+
+    // both kinds of hold at once, with random gaps and random stalls
+    for (int i = 0; i < 16; i++) begin
+      hash = {3'd0, 29'(random32())};
+      hash[1:0] = 2'd2;
+      set_one[i] = source_inverse.address_of(hash);
+      hash[28:10] = ~hash[28:10];
+      set_two[i] = source_inverse.address_of(hash);
+      at_one[i] = 1'b0;
+    end
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 30;
+    for (int i = 0; i < 800; i++) begin
+      slot = below(16);
+      at_one[slot] = (below(4) == 0) ? at_one[slot] : !at_one[slot];
+      send(traffic(at_one[slot] ? set_one[slot] : set_two[slot], random32(), tick(below(2))), (below(4) == 0) ? below(3) : 0);
+    end
+    wait_sent();
+
+    // a long stall while the window is busy too
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 500; i++) begin
+      slot = below(16);
+      at_one[slot] = !at_one[slot];
+      send(traffic(at_one[slot] ? set_one[slot] : set_two[slot], random32(), tick(below(2))));
+    end
+    wait_cycles(300);
+    ready_mode = READY_HIGH;
+    drain_and_check("holds");
+  endtask
+
+  // an epoch boundary at full load, then restarts and wrap-around at rest
+  bit poll_stop = 1'b0;
+  longint sweep_clear_seen = -1;
+
+  task automatic wait_swept_below(input int limit, input int cycles);
+    int waited;
+    waited = 0;
+    forever begin
+      bit open;
+      open = 1'b0;
+      for (int j = 0; j < limit; j++) if (model.pending[j]) open = 1'b1;
+      if (!open) return;
+      @(posedge clk);
+      waited++;
+      if (waited > cycles) fail($sformatf("hosts of the old epoch below index %0d were not reported within %0d cycles (Epochs)", limit, cycles));
+    end
+  endtask
+
+  task automatic test_epoch();
+    settings_t settings;
+    bit [31:0] old_pool[1100];
+    bit [31:0] new_pool[1500];
+    bit [31:0] edge_hosts[11];
+    bit [31:0] hash;
+    bit [31:0] source;
+    bit [31:0] displaced;
+    bit [15:0] epoch_base;
+    bit [15:0] epoch_target;
+    longint advance_cycle;
+    longint end_cycle;
+    longint hold_before;
+    longint hold_after;
+    longint sweep_cycles;
+    real rate;
+    int edge_index[11] = '{0, 1, 2, 1016, 1017, 1018, 1019, 1020, 1021, 1022, 1023};
+    int used[HOSTS];
+
+    settings = base_settings(3'd5);
+    settings.epoch_shift = 6'd12;
+    settings.bytes_threshold = 40'd200_000;
+    settings.syn_threshold = 16'd3;
+    settings.sketch_threshold = 24'h1E_0000;
+    settings.streak_threshold = 8'd3;
+    settings.beacon_gap = 24'd1;
+    configure(settings);
+    epoch_base = 16'hFFF0;
+    timestamp = 48'(epoch_base) << 12;
+    idle_bound = 13;
+
+    // pools that leave the top indices to the sweep alone
+    foreach (old_pool[i]) begin
+      hash = {3'd5, 29'(random32())};
+      if (hash[9:0] >= 10'd1008) hash[9] = 1'b0;
+      old_pool[i] = source_inverse.address_of(hash);
+    end
+    foreach (new_pool[i]) begin
+      hash = {3'd5, 29'(random32())};
+      if (hash[9:0] >= 10'd1008) hash[9] = 1'b0;
+      new_pool[i] = source_inverse.address_of(hash);
+    end
+    foreach (edge_hosts[i]) edge_hosts[i] = host_at(3'd5, edge_index[i], 19'(random32()));
+
+    // old epoch: fill the table at full rate
+    foreach (edge_hosts[i]) send(traffic(edge_hosts[i], random32(), tick(0)));
+    for (int i = 0; i < 2600; i++) send(traffic(old_pool[below(1100)], random32(), tick(below(2))));
+    settle();
+    read_statistic(STAT_HOLD_SWEEP, hold_before);
+
+    // the boundary at full load, watched over APB as well
+    poll_stop = 1'b0;
+    sweep_clear_seen = -1;
+    fork
+      begin
+        bit [31:0] status;
+        while (!poll_stop) begin
+          read_status(status);
+          if (model.sweeps_started > 0 && model.sweep_cycle > 0 && !status[STATUS_SWEEP] && sweep_clear_seen < 0 &&
+              cycle > model.sweep_cycle + 100)
+            sweep_clear_seen = cycle;
+        end
+      end
+    join_none
+    start_measure();
+    send(traffic(new_pool[0], random32(), timestamp_for_epoch(epoch_base + 16'd1, 12)));
+    for (int i = 0; i < 19000; i++) begin
+      source = (below(2) == 0) ? old_pool[below(1100)] : new_pool[below(1500)];
+      send(traffic(source, random32(), tick((i % 8 == 7) ? 1 : 0)));
+    end
+    stop_measure();
+    poll_stop = 1'b1;
+    wait (!apb_busy);
+    advance_cycle = model.sweep_cycle;
+    end_cycle = index_report_cycle[1023];
+    if (end_cycle < 0) fail("the host at index 1023 of the old epoch was not reported during the full-load sweep (Epochs)");
+    sweep_cycles = end_cycle - advance_cycle;
+    rate = real'(index_report_accepted[1023] - sweep_start_accepted) / (real'(sweep_cycles) * period_ns / 1000.0);
+    note($sformatf("sweep at full load: advanced at cycle %0d, index 1023 reported at cycle %0d, STATUS.SWEEP seen clear at cycle %0d",
+                   advance_cycle, end_cycle, sweep_clear_seen));
+    note($sformatf("sweep at full load: %0d updates accepted in %0d cycles; %0d old-epoch hosts reported by the sweep, %0d by their next update",
+                   index_report_accepted[1023] - sweep_start_accepted, sweep_cycles,
+                   model.sweep_reports, model.floating_by_update));
+    $display("FIGURE sweep_cycles %0d", sweep_cycles);
+    $display("FIGURE sweep_updates_per_us %0.1f", rate);
+    if (sweep_cycles > 17500 || sweep_cycles < 1024)
+      fail($sformatf("the sweep at full load took %0d cycles, the specification states about 16,400 (Epochs)", sweep_cycles));
+    if (rate < 0.90 * 1000.0 / period_ns)
+      fail($sformatf("updates ran at %0.1f per us during the sweep, the specification states 15/16 of the port rate (Epochs)", rate));
+    settle();
+    read_statistic(STAT_HOLD_SWEEP, hold_after);
+    note($sformatf("sweep at full load: STAT 10 rose by %0d", hold_after - hold_before));
+    if (hold_after - hold_before < 512 || hold_after - hold_before > 1024)
+      fail($sformatf("STAT 10 rose by %0d during a sweep at full load, expected most of the 1,024 visits to take a waiting update's slot (Statistics)",
+                     hold_after - hold_before));
+
+    // at rest: the next epoch sweeps every host out
+    source = host_at(3'd5, 500, 19'(random32()));
+    send(traffic(source, random32(), timestamp_for_epoch(16'hFFFC, 12)));
+    settle();
+
+    // hosts near both ends of the table, some owing the traffic kind
+    foreach (used[j]) used[j] = 0;
+    used[500] = 1;
+    for (int i = 0; i < 128; i++) begin
+      int j;
+      j = (i < 64) ? below(128) : 896 + below(128);
+      if (used[j] != 0) continue;
+      used[j] = 1;
+      source = host_at(3'd5, j, 19'(random32()));
+      send(traffic(source, random32(), tick(1)));
+      if (i % 4 == 0) begin
+        displaced = host_at(3'd5, j, 19'(random32()));
+        send(make_update(displaced, random32(), 32'd250_000, 16'd3, 8'h10, 16'd443, tick(1)));
+      end
+    end
+    settle();
+
+    // advance, let the sweep pass the low end, touch the middle, and advance again across the wrap
+    source = host_at(3'd5, 500, 19'(random32()));
+    send(make_update(source, random32(), 32'd250_000, 16'd3, 8'h10, 16'd443, timestamp_for_epoch(16'hFFFE, 12)));
+    wait_sent();
+    wait_swept_below(128, 2000);
+    for (int i = 0; i < 20; i++) send(traffic(host_at(3'd5, 200 + 5 * i, 19'(random32())), random32(), tick(1)));
+    send(traffic(host_at(3'd5, 700, 19'(random32())), random32(), timestamp_for_epoch(16'h0003, 12)));
+    settle();
+    apb_expect(REG_EPOCH, 32'h0000_0003, "EPOCH after the wrap");
+
+    // an epoch more than half the range ahead counts as older and changes nothing
+    source = host_at(3'd5, 800, 19'(random32()));
+    send(traffic(source, random32(), timestamp_for_epoch(16'h0003 + 16'd40000, 12)));
+    settle();
+    apb_expect(REG_EPOCH, 32'h0000_0003, "EPOCH after an update of an older epoch");
+    send(traffic(source, random32(), timestamp_for_epoch(16'h0003, 12)));
+    settle();
+    drain_and_check("epoch");
+  endtask
+
+  // threshold reports of every kind, owed kinds, enables
+  task automatic sparse(input bit [255:0] data);
+    send(data, 14);
+  endtask
+
+  task automatic test_thresholds();
+    settings_t settings;
+    bit [31:0] host_a;
+    bit [31:0] host_b;
+    bit [31:0] host_c;
+    bit [31:0] host_d;
+    bit [31:0] host_e;
+    bit [31:0] host_f;
+    bit [31:0] host_g;
+    bit [31:0] beacon_destination;
+    int index;
+
+    settings = base_settings(3'd6);
+    settings.epoch_shift = 6'd20;
+    settings.bytes_threshold = 40'd50_000;
+    settings.syn_threshold = 16'd4;
+    settings.sketch_threshold = 24'h1E_0000;
+    settings.streak_threshold = 8'd3;
+    settings.tolerance_shift = 4'd3;
+    settings.beacon_gap = 24'd10;
+    configure(settings);
+    timestamp = 48'h10_0000;
+    idle_bound = 9;
+
+    // traffic by bytes: the fifth update crosses
+    host_a = random_host(3'd6);
+    for (int i = 0; i < 8; i++) sparse(make_update(host_a, 32'h0A00_0001, 32'd12_000, 16'd9, 8'h10, 16'd443, tick(3)));
+
+    // traffic by syn: the fourth SYN without ACK crosses
+    host_b = random_host(3'd6);
+    for (int i = 0; i < 3; i++) sparse(make_update(host_b, random32(), 32'd60, 16'd1, 8'h12, 16'd22, tick(3)));
+    for (int i = 0; i < 5; i++) sparse(make_update(host_b, random32(), 32'd60, 16'd1, 8'h02, 16'd22, tick(3)));
+
+    // sketch: the ninth distinct register takes hsum below the threshold
+    host_c = random_host(3'd6);
+    for (int i = 0; i < 12; i++) sparse(make_update(host_c, destination_for(3 * i, 1), 32'd100, 16'd1, 8'h10, 16'd80, tick(3)));
+
+    // beacon: a steady beat, then a short contact and an irregular one
+    host_d = random_host(3'd6);
+    beacon_destination = random32();
+    sparse(make_update(host_d, beacon_destination, 32'd100, 16'd1, 8'h10, 16'd53, tick(100)));
+    for (int i = 0; i < 4; i++) sparse(make_update(host_d, beacon_destination, 32'd100, 16'd1, 8'h10, 16'd53, tick(100)));
+    sparse(make_update(host_d, beacon_destination, 32'd100, 16'd1, 8'h10, 16'd53, tick(5)));
+    sparse(make_update(host_d, beacon_destination, 32'd100, 16'd1, 8'h10, 16'd53, tick(400)));
+    sparse(make_update(host_d, beacon_destination, 32'd100, 16'd1, 8'h10, 16'd53, tick(100)));
+
+    // two kinds crossed by one update
+    host_e = random_host(3'd6);
+    for (int i = 0; i < 8; i++) sparse(make_update(host_e, destination_for(7 * i + 1, 1), 32'd5000, 16'd1, 8'h10, 16'd80, tick(3)));
+    sparse(make_update(host_e, destination_for(63, 1), 32'd12_000, 16'd1, 8'h10, 16'd80, tick(3)));
+    settle();
+    $display("FIGURE latency_cycles %0d", latency_threshold_worst);
+    note($sformatf("latency: %0d threshold reports offered with the queue empty, worst %0d cycles", latency_samples, latency_threshold_worst));
+    if (latency_threshold_worst < 0) fail("bench: no threshold report was timed with the queue empty");
+
+    // a crossing that an eviction report displaces stays owed until the host's next update
+    host_f = random_host(3'd6);
+    index = model.index_of(host_f);
+    host_g = host_at(3'd6, index, 19'(random32()));
+    sparse(make_update(host_f, random32(), 32'd100, 16'd1, 8'h10, 16'd80, tick(3)));
+    sparse(make_update(host_g, random32(), 32'd60_000, 16'd1, 8'h10, 16'd80, tick(3)));
+    sparse(make_update(host_g, random32(), 32'd10, 16'd1, 8'h10, 16'd80, tick(3)));
+    sparse(make_update(host_g, random32(), 32'd10, 16'd1, 8'h10, 16'd80, tick(3)));
+
+    // an owed kind rides on the host's own eviction report
+    host_f = random_host(3'd6);
+    index = model.index_of(host_f);
+    host_g = host_at(3'd6, index, 19'(random32()));
+    sparse(make_update(host_f, random32(), 32'd100, 16'd1, 8'h10, 16'd80, tick(3)));
+    sparse(make_update(host_g, random32(), 32'd60_000, 16'd1, 8'h02, 16'd80, tick(3)));
+    sparse(make_update(host_f, random32(), 32'd100, 16'd1, 8'h10, 16'd80, tick(3)));
+    sparse(make_update(host_g, random32(), 32'd100, 16'd1, 8'h10, 16'd80, tick(3)));
+    settle();
+
+    // a kind enabled later is reported at the next update, or carried by a displacement
+    settings.report_enable = 5'b01111;
+    configure(settings);
+    host_d = random_host(3'd6);
+    host_e = random_host(3'd6);
+    beacon_destination = random32();
+    for (int i = 0; i < 5; i++) begin
+      sparse(make_update(host_d, beacon_destination, 32'd100, 16'd1, 8'h10, 16'd53, tick(100)));
+      sparse(make_update(host_e, beacon_destination, 32'd100, 16'd1, 8'h10, 16'd53, tick(0)));
+    end
+    settle();
+    settings.report_enable = 5'b11111;
+    configure(settings);
+    sparse(make_update(host_d, beacon_destination, 32'd100, 16'd1, 8'h10, 16'd53, tick(100)));
+    index = model.index_of(host_e);
+    sparse(make_update(host_at(3'd6, index, 19'(random32())), random32(), 32'd100, 16'd1, 8'h10, 16'd53, tick(1)));
+    settle();
+
+    // eviction reports off: the displacing update reports its own crossing
+    settings.report_enable = 5'b11110;
+    configure(settings);
+    host_f = random_host(3'd6);
+    index = model.index_of(host_f);
+    sparse(make_update(host_f, random32(), 32'd100, 16'd1, 8'h10, 16'd80, tick(3)));
+    sparse(make_update(host_at(3'd6, index, 19'(random32())), random32(), 32'd60_000, 16'd1, 8'h10, 16'd80, tick(3)));
+    sparse(make_update(host_at(3'd6, index, 19'(random32())), random32(), 32'd100, 16'd1, 8'h10, 16'd80, tick(3)));
+    settle();
+
+    // owed kinds across an epoch end: the advancing update reports the displaced host, the sweep the rest
+    settings.report_enable = 5'b11111;
+    configure(settings);
+    host_f = random_host(3'd6);
+    index = model.index_of(host_f);
+    sparse(make_update(host_f, random32(), 32'd100, 16'd1, 8'h10, 16'd80, tick(3)));
+    host_g = host_at(3'd6, index, 19'(random32()));
+    sparse(make_update(host_g, random32(), 32'd60_000, 16'd1, 8'h10, 16'd80, tick(3)));
+    host_a = random_host(3'd6);
+    sparse(make_update(host_a, random32(), 32'd100, 16'd1, 8'h10, 16'd80, tick(3)));
+    sparse(make_update(host_at(3'd6, model.index_of(host_a), 19'(random32())), random32(), 32'd70_000, 16'd1, 8'h10, 16'd80, tick(3)));
+    settle();
+    host_b = host_at(3'd6, index, 19'(random32()));
+    sparse(make_update(host_b, random32(), 32'd80_000, 16'd1, 8'h10, 16'd80,
+                       timestamp_for_epoch(model.epoch_now + 16'd1, 20)));
+    wait_sent();
+    settle();
+    sparse(make_update(host_b, random32(), 32'd10, 16'd1, 8'h10, 16'd80, tick(3)));
+    drain_and_check("thresholds");
+  endtask
+  // registers: reset values, read and write, unlisted offsets, read-only writes, misrouted updates, settings while active
+  task automatic test_registers();
+    settings_t settings;
+    bit [11:0] writable[8] = '{REG_EPOCH_CFG, REG_REPORT_EN, REG_BYTES_THR_LO, REG_BYTES_THR_HI,
+                               REG_SYN_THR, REG_SKETCH_THR, REG_BEACON_CFG, REG_BEACON_GAP};
+    bit [31:0] patterns[4] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+    bit [11:0] unlisted[12] = '{12'h030, 12'h034, 12'h03C, 12'h0FC, 12'h160, 12'h164, 12'h168, 12'h1FC,
+                                12'h200, 12'h7F0, 12'h800, 12'hFFC};
+    bit [11:0] read_only[6] = '{REG_ID, REG_STATUS, REG_EPOCH, 12'h100, 12'h11C, 12'h15C};
+    bit [31:0] pool[100];
+    bit [31:0] hash;
+    bit [31:0] data;
+    bit [31:0] status;
+    longint value;
+    int routed;
+
+    // reset values
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_expect(REG_CTRL, 32'h0, "CTRL reset value");
+    apb_expect(REG_STATUS, 32'h0000_0004, "STATUS reset value");
+    foreach (writable[i]) apb_expect(writable[i], 32'h0, "reset value");
+    apb_expect(REG_EPOCH, 32'h0, "EPOCH reset value");
+    for (int k = 0; k < 12; k++) begin
+      apb_expect(REG_STAT + 12'(8 * k), 32'h0, "STAT_LO reset value");
+      apb_expect(REG_STAT + 12'(8 * k + 4), 32'h0, "STAT_HI reset value");
+    end
+
+    // every field reads back what was written
+    foreach (writable[i]) begin
+      foreach (patterns[p]) begin
+        apb_write(writable[i], patterns[p] ^ 32'(i));
+        apb_expect(writable[i], (patterns[p] ^ 32'(i)) & register_mask(writable[i]), "read back");
+      end
+    end
+    apb_write(REG_CTRL, 32'hFFFF_F8FE);
+    apb_expect(REG_CTRL, 32'h0, "CTRL with ENABLE and SLICE written 0");
+    apb_write(REG_CTRL, 32'h0000_0500);
+    apb_expect(REG_CTRL, 32'h0000_0500, "CTRL.SLICE");
+    apb_write(REG_CTRL, 32'hFFFF_FD01);
+    apb_expect(REG_CTRL, 32'h0000_0501, "CTRL.ENABLE");
+    apb_expect(REG_STATUS, 32'h0000_000C, "STATUS with the slice enabled");
+    apb_write(REG_CTRL, 32'h0000_0500);
+    apb_expect(REG_STATUS, 32'h0000_0004, "STATUS with the slice disabled");
+
+    // read-only registers ignore writes without error
+    apb_write(REG_BEACON_GAP, 32'h0012_3456);
+    foreach (read_only[i]) apb_write(read_only[i], 32'hFFFF_FFFF);
+    apb_expect(REG_ID, ID_VALUE, "ID after a write");
+    apb_expect(REG_STATUS, 32'h0000_0004, "STATUS after a write");
+    apb_expect(REG_EPOCH, 32'h0, "EPOCH after a write");
+    apb_expect(12'h100, 32'h0, "STAT_LO 0 after a write");
+    apb_expect(12'h11C, 32'h0, "STAT_HI 3 after a write");
+
+    // unlisted offsets answer with an error and read 0
+    foreach (unlisted[i]) begin
+      apb_read(unlisted[i], data, 1'b1);
+      apb_write(unlisted[i], 32'hDEAD_BEEF, 1'b1);
+    end
+    apb_expect(REG_BEACON_GAP, 32'h0012_3456, "BEACON_GAP after writes to unlisted offsets");
+    apb_expect(REG_CTRL, 32'h0000_0500, "CTRL after writes to unlisted offsets");
+
+    // misrouted updates first: nothing changes but their count
+    settings = base_settings(3'd5);
+    configure(settings);
+    timestamp = 48'h5000;
+    for (int i = 0; i < 100; i++) pool[i] = random_host(3'd5);
+    for (int i = 0; i < 12; i++) begin
+      hash = source_hash(pool[i]);
+      send(traffic(host_at(3'(5 + 1 + i % 7), int'(hash[9:0]), 19'(random32())), random32(), tick(1)));
+    end
+    settle();
+    apb_expect(REG_STATUS, 32'h0000_000C, "STATUS after misrouted updates only");
+    apb_expect(REG_EPOCH, 32'h0, "EPOCH after misrouted updates only");
+    read_statistic(STAT_MISROUTED, value);
+    if (value != 12) fail($sformatf("STAT 1 is %0d after 12 misrouted updates (Hashing)", value));
+
+    // mixed traffic, the misrouted ones at the indices of live hosts
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 20;
+    for (int i = 0; i < 400; i++) begin
+      if (below(10) < 7) send(traffic(pool[below(100)], random32(), tick(below(2))), below(2));
+      else begin
+        hash = source_hash(pool[below(100)]);
+        send(traffic(host_at(3'(5 + 1 + below(7)), int'(hash[9:0]), 19'(random32())), random32(), tick(below(2))));
+      end
+    end
+    settle();
+    ready_mode = READY_HIGH;
+    check_statistics("mixed routing");
+
+    // a misrouted update of a newer epoch does not advance the epoch
+    apb_read(REG_EPOCH, data);
+    send(traffic(host_at(3'd1, 9, 19'(random32())), random32(), timestamp_for_epoch(model.epoch_now + 16'd3, 40)));
+    settle();
+    apb_expect(REG_EPOCH, data, "EPOCH after a misrouted update of a newer epoch");
+    apb_expect(REG_STATUS, 32'h0000_001C, "STATUS at rest with the epoch set");
+
+    // low word then high word of one count
+    read_statistic(STAT_ACCEPTED, value);
+    apb_expect(REG_STAT + 12'd4 + 12'd56, 32'h0, "STAT_HI 7 after STAT_LO 0");
+
+    // settings written while active wait for the slice to be disabled and idle
+    for (int i = 0; i < 300; i++) send(traffic(pool[below(100)], random32(), tick(below(2))), below(2));
+    wait_cycles(60);
+    apb_write(REG_REPORT_EN, 32'h0);
+    apb_write(REG_BYTES_THR_LO, 32'h1);
+    apb_write(REG_CTRL, 32'h0000_0301);
+    apb_expect(REG_CTRL, 32'h0000_0301, "CTRL.SLICE written while active");
+    for (int i = 0; i < 200; i++) send(traffic(pool[below(100)], random32(), tick(below(2))), below(2));
+    for (int i = 0; i < 20; i++) send(traffic(random_host(3'd3), random32(), tick(below(2))));
+    settle();
+    disable_slice();
+    read_status(status);
+    if (status[STATUS_ACTIVE] || !status[STATUS_IDLE]) fail($sformatf("STATUS 0x%08x after disabling (Registers)", status));
+    enable_slice();
+    routed = 0;
+    for (int i = 0; i < 100; i++) send(traffic(random_host(3'd3), random32(), tick(below(2))));
+    for (int i = 0; i < 50; i++) send(traffic(pool[below(100)], random32(), tick(below(2))));
+    settle();
+    check_statistics("after the new settings took effect");
+    drain_and_check("registers");
+  endtask
+
+  // traffic that keeps the port busy, with reports flowing
+  bit [31:0] reset_pool[300];
+
+  task automatic reset_traffic(input int count, input bit [2:0] slice);
+    for (int i = 0; i < count; i++) send(traffic(reset_pool[below(300)], random32(), tick(below(2))), (below(5) == 0) ? 1 : 0);
+  endtask
+
+  task automatic make_parity(input int odd);
+    bit [31:0] data;
+    if ((apb_accesses % 2) != odd) apb_read(REG_ID, data);
+    if ((apb_accesses % 2) != odd) fail("bench: APB access count parity");
+  endtask
+
+  // a core reset alone, in mid-traffic and during APB accesses
+  task automatic test_core_reset();
+    settings_t settings;
+    bit [31:0] data;
+    bit [31:0] expected_gap;
+    bit [31:0] new_gap;
+    bit error;
+    bit abandoned;
+    int low_cycles[4] = '{12, 2, 5, 3};
+    longint first_after;
+
+    settings = base_settings(3'd4);
+    settings.bytes_threshold = 40'd20_000;
+    settings.syn_threshold = 16'd6;
+    configure(settings);
+    apb_write(REG_BEACON_GAP, 32'd2);
+    expected_gap = 32'd2;
+    timestamp = 48'h6000;
+    foreach (reset_pool[i]) reset_pool[i] = random_host(3'd4);
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 20;
+    idle_bound = 13;
+
+    for (int round = 0; round < 4; round++) begin
+      make_parity(round % 2);
+      note($sformatf("core reset %0d: %0d cycles low after %0d APB accesses", round, low_cycles[round], apb_accesses));
+      reset_traffic(2000, 3'd4);
+      wait_cycles(150 + below(100));
+      if (round == 2) begin
+        new_gap = 32'd3 + 32'(below(100));
+        fork
+          begin
+            apb_access(1'b1, REG_BEACON_GAP, new_gap, data, error, abandoned);
+            if (!error) begin
+              expected_gap = new_gap;
+              shadow[REG_BEACON_GAP >> 2] = new_gap;
+              trace_line($sformatf("CFG 0x%03x 0x%08x", REG_BEACON_GAP, new_gap));
+            end
+            note($sformatf("write in flight across the core reset answered with apb_pslverr = %0d", error));
+          end
+          begin
+            #(12.0 + real'(below(20)));
+            core_reset(low_cycles[round]);
+          end
+        join
+      end
+      else if (round == 3) begin
+        fork
+          begin
+            apb_access(1'b0, REG_ID, 32'h0, data, error, abandoned);
+            if (!error && data != ID_VALUE) fail($sformatf("ID read across a core reset returned 0x%08x without error (Core reset)", data));
+            if (error && data != 0) fail("read with apb_pslverr = 1 returned data (Core reset)");
+            note($sformatf("read in flight across the core reset answered with apb_pslverr = %0d", error));
+          end
+          begin
+            #(8.0 + real'(below(20)));
+            core_reset(low_cycles[round]);
+          end
+        join
+      end
+      else begin
+        core_reset(low_cycles[round]);
+      end
+
+      // the first cycle after rst_n rises: the walk answers with an error and changes nothing
+      apb_read(REG_CTRL, data, 1'b1);
+      apb_write(REG_BEACON_GAP, 32'h00AB_CDEF, 1'b1);
+      apb_read(REG_EPOCH, data, 1'b1);
+
+      // the first cycle after the walk: the waiting update goes in, the registers answer
+      wait (!in_core_sequence);
+      first_after = cycle;
+      wait (last_accept_cycle >= first_after - 1 || cycle > first_after + 2);
+      if (last_accept_cycle != first_after - 1 && last_accept_cycle != first_after)
+        fail($sformatf("the update offered when the walk ended was not taken in the first cycle of upd_ready (cycle %0d, last taken %0d) (Core reset)",
+                       first_after, last_accept_cycle));
+      apb_expect(REG_CTRL, 32'h0000_0401, "CTRL kept through a core reset");
+      apb_expect(REG_BEACON_GAP, expected_gap, "BEACON_GAP after a core reset");
+      wait_sent();
+      settle();
+      check_statistics($sformatf("after core reset %0d", round));
+    end
+    ready_mode = READY_HIGH;
+    drain_and_check("core_reset");
+  endtask
+
+  // an APB reset alone, in mid-traffic, during an access and right after a write that set ENABLE
+  task automatic test_apb_reset();
+    settings_t settings;
+    bit [31:0] data;
+    bit error;
+    bit abandoned;
+    longint accepted_before;
+    bit [15:0] epoch_before;
+
+    settings = base_settings(3'd3);
+    settings.bytes_threshold = 40'd20_000;
+    settings.syn_threshold = 16'd6;
+    configure(settings);
+    timestamp = 48'h7000;
+    foreach (reset_pool[i]) reset_pool[i] = random_host(3'd3);
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 20;
+    idle_bound = 13;
+
+    // mid-traffic, after an even number of accesses
+    make_parity(0);
+    reset_traffic(1500, 3'd3);
+    wait_cycles(200);
+    apb_reset(5);
+    apb_read(REG_CTRL, data);
+    if (data != 0) fail($sformatf("CTRL reads 0x%08x in the first access after an APB reset (APB reset)", data));
+    expect_registers_cleared("after an APB reset in mid-traffic");
+    wait_reports();
+    wait_idle();
+    apb_expect(REG_EPOCH, {16'h0, model.epoch_now}, "EPOCH kept through an APB reset");
+    apb_expect(REG_STATUS, 32'h0000_0014, "STATUS after an APB reset");
+    check_statistics("after an APB reset");
+    configure(settings);
+    wait_sent();
+    settle();
+
+    // during a write, after an odd number of accesses
+    make_parity(1);
+    reset_traffic(1000, 3'd3);
+    wait_cycles(100);
+    fork
+      begin
+        apb_access(1'b1, REG_SYN_THR, 32'h0000_1234, data, error, abandoned);
+        if (!abandoned) fail("bench: the write was expected to be cut by the APB reset");
+      end
+      begin
+        #(14.0 + real'(below(10)));
+        apb_reset(4);
+      end
+    join
+    apb_expect(REG_SYN_THR, 32'h0, "SYN_THR after an APB reset during its write");
+    expect_registers_cleared("after an APB reset during a write");
+    wait_reports();
+    configure(settings);
+    wait_sent();
+    settle();
+
+    // the shortest APB reset right after the write that set ENABLE, after odd and even counts
+    for (int round = 0; round < 2; round++) begin
+      disable_slice();
+      make_parity(round);
+      reset_traffic(600, 3'd3);
+      accepted_before = accepted_total;
+      enable_slice();
+      apb_reset(3);
+      apb_read(REG_CTRL, data);
+      if (data != 0) fail($sformatf("CTRL reads 0x%08x after the shortest APB reset, so the write that set ENABLE was replayed (APB reset)", data));
+      wait_cycles(400);
+      note($sformatf("shortest APB reset after ENABLE: %0d updates taken before the reset crossed", accepted_total - accepted_before));
+      expect_registers_cleared("after the shortest APB reset");
+      wait_reports();
+      configure(settings);
+      wait_sent();
+      settle();
+    end
+
+    // during a read
+    reset_traffic(600, 3'd3);
+    wait_cycles(50);
+    fork
+      begin
+        apb_access(1'b0, REG_ID, 32'h0, data, error, abandoned);
+      end
+      begin
+        #(24.0 + real'(below(10)));
+        apb_reset(3);
+      end
+    join
+    apb_expect(REG_ID, ID_VALUE, "ID in the first access after an APB reset during a read");
+    wait_reports();
+    configure(settings);
+    ready_mode = READY_HIGH;
+    drain_and_check("apb_reset");
+  endtask
+
+  // everything at once, with random settings per seed
+  task automatic test_random();
+    settings_t settings;
+    bit [31:0] pool[600];
+    bit [31:0] beacon_hosts[8];
+    bit [31:0] beacon_destinations[8];
+    bit [2:0] slice;
+    int pick;
+
+    slice = 3'(seed);
+    settings = base_settings(slice);
+    settings.epoch_shift = 6'd14;
+    for (int phase = 0; phase < 6; phase++) begin
+      if (phase % 3 == 0) begin
+        settings.beacon_shift = 6'(below(3));
+        settings.report_enable = 5'b00010 | 5'(below(32));
+        settings.bytes_threshold = 40'(20_000 + below(200_000));
+        settings.syn_threshold = 16'(2 + below(30));
+        settings.sketch_threshold = 24'h1C_0000 + 24'(below(24'h3_0000));
+        settings.streak_threshold = 8'(1 + below(6));
+        settings.tolerance_shift = 4'(below(5));
+        settings.beacon_gap = 24'(below(6));
+        settle();
+        configure(settings);
+      end
+      if (phase == 0) begin
+        timestamp = 48'h10_0000;
+        foreach (pool[i]) pool[i] = random_host(slice);
+        foreach (beacon_hosts[i]) begin
+          beacon_hosts[i] = random_host(slice);
+          beacon_destinations[i] = random32();
+        end
+      end
+      if (phase == 2 || phase == 4) begin
+        wait_sent();
+        wait_reports();
+        void'(timestamp_for_epoch(model.epoch_now + 16'd1, 14));
+      end
+      case (below(3))
+        0: ready_mode = READY_HIGH;
+        1: begin
+          ready_mode = READY_RANDOM;
+          ready_low_percent = 10 + below(30);
+        end
+        default: begin
+          ready_mode = READY_BURSTS;
+          burst_period = 30 + below(60);
+          burst_min = 1;
+          burst_max = 2 + below(12);
+        end
+      endcase
+      idle_bound = 14;
+      for (int i = 0; i < 1500; i++) begin
+        pick = below(100);
+        if (pick < 10) send(traffic(beacon_hosts[i % 8], beacon_destinations[i % 8], tick(1)), 0);
+        else if (pick < 15) send(traffic(random_host(3'(slice + 1 + below(7))), random32(), tick(0)), below(2));
+        else send(traffic(pool[below(600)], random32(), tick(below(2))), (below(10) < 7) ? 0 : below(4));
+      end
+    end
+    ready_mode = READY_HIGH;
+    drain_and_check("random");
+  endtask
+
+  initial begin : run
+    #0;
+    for (int k = 0; k < 12; k++) shadow[k] = 32'h0;
+    for (int i = 0; i < HOSTS; i++) index_report_cycle[i] = -1;
+    stimulus_state ^= longint'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    edge_state ^= longint'(seed) * 64'hC2B2_AE3D_27D4_EB4F;
+    check_hashes();
+    case (test_name)
+      "workload": watchdog_us = 400.0;
+      "epoch": watchdog_us = 400.0;
+      default: watchdog_us = 300.0;
+    endcase
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "same_key": test_same_key();
+      "bank_conflict": test_bank_conflict();
+      "evict_storm": test_evict_storm();
+      "holds": test_holds();
+      "epoch": test_epoch();
+      "thresholds": test_thresholds();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "random": test_random();
+      default: fail($sformatf("bench: unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
