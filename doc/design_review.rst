@@ -29,7 +29,7 @@ run that shows that it holds. Results are in the run records.
      - high
      - A register FIFO of eight entries between C7 and the macro, macro read first whenever it holds reports,
        reports in order.
-     - bench run ``storm`` (order, no loss, no idle port cycle with a waiting report, slots lost against stall
+     - bench run ``evict_storm`` (order, no loss, no idle port cycle with a waiting report, slots lost against stall
        cycles)
    * - DR3
      - A two-entry input buffer with a registered ``upd_ready`` gives accept, accept, idle (0.67 G updates/s),
@@ -42,14 +42,14 @@ run that shows that it holds. Results are in the run records.
        entry drains meanwhile while the bypass registers hold bubbles, so A's state goes stale.
      - high
      - Skip only when an operation at C3 or C4 has the key in that same cycle. Farther back, read the macro.
-     - bench run ``spacing`` (same-key pairs at spacings 1 to 6, with and without holds) and the pipeline model
+     - bench run ``same_key`` (same-key pairs at spacings 1 to 6, with and without holds) and the pipeline model
    * - DR5
      - A spare register between the macro output and the merge, or on the host-to-cardinality hop, makes a
        same-host write three updates back miss both the merge and the two-deep bypass.
      - high
      - Spare registers only between C1 and C2 or after C5. The bypass depth is an RTL parameter equal to the
        cycles from merge to window entry, and the pipeline model carries the same parameter.
-     - pipeline model at the RTL's spacing and its faulty variant, bench run ``spacing`` (same key three and
+     - pipeline model at the RTL's spacing and its faulty variant, bench run ``same_key`` (same key three and
        four apart in one bank)
    * - DR6
      - After an odd number of accesses both toggles rest at 1. A core reset alone clears the acknowledge, so the

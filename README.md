@@ -1,0 +1,52 @@
+# Martos-HBA
+
+Martos-HBA is one slice of the host behavior aggregator of a network detection appliance chip. It takes one
+per-packet flow update per cycle from the flow tracker, keeps six traffic counters, a HyperLogLog sketch of
+distinct destinations and a beacon detector for each of 1,024 hosts in its eighth of the source-address hash
+space, and sends host reports to the scoring engine. Software sets it up over APB. The block is signed off in
+ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM macros.
+
+The design is not signed off yet. What is open stands in `signoff/pending` with its figure.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 1.0 GHz | placed, ideal clocks: +17.9 ps WNS | flow through detailed placement, `runs/` |
+| standard cells | about 46,000 | 46,096 (window depth 5) | `make sizing`, `runs/sizing.rst` |
+| throughput on the sustained workload | 1,000 updates/us | 999.3 | `signoff run --only bench`, workload run |
+| latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | bench figure `latency_cycles` |
+| utilization at the start | 54% | 54.0% (327.5 x 204.7 um core) | floorplan stage |
+| SLVT share | at most 32% | 0.5% after placement | `make check-vt` |
+| routing layers | signals M1 to M7 | not routed yet | |
+| static IR drop | 3% per rail | not measured yet | |
+
+## Layout
+
+Not routed yet.
+
+## Use
+
+The test command is `make ci`, which `.ci/run` calls after `scripts/install.sh` has installed what it needs. It
+runs sign-off's lock, design and bench checks, the reference model's tests, the flow through placement with its
+constraint and floorplan checks, sign-off's early check on the placed database, and the project's own checks.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the checks above, about 15 minutes |
+| `make flow` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
+| `make sizing` | synthesis at every legal window depth |
+| `make model` | the Murphi models of the forwarding windows (needs rumur, `scripts/install.sh --model`) |
+| `make model-test` | the reference model's tests |
+| `make own-checks` | four-state run, cell count, SLVT share and the statistics proof |
+
+The project needs the `signoff` command installed on the machine, which is its sign-off, and the EDA tools that
+it drives (Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, SBY, KLayout) with the ASAP7 platform of
+OpenROAD-flow-scripts. `build/` is made by the build and never committed.
+
+## Documents
+
+- `doc/spec.rst`: the block specification, with the pipeline, forwarding rules, budgets, floorplan and clocking.
+- `doc/interface.rst`: ports, formats and registers, enough to verify from.
+- `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
+- `runs/`: the run records.
