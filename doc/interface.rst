@@ -326,6 +326,11 @@ Each update makes at most one report, and a sweep visit makes at most one. The r
    each of them is then reported.
 3. Otherwise no report.
 
+When the displacement's kind is disabled there is no displacement report, and the displaced host's owed kinds
+are dropped with it. A threshold at 0 is taken literally, so ``BYTES_THR`` or ``SYN_THR`` at 0 makes every host
+cross the traffic kind at its first update, ``STREAK_THR`` at 0 sets every beacon crossed flag, and ``SKETCH_THR``
+at 0 is never crossed.
+
 A threshold kind that was crossed while a displacement report took the update's place stays owed. It is reported
 by the host's next update, or carried by the host's own epoch or eviction report, whichever comes first. Note
 that thresholds are level conditions, so a kind that is enabled later is reported at the host's next update if
@@ -467,7 +472,7 @@ a read-only register is ignored without error. Fields not listed read 0.
    * - 0x02C
      - ``EPOCH``
      - RO
-     - current epoch ``E`` bits 15:0
+     - current epoch ``E`` bits 15:0, 0 until set
    * - 0x100 + 8k
      - ``STAT_LO`` k
      - RO
@@ -496,11 +501,11 @@ register is cleared by a core reset, and a read that gets an error copies nothin
    * - k
      - Statistic
    * - 0
-     - updates accepted
+     - updates accepted at the port, misrouted ones included
    * - 1
      - updates misrouted
    * - 2
-     - hosts evicted by another host
+     - hosts of the current epoch evicted by another host
    * - 3
      - eviction reports
    * - 4
