@@ -564,9 +564,9 @@ next cycle if ENABLE is set, and the slice runs with the settings it had.
 APB reset
 ~~~~~~~~~
 
-No access may be started while ``presetn`` is low. From the third rising edge of ``pclk`` at which ``presetn`` is
-low until the reset has passed the APB synchronizer, ``apb_pready`` and ``apb_pslverr`` are low, and an access
-in progress is abandoned. The read-write registers return to 0 after the reset has crossed into ``clk``, so ENABLE
+No access may be started while ``presetn`` is low. Let edge 0 be the first rising edge of ``pclk`` at which
+``presetn`` is low, as for the core reset. ``apb_pready`` and ``apb_pslverr`` are cleared at edge 3 and stay low
+until the reset has passed the APB synchronizer, and an access in progress is abandoned. The read-write registers return to 0 after the reset has crossed into ``clk``, so ENABLE
 clears and ``upd_ready`` falls, and the updates already accepted finish with the settings the datapath copied.
 Host state, statistics, the report queue and ``E`` are kept. The first access after ``presetn`` rises is served
 normally, and no access made before the reset is executed again.
