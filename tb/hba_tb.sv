@@ -118,6 +118,7 @@ module hba_tb;
 
   initial begin
     #1;
+    if (test_name == "workload" || test_name == "epoch") watchdog_us = 600.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish within %0.1f us", watchdog_us));
   end
@@ -182,7 +183,7 @@ module hba_tb;
   bit prev_rpt_valid = 1'b0;
   bit prev_rpt_ready = 1'b0;
   logic [255:0] prev_rpt_data = '0;
-  int idle_bound = 13;
+  longint last_take_cycle = -100;
   int latency_worst = -1;
   int latency_threshold_worst = -1;
   longint latency_samples = 0;
@@ -194,6 +195,32 @@ module hba_tb;
   longint sweep_start_accepted = 0;
   longint last_statistics[12];
   longint waits_seen = 0;
+  longint oldest_wait = 0;
+
+  // Report timing bounds. Without contention an update's report is offered 9 cycles after acceptance, and
+  // each hold cycle of the front end while the update waits adds one. The bench cannot see holds, so it
+  // bounds them. An update accepted behind a hold backlog has at most two buffer entries ahead of it, and at
+  // most four operations ahead of it before C3 (two buffer entries, C1 and C2). The window models bound the
+  // front end's own hold to three cycles in a row, so the update leaves C2 within five departures of at most
+  // four cycles each. A report hold needs three reports in the register FIFO, all ahead of the waiting
+  // report, so it cannot happen once the last report before it has been taken. While a sweep runs it may take
+  // one slot in 16 ahead of the update, three at most within the bound, each with its own holds.
+  localparam int LATENCY_LIMIT = 9;
+  localparam int BUFFER_AHEAD = 2;
+  localparam int FRONT_AHEAD = 4;
+  localparam int HOLD_RUN = 3;
+  localparam int WINDOW_MAX = 6;
+  localparam int WAIT_BOUND = LATENCY_LIMIT + BUFFER_AHEAD + HOLD_RUN * (FRONT_AHEAD + 1);
+  localparam int SWEEP_EXTRA = 3 * (1 + HOLD_RUN);
+
+  // An update meets no contention when every earlier operation has left C2, written its windows at the end
+  // of C5 and drained from them, and no report is queued. The last earlier update leaves C2 at most
+  // WAIT_BOUND - 7 cycles after its acceptance or after the last report hold, that is the last report taken.
+  localparam int QUIET_CYCLES = WAIT_BOUND - 7 + 3 + WINDOW_MAX;
+
+  // A sweep may run from the advancing update until a STATUS read that began after it shows IDLE.
+  bit sweep_may_run = 1'b0;
+  longint sweep_advance_cycle = -1;
 
   always @(posedge clk) begin : port_edge
     bit upd_taken;
@@ -219,8 +246,9 @@ module hba_tb;
     if (in_core_sequence && rst_n && core_rise < 0) core_rise = cycle;
     edge_number = in_core_sequence ? cycle - core_start : -1;
 
+    // The upd_ready flop is cleared at edge 3, so a transfer may still take place at edge 3.
     if (in_core_sequence && checking) begin
-      if (edge_number >= 3 && upd_ready) begin
+      if (edge_number >= 4 && upd_ready) begin
         if (core_rise >= 0 && cycle >= core_rise + WALK_CYCLES) begin
           walk_seen = cycle - core_rise;
           if (!enable_set_known && enable_clear_known)
@@ -231,31 +259,19 @@ module hba_tb;
           in_core_sequence = 1'b0;
         end
         else if (core_rise < 0) begin
-          fail($sformatf("upd_ready high at edge %0d of a core reset, expected low from edge 3 on (Core reset)", edge_number));
+          fail($sformatf("upd_ready high at edge %0d of a core reset, expected low after edge 3 (Core reset)", edge_number));
         end
         else begin
           fail($sformatf("upd_ready high %0d cycles after rst_n rose, during the 256-cycle table walk (Core reset)", cycle - core_rise));
         end
       end
-      if (in_core_sequence && edge_number >= 4 && rpt_valid)
-        fail($sformatf("rpt_valid high at edge %0d of a core reset or during the walk, expected low from edge 4 on (Core reset)", edge_number));
+      if (in_core_sequence && edge_number >= 5 && rpt_valid)
+        fail($sformatf("rpt_valid high at edge %0d of a core reset or during the walk, expected low after edge 4 (Core reset)", edge_number));
       if (in_core_sequence && core_rise >= 0 && cycle > core_rise + WALK_CYCLES + WALK_SLACK) begin
         if (enable_set_known)
           fail($sformatf("upd_ready still low %0d cycles after rst_n rose with ENABLE set (Core reset)", cycle - core_rise));
         in_core_sequence = 1'b0;
       end
-    end
-
-    // the core state is gone from edge 4 on; the configuration stays
-    if (in_core_sequence && edge_number == 4 && !core_cleared) begin
-      model.core_reset();
-      model.copy = settings_from_registers();
-      core_cleared = 1'b1;
-      trace_line("RESET core 0");
-    end
-    if (core_cleared && core_rise >= 0 && !core_rise_traced) begin
-      trace_line("RESET core 1");
-      core_rise_traced = 1'b1;
     end
 
     // offers seen at the report port
@@ -273,9 +289,10 @@ module hba_tb;
                        describe_report(prev_rpt_data), describe_report(rpt_data)));
     end
 
-    // reports taken
+    // reports taken, up to and including edge 4 of a core reset
     if (checking && rpt_taken) begin
       reports_total++;
+      last_take_cycle = cycle;
       trace_line($sformatf("RPT %0d %064h", cycle, rpt_data));
       if (!model.take_report(rpt_data))
         fail($sformatf("report not owed at this point (Thresholds and reports, Report format, Epochs)\n  taken    %s%s",
@@ -289,21 +306,47 @@ module hba_tb;
         latency_samples++;
         if (latency > latency_worst) latency_worst = latency;
         if (rpt_data[1:0] == 2'b00 && latency > latency_threshold_worst) latency_threshold_worst = latency;
-        if (latency > 9)
-          fail($sformatf("report offered %0d cycles after its update was accepted with the queue empty, at most 9 allowed (Report format)", latency));
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("report offered %0d cycles after its update was accepted without contention, at most 9 allowed (Report format)", latency));
       end
     end
 
-    // no idle port while a report waits
-    if (checking && !in_core_sequence && idle_bound > 0 && rpt_ready && !rpt_valid && model.expected.size() > 0) begin
-      if (cycle - model.expected[0].accept_cycle >= idle_bound)
-        fail($sformatf("rpt_valid low with rpt_ready high while the report of the update accepted at cycle %0d waits (Report format)\n  owed %s",
-                       model.expected[0].accept_cycle, describe_report(model.expected[0].data)));
+    // the core state is gone from edge 4 on; the configuration stays
+    if (in_core_sequence && edge_number == 4 && !core_cleared) begin
+      model.core_reset();
+      model.copy = settings_from_registers();
+      core_cleared = 1'b1;
+      sweep_may_run = 1'b0;
+      sweeps_seen = 0;
+      trace_line("RESET core 0");
+    end
+    if (core_cleared && core_rise >= 0 && !core_rise_traced) begin
+      trace_line("RESET core 1");
+      core_rise_traced = 1'b1;
     end
 
-    // updates taken
+    // no idle port while a report waits
+    // A report raced by the sweep may come at the sweep's place instead, so the first one bound to its
+    // update's place is judged.
+    if (checking && !in_core_sequence && rpt_ready && !rpt_valid) begin
+      int first;
+      longint since;
+      first = -1;
+      for (int q = 0; q < model.expected.size() && first < 0; q++) begin
+        if (model.expected[q].floating_index < 0) first = q;
+      end
+      if (first >= 0) begin
+        since = (model.expected[first].accept_cycle > last_take_cycle) ? model.expected[first].accept_cycle : last_take_cycle;
+        if (cycle - since > oldest_wait) oldest_wait = cycle - since;
+        if (cycle - since >= longint'(WAIT_BOUND + (sweep_may_run ? SWEEP_EXTRA : 0)))
+          fail($sformatf("rpt_valid low with rpt_ready high %0d cycles after the update accepted at cycle %0d, with the last report taken at cycle %0d; no hold explains a report that late (Report format)\n  owed %s",
+                         cycle - since, model.expected[first].accept_cycle, last_take_cycle, describe_report(model.expected[first].data)));
+      end
+    end
+
+    // updates taken; the ones taken up to edge 3 of a core reset are discarded
     if (checking && upd_taken) begin
-      if (in_core_sequence && edge_number >= 0 && edge_number <= 2) begin
+      if (in_core_sequence && edge_number >= 0 && edge_number <= 3) begin
         discarded_total++;
         trace_line($sformatf("UPD %0d %064h", cycle, upd_data));
       end
@@ -316,8 +359,11 @@ module hba_tb;
         if (model.sweeps_started != sweeps_seen) begin
           sweeps_seen = model.sweeps_started;
           sweep_start_accepted = accepted_total;
+          sweep_may_run = 1'b1;
+          sweep_advance_cycle = cycle;
         end
-        if (owed_before == 0 && model.expected.size() > 0 && model.pending_count == 0 && cycle - last_accept_cycle >= 12)
+        if (owed_before == 0 && model.expected.size() > 0 && !sweep_may_run && cycle - last_accept_cycle >= QUIET_CYCLES &&
+            cycle - last_take_cycle >= QUIET_CYCLES)
           model.expected[model.expected.size() - 1].qualified = 1'b1;
         last_accept_cycle = cycle;
         if (measuring) begin
@@ -395,20 +441,38 @@ module hba_tb;
   end
 
   // APB side checks
+  // Edge 0 is the first rising edge of pclk with presetn low. The outputs are cleared at edge 3, so every
+  // sample from edge 4 on is low while presetn is low, and in the first two samples after it rises as well,
+  // since the reset has not yet passed the synchronizer then.
   bit apb_checking = 1'b0;
   int apb_reset_edges = 0;
+  int apb_release_edges = 0;
+  int apb_last_reset_edges = 0;
+  longint pclk_edges = 0;
+  longint apb_release_edge = -100;
   longint apb_accesses = 0;
   longint apb_wait_total = 0;
   int apb_wait_worst = 0;
 
   always @(posedge pclk) begin : apb_edge
+    pclk_edges++;
     if (!presetn) begin
       apb_reset_edges++;
-      if (apb_checking && apb_reset_edges >= 3 && (apb_pready || apb_pslverr))
-        fail("apb_pready or apb_pslverr high while presetn is low (APB reset)");
+      apb_release_edges = 0;
+      if (apb_checking && apb_reset_edges >= 5 && (apb_pready || apb_pslverr))
+        fail($sformatf("apb_pready or apb_pslverr high at edge %0d of an APB reset, expected low after edge 3 (APB reset)", apb_reset_edges - 1));
     end
     else begin
+      if (apb_reset_edges > 0) begin
+        apb_last_reset_edges = apb_reset_edges;
+        apb_release_edge = pclk_edges;
+      end
       apb_reset_edges = 0;
+      if (apb_release_edges < 1000) apb_release_edges++;
+      if (apb_checking && apb_last_reset_edges > 0 && apb_release_edges <= 2 && apb_last_reset_edges + apb_release_edges >= 5 &&
+          (apb_pready || apb_pslverr))
+        fail($sformatf("apb_pready or apb_pslverr high at edge %0d of an APB reset, %0d after presetn rose, before the reset has passed its synchronizer (APB reset)",
+                       apb_last_reset_edges + apb_release_edges - 1, apb_release_edges));
       if (apb_psel && apb_penable && apb_pready) apb_accesses++;
     end
   end
@@ -418,9 +482,14 @@ module hba_tb;
 
   // Inputs change 1 ns after a pclk edge and outputs are sampled at the falling edge, so that neither meets the
   // edge at which the slave's flops take them.
+  // An access takes 5 pclk cycles from the edge that starts its setup phase to the edge that ends it, and 7
+  // when the setup phase falls in the last cycles of an APB reset. The setup phase that starts at the first
+  // edge after presetn rises is one of those, and one starting three edges later or more is not.
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit error, output bit abandoned);
     int waits;
+    longint setup_edge;
+    longint cycles;
     rdata = '0;
     error = 1'b0;
     abandoned = 1'b0;
@@ -433,6 +502,7 @@ module hba_tb;
       apb_busy = 1'b0;
       return;
     end
+    setup_edge = pclk_edges;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -464,6 +534,22 @@ module hba_tb;
       end
       apb_wait_total += waits;
       if (waits > apb_wait_worst) apb_wait_worst = waits;
+    end
+    if (!abandoned) begin
+      cycles = pclk_edges - setup_edge;
+      if (setup_edge <= apb_release_edge) begin
+        if (cycles != 7)
+          fail($sformatf("access to 0x%03x set up at the first edge after presetn rose took %0d pclk cycles, expected 7 (APB)", address, cycles));
+      end
+      else if (setup_edge >= apb_release_edge + 3) begin
+        if (cycles != 5)
+          fail($sformatf("access to 0x%03x took %0d pclk cycles, expected 5 (APB)", address, cycles));
+      end
+      else if (cycles < 5 || cycles > 7) begin
+        fail($sformatf("access to 0x%03x set up just after an APB reset took %0d pclk cycles, expected 5 to 7 (APB)", address, cycles));
+      end
+      if (write && rdata != 0)
+        fail($sformatf("write of 0x%08x to 0x%03x returned read data 0x%08x, expected 0 (APB)", wdata, address, rdata));
     end
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -513,10 +599,12 @@ module hba_tb;
     bit [31:0] previous;
     clear_before = enable_clear_known;
     previous = shadow[REG_CTRL >> 2];
+    // The datapath copy follows the registers only while the slice is disabled and idle, so only the write
+    // that sets ENABLE from clear brings new settings, and the model takes them before the first update.
     if (address == REG_CTRL && data[0]) begin
       if (!previous[0] && data[10:8] != previous[10:8])
         fail("bench: a write that sets ENABLE must not also change SLICE");
-      if (!expect_error) begin
+      if (!expect_error && !previous[0]) begin
         shadow[REG_CTRL >> 2] = data & register_mask(REG_CTRL);
         model.copy = settings_from_registers();
         shadow[REG_CTRL >> 2] = previous;
@@ -559,8 +647,16 @@ module hba_tb;
       fail($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x (Registers)", what, address, data, expected));
   endtask
 
+  // STATUS has no bit 0 and nothing above EPOCH_VALID. A read that began after the advancing update and
+  // finds the slice idle shows that the sweep has ended.
   task automatic read_status(output bit [31:0] status);
+    longint started;
+    started = cycle;
     apb_read(REG_STATUS, status);
+    if (status[0] || status[31:5] != 0)
+      fail($sformatf("STATUS reads 0x%08x, with bits that are not listed set (Registers)", status));
+    if (sweep_may_run && started > sweep_advance_cycle && status[STATUS_IDLE] && !status[STATUS_SWEEP])
+      sweep_may_run = 1'b0;
   endtask
 
   task automatic wait_idle(input int polls = 400);
@@ -711,9 +807,6 @@ module hba_tb;
   endtask
 
   // statistics against the model
-  string accepted_reading = "";
-  string evictions_reading = "";
-
   task automatic check_statistics(input string label);
     bit [31:0] low;
     bit [31:0] high;
@@ -724,27 +817,17 @@ module hba_tb;
       if (high != 0) fail($sformatf("%s: STAT_HI %0d reads 0x%08x, expected 0 (Statistics)", label, k, high));
       value[k] = longint'(low);
     end
-    if (value[STAT_ACCEPTED] == model.stat[STAT_ACCEPTED] && value[STAT_ACCEPTED] != model.accepted_all) begin
-      if (accepted_reading == "all") fail($sformatf("%s: STAT 0 counts misrouted updates only some of the time", label));
-      accepted_reading = "routed";
-    end
-    else if (value[STAT_ACCEPTED] == model.accepted_all && value[STAT_ACCEPTED] != model.stat[STAT_ACCEPTED]) begin
-      if (accepted_reading == "routed") fail($sformatf("%s: STAT 0 counts misrouted updates only some of the time", label));
-      accepted_reading = "all";
-    end
-    else if (value[STAT_ACCEPTED] != model.stat[STAT_ACCEPTED]) begin
-      fail($sformatf("%s: STAT 0 (updates accepted) is %0d, expected %0d, or %0d counting misrouted ones (Statistics)",
-                     label, value[STAT_ACCEPTED], model.stat[STAT_ACCEPTED], model.accepted_all));
-    end
+    // A misrouted update is taken at the port, so it counts as accepted as well as misrouted. A host of an
+    // older epoch that another host displaces ends with an epoch report, as it would by the sweep, and is not
+    // counted as evicted.
+    if (value[STAT_ACCEPTED] != model.accepted_all)
+      fail($sformatf("%s: STAT 0 (updates accepted) is %0d, expected %0d, of which %0d misrouted (Statistics)",
+                     label, value[STAT_ACCEPTED], model.accepted_all, model.stat[STAT_MISROUTED]));
     if (value[STAT_MISROUTED] != model.stat[STAT_MISROUTED])
       fail($sformatf("%s: STAT 1 (misrouted) is %0d, expected %0d (Statistics)", label, value[STAT_MISROUTED], model.stat[STAT_MISROUTED]));
-    if (value[STAT_EVICTIONS] < model.stat[STAT_EVICTIONS] ||
-        value[STAT_EVICTIONS] > model.stat[STAT_EVICTIONS] + model.evictions_other_epoch)
-      fail($sformatf("%s: STAT 2 (evictions) is %0d, expected %0d, or up to %0d more counting hosts of older epochs (Statistics)",
+    if (value[STAT_EVICTIONS] != model.stat[STAT_EVICTIONS])
+      fail($sformatf("%s: STAT 2 (evictions) is %0d, expected %0d, not counting %0d hosts of older epochs displaced by another host (Statistics)",
                      label, value[STAT_EVICTIONS], model.stat[STAT_EVICTIONS], model.evictions_other_epoch));
-    if (model.evictions_other_epoch > 0 && value[STAT_EVICTIONS] == model.stat[STAT_EVICTIONS]) evictions_reading = "current epoch only";
-    if (model.evictions_other_epoch > 0 && value[STAT_EVICTIONS] == model.stat[STAT_EVICTIONS] + model.evictions_other_epoch)
-      evictions_reading = "older epochs too";
     for (int k = STAT_EVICT_REPORTS; k <= STAT_BEACON; k++) begin
       if (value[k] != model.stat[k])
         fail($sformatf("%s: STAT %0d (reports by kind) is %0d, expected %0d (Statistics)", label, k, value[k], model.stat[k]));
@@ -793,7 +876,6 @@ module hba_tb;
     int polls;
     settings_t settings;
     ready_mode = READY_HIGH;
-    idle_bound = 13;
     settle();
     settings = settings_from_registers();
     if (!settings.report_enable[KIND_EPOCH] || !enable_set_known) begin
@@ -823,8 +905,8 @@ module hba_tb;
       apb_expect(REG_EPOCH, {16'h0, model.epoch_now}, {label, " EPOCH"});
     end
     read_status(status);
-    if (status[STATUS_EPOCH_VALID] != model.epoch_valid || !status[STATUS_IDLE] || status[STATUS_WALK] || status[STATUS_SWEEP])
-      fail($sformatf("%s: STATUS 0x%08x at rest, expected IDLE set, WALK and SWEEP clear, EPOCH_VALID %0d (Registers)",
+    if (status[STATUS_EPOCH_VALID] != model.epoch_valid || !status[STATUS_IDLE] || status[STATUS_SWEEP])
+      fail($sformatf("%s: STATUS 0x%08x at rest, expected IDLE set, SWEEP clear, EPOCH_VALID %0d (Registers)",
                      label, status, model.epoch_valid));
     check_statistics(label);
   endtask
@@ -902,8 +984,8 @@ module hba_tb;
       fail($sformatf("%0d reports still owed at the end (Thresholds and reports)", model.expected.size() + model.pending_count));
     note($sformatf("%0d updates accepted (%0d discarded by resets), %0d reports taken, %0d APB wait cycles worst",
                    accepted_total, discarded_total, reports_total, apb_wait_worst));
-    if (accepted_reading != "") note($sformatf("STAT 0 reading: counts %s updates", accepted_reading));
-    if (evictions_reading != "") note($sformatf("STAT 2 reading: counts evictions of hosts of %s", evictions_reading));
+    note($sformatf("longest idle report port while a report was owed: %0d cycles after its update or the last report taken, bound %0d (%0d while a sweep runs); %0d reports timed without contention, worst %0d cycles",
+                   oldest_wait, WAIT_BOUND, WAIT_BOUND + SWEEP_EXTRA, latency_samples, latency_worst));
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
@@ -990,7 +1072,6 @@ module hba_tb;
     foreach (warm[i]) warm[i] = random_host(3'd3);
     foreach (cold[i]) cold[i] = random_host(3'd3);
 
-    idle_bound = 13;
     start_measure();
     for (int n = 0; n < COUNT; n++) begin
       pick = below(100);
@@ -1022,6 +1103,89 @@ module hba_tb;
     drain_and_check("workload");
   endtask
 
+  // One trace of the window models' counterexamples, entered from a quiet pipeline so that it reaches C2
+  // cycle for cycle. Capitals are hosts of one bank, A and B as in the traces, lower case letters are hosts of
+  // the other banks and a dash is a cycle without an update. Every update of a host changes its counters and
+  // its sketch and names a new destination, and each host is evicted afterwards, so its report shows whether
+  // every update was applied, and the last one last.
+  task automatic window_case(input string pattern);
+    bit [31:0] host_of[26];
+    bit [31:0] other_of[26];
+    bit used[26];
+    bit [31:0] hash;
+    int bank;
+    int letter;
+    int gap;
+    int count;
+
+    settle();
+    bank = below(4);
+    for (int k = 0; k < 26; k++) begin
+      used[k] = 1'b0;
+      hash = {3'd1, 29'(random32())};
+      hash[1:0] = 2'(bank);
+      hash[9:2] = 8'(k * 9 + below(9));
+      host_of[k] = source_inverse.address_of(hash);
+      hash[1:0] = 2'((bank + 1 + k % 3) % 4);
+      other_of[k] = source_inverse.address_of(hash);
+    end
+    gap = 0;
+    count = 0;
+    foreach (pattern[i]) begin
+      if (pattern[i] == "-") begin
+        gap++;
+        continue;
+      end
+      if (pattern[i] >= "A" && pattern[i] <= "Z") begin
+        letter = pattern[i] - "A";
+        used[letter] = 1'b1;
+        send(make_update(host_of[letter], destination_for(below(64), 1 + count % 15), 32'(100 * (count + 1)), 16'(count + 1),
+                         (count % 2) ? 8'h02 : 8'h14, 16'(80 + 1000 * (count % 2)), tick(1)), gap);
+      end
+      else begin
+        letter = pattern[i] - "a";
+        send(traffic(other_of[letter], random32(), tick(1)), gap);
+      end
+      gap = 0;
+      count++;
+    end
+    wait_sent();
+    repeat (gap) @(posedge clk);
+    settle();
+    for (int k = 0; k < 26; k++) begin
+      if (used[k]) send(traffic(host_at(3'd1, model.index_of(host_of[k]), 19'(random32())), random32(), tick(1)), 4);
+    end
+    settle();
+  endtask
+
+  // A steady beat, then one contact off the beat by the tolerance or by one more, early or late, so that
+  // every bit of the tolerance decides whether the streak goes on. The host is evicted afterwards, and its
+  // report shows the streak.
+  task automatic beacon_boundary(input int beat, input int shift, input int spacing);
+    bit [31:0] host;
+    bit [31:0] destination;
+    int tolerance;
+    int step;
+    tolerance = beat >> shift;
+    for (int variant = 0; variant < 4; variant++) begin
+      settle();
+      host = random_host(3'd1);
+      destination = random32();
+      send(make_update(host, destination, 32'd64, 16'd1, 8'h10, 16'd443, tick(1)));
+      for (int i = 0; i < 3; i++) send(make_update(host, destination, 32'd64, 16'd1, 8'h10, 16'd443, tick(beat)), spacing);
+      case (variant)
+        0: step = beat + tolerance;
+        1: step = beat + tolerance + 1;
+        2: step = beat - tolerance;
+        default: step = beat - tolerance - 1;
+      endcase
+      send(make_update(host, destination, 32'd64, 16'd1, 8'h10, 16'd443, tick(step)), spacing);
+      send(make_update(host, destination, 32'd64, 16'd1, 8'h10, 16'd443, tick(beat)), spacing);
+      settle();
+      send(traffic(host_at(3'd1, model.index_of(host), 19'(random32())), random32(), tick(1)), 4);
+    end
+  endtask
+
   // same host and same key at every spacing, with and without holds between
   task automatic test_same_key();
     settings_t settings;
@@ -1033,6 +1197,7 @@ module hba_tb;
     int index;
     int register_index;
     int lengths[3] = '{2, 8, 40};
+    int beats[4] = '{32'h2D28, 32'h52D0, 32'h2D_2D28, 32'h52_D2D0};
 
     settings = base_settings(3'd1);
     settings.bytes_threshold = 40'h80_0000_0000;
@@ -1043,7 +1208,24 @@ module hba_tb;
     settings.beacon_gap = 24'd0;
     configure(settings);
     timestamp = 48'h1000;
-    idle_bound = 9;
+
+    // the window models' counterexamples
+    window_case("A---A");
+    window_case("A---A-");
+    window_case("A--A");
+    window_case("AAA-BA");
+    window_case("CDEAAA-BA");
+    window_case("CDEFAB-A--A");
+
+    // a host's update followed at once by the drain of its bank, then a read of the drained word
+    window_case("Axyzxy-A");
+    window_case("Axyzxyzxy-A");
+
+    // beacon tolerance at its boundary, with the tolerance bits set in one beat and clear in the other
+    foreach (beats[b]) begin
+      beacon_boundary(beats[b], 3, 0);
+      beacon_boundary(beats[b], 3, 5);
+    end
 
     // one host back to back never waits
     foreach (lengths[l]) begin
@@ -1138,14 +1320,22 @@ module hba_tb;
       send(traffic(first, destination_for(register_index, 5), tick(1)));
     end
 
-    // counters saturate
+    // every counter saturates, the 16-bit ones after 65,535 updates
     settle();
     first = random_host(3'd1);
     no_wait_reason = "a saturating stream to one host waited (Throughput and ordering)";
     no_wait_watch = 1'b1;
-    for (int i = 0; i < 300; i++) send(make_update(first, random32(), 32'hFFFF_FFFF, 16'hFFFF, 8'h06, 16'd80, tick(1)));
+    for (int i = 0; i < 65_600; i++) send(make_update(first, random32(), 32'hFFFF_FFFF, 16'hFFFF, 8'h06, 16'd80, tick(1)));
     wait_sent();
     no_wait_watch = 1'b0;
+
+    // the beacon streak saturates at 255, back to back and at a spacing
+    for (int spacing = 0; spacing <= 3; spacing += 3) begin
+      settle();
+      second = random_host(3'd1);
+      destination = random32();
+      for (int i = 0; i < 260; i++) send(make_update(second, destination, 32'd64, 16'd1, 8'h10, 16'd443, tick(7)), spacing);
+    end
     drain_and_check("same_key");
   endtask
 
@@ -1154,6 +1344,11 @@ module hba_tb;
     settings_t settings;
     bit [31:0] pool[32];
     bit [31:0] pair[20][2];
+    bit [31:0] beat_destination[5];
+    host_t predicted;
+    bit [255:0] data;
+    int interval;
+    int tolerance;
     int current_host[20];
     int slot;
     bit [31:0] hash;
@@ -1163,7 +1358,6 @@ module hba_tb;
     settings.syn_threshold = 16'd10;
     configure(settings);
     timestamp = 48'h2000;
-    idle_bound = 13;
 
     // distinct hosts in one bank
     start_measure();
@@ -1184,6 +1378,63 @@ module hba_tb;
     start_measure();
     for (int i = 0; i < 120; i++) send(traffic(pool[i % 2], random32(), tick(below(2))));
     expect_half_rate("bank 3, two hosts alternating");
+
+    // three to five hosts of one bank in turn, each to its own destination at a steady beat, so that each
+    // beacon record is merged from the youngest of several window entries of its index
+    for (int count = 3; count <= 5; count++) begin
+      settle();
+      for (int i = 0; i < count; i++) begin
+        pool[i] = host_in_bank(3'd7, 1);
+        beat_destination[i] = random32();
+      end
+      for (int i = 0; i < 30 * count; i++)
+        send(make_update(pool[i % count], beat_destination[i % count], 32'd100, 16'd1, 8'h10, 16'd443, tick(1)));
+    end
+
+    // the same at an uneven beat, now and then to another destination, so that the records merged from
+    // several window entries differ in every field
+    for (int round = 0; round < 12; round++) begin
+      settle();
+      for (int i = 0; i < 3 + round % 3; i++) begin
+        pool[i] = host_in_bank(3'd7, round % 4);
+        beat_destination[i] = random32();
+      end
+      for (int i = 0; i < 40 * (3 + round % 3); i++) begin
+        slot = i % (3 + round % 3);
+        send(make_update(pool[slot], (below(8) == 0) ? random32() : beat_destination[slot], 32'd100, 16'd1, 8'h10, 16'd443,
+                         tick((below(16) == 0) ? 2000 + below(4000) : 150 + below(100))));
+      end
+    end
+
+    // One host of a bank among others, each contact off its mean by exactly the tolerance, or by one more at
+    // every fifth, so that every bit of the merged mean and deviation decides the streak. Two other hosts of
+    // the bank keep it read, so that the host's recent records wait in the window together, and hosts of other
+    // banks drain early and move those records to every pair of window places.
+    for (int round = 0; round < 8; round++) begin
+      settle();
+      pool[0] = host_in_bank(3'd7, round % 4);
+      for (int i = 1; i < 3; i++) begin
+        do pool[i] = host_in_bank(3'd7, round % 4);
+        while (model.index_of(pool[i]) == model.index_of(pool[0]));
+      end
+      beat_destination[0] = random32();
+      predicted = '0;
+      for (int k = 0; k < 60; k++) begin
+        if (k == 0) interval = 0;
+        else if (k == 1) interval = 3000 + below(1000);
+        else begin
+          tolerance = int'(predicted.mean >> model.copy.tolerance_shift) + int'(predicted.deviation);
+          interval = int'(predicted.mean) + ((k % 5 == 4) ? tolerance + 1 : tolerance);
+        end
+        data = make_update(pool[0], beat_destination[0], 32'd100, 16'd1, 8'h10, 16'd443, tick(interval));
+        model.apply_update(predicted, data, k == 0);
+        send(data);
+        for (int i = 0; i < 2 + below(2); i++) begin
+          if (below(3) == 0) send(traffic(host_in_bank(3'd7, (round + 1 + below(3)) % 4), random32(), tick(0)));
+          else send(traffic(pool[1 + below(2)], random32(), tick(0)));
+        end
+      end
+    end
 
     // a skewed mix, mostly one bank
     settle();
@@ -1244,7 +1495,6 @@ module hba_tb;
     second = host_at(3'd2, index, 19'(random32()));
     send(traffic(first, random32(), tick(1)));
     settle();
-    idle_bound = 9;
     ready_mode = READY_BURSTS;
     burst_period = 60;
     burst_min = 1;
@@ -1281,7 +1531,6 @@ module hba_tb;
       send(traffic(set_one[i], random32(), tick(below(2))));
     end
     settle();
-    idle_bound = 13;
     ready_mode = READY_BURSTS;
     burst_period = 50;
     start_measure();
@@ -1319,7 +1568,11 @@ module hba_tb;
     settings.streak_threshold = 8'd3;
     configure(settings);
     timestamp = 48'h4000;
-    idle_bound = 13;
+
+    // address 0 hashes to index 0 of slice 0, whose entry the walk has left invalid in epoch 0
+    send(make_update(32'h0, random32(), 32'd700, 16'd2, 8'h02, 16'd25, tick(1)));
+    send(make_update(32'h0, random32(), 32'd700, 16'd2, 8'h02, 16'd25, tick(1)), 8);
+    settle();
 
     // window holds: forty hosts of one bank, repeats close together
     for (int i = 0; i < 40; i++) pool[i] = host_in_bank(3'd0, 1);
@@ -1354,6 +1607,9 @@ module hba_tb;
     note($sformatf("report-space hold: %0d updates taken during 400 cycles of rpt_ready low", accepted_total - accepted_before));
     if (accepted_total - accepted_before > 160)
       fail($sformatf("%0d updates, each owing a report, were taken while no report could leave; the queue holds 64 plus registers (Report format)",
+                     accepted_total - accepted_before));
+    if (accepted_total - accepted_before < 64)
+      fail($sformatf("only %0d updates, each owing a report, were taken while no report could leave; the queue holds 64 in its memory plus registers (Report format)",
                      accepted_total - accepted_before));
     ready_mode = READY_HIGH;
     settle();
@@ -1439,7 +1695,6 @@ module hba_tb;
     configure(settings);
     epoch_base = 16'hFFF0;
     timestamp = 48'(epoch_base) << 12;
-    idle_bound = 13;
 
     // pools that leave the top indices to the sweep alone
     foreach (old_pool[i]) begin
@@ -1538,21 +1793,63 @@ module hba_tb;
     settle();
     apb_expect(REG_EPOCH, 32'h0000_0003, "EPOCH after the wrap");
 
-    // an epoch more than half the range ahead counts as older and changes nothing
+    // an epoch more than half the range ahead counts as older and changes nothing, in each buffer entry
     source = host_at(3'd5, 800, 19'(random32()));
     send(traffic(source, random32(), timestamp_for_epoch(16'h0003 + 16'd40000, 12)));
+    for (int i = 0; i < 5; i++) send(traffic(random_host(3'd5), random32(), tick(1)));
     settle();
-    apb_expect(REG_EPOCH, 32'h0000_0003, "EPOCH after an update of an older epoch");
+    apb_expect(REG_EPOCH, 32'h0000_0003, "EPOCH after updates of an older epoch");
     send(traffic(source, random32(), timestamp_for_epoch(16'h0003, 12)));
+    settle();
+
+    // A host swept out keeps its tag in the invalid entry. After four advances the epoch comes round to the
+    // host's own, and its next update must still find the entry invalid and start afresh.
+    source = host_at(3'd5, 600, 19'(random32()));
+    send(traffic(source, random32(), tick(1)));
+    settle();
+    for (int step = 1; step <= 4; step++) begin
+      send(traffic(host_at(3'd5, 100 + step, 19'(random32())), random32(),
+                   timestamp_for_epoch(16'h0003 + 16'(step * 16384), 12)));
+      settle();
+    end
+    apb_expect(REG_EPOCH, 32'h0000_0003, "EPOCH after four advances round the range");
+    send(traffic(source, random32(), tick(1)));
     settle();
     drain_and_check("epoch");
   endtask
 
-  // threshold reports of every kind, owed kinds, enables
+  // Updates far enough apart that each meets an idle pipeline, so their reports are timed.
   task automatic sparse(input bit [255:0] data);
-    send(data, 14);
+    send(data, QUIET_CYCLES + 12);
   endtask
 
+  // A host whose bytes reach the threshold exactly. The update before the crossing leaves them one below, and
+  // the crossing update brings them to the threshold, so every bit of the comparison decides the report.
+  task automatic bytes_boundary(input bit [39:0] threshold);
+    bit [31:0] host;
+    bit [39:0] left;
+    bit [31:0] last_step;
+    host = random_host(3'd6);
+    last_step = 32'(1 + below(65_536));
+    left = threshold - 40'd1 - 40'(last_step);
+    while (left > 40'hFFFF_FFFF) begin
+      send(make_update(host, random32(), 32'hFFFF_FFFF, 16'd1, 8'h10, 16'd443, tick(1)));
+      left -= 40'hFFFF_FFFF;
+    end
+    if (left != 0) sparse(make_update(host, random32(), 32'(left), 16'd1, 8'h10, 16'd443, tick(1)));
+    sparse(make_update(host, random32(), last_step, 16'd1, 8'h10, 16'd443, tick(1)));
+    for (int i = 0; i < 2; i++) sparse(make_update(host, random32(), 32'd1, 16'd1, 8'h10, 16'd443, tick(1)));
+  endtask
+
+  // the same for SYN without ACK
+  task automatic syn_boundary(input int threshold);
+    bit [31:0] host;
+    host = random_host(3'd6);
+    for (int i = 0; i < threshold - 2; i++) send(make_update(host, random32(), 32'd1, 16'd1, 8'h02, 16'd443, tick(1)));
+    for (int i = 0; i < 3; i++) sparse(make_update(host, random32(), 32'd1, 16'd1, 8'h02, 16'd443, tick(1)));
+  endtask
+
+  // threshold reports of every kind, owed kinds, enables
   task automatic test_thresholds();
     settings_t settings;
     bit [31:0] host_a;
@@ -1564,6 +1861,8 @@ module hba_tb;
     bit [31:0] host_g;
     bit [31:0] beacon_destination;
     int index;
+    bit [39:0] bytes_patterns[3] = '{40'h5A_5A5A_5A5A, 40'hA5_A5A5_A5A5, 40'h00_00B7_1B00};
+    int syn_patterns[2] = '{32'h2A5, 32'h15A};
 
     settings = base_settings(3'd6);
     settings.epoch_shift = 6'd20;
@@ -1575,7 +1874,6 @@ module hba_tb;
     settings.beacon_gap = 24'd10;
     configure(settings);
     timestamp = 48'h10_0000;
-    idle_bound = 9;
 
     // traffic by bytes: the fifth update crosses
     host_a = random_host(3'd6);
@@ -1605,8 +1903,8 @@ module hba_tb;
     sparse(make_update(host_e, destination_for(63, 1), 32'd12_000, 16'd1, 8'h10, 16'd80, tick(3)));
     settle();
     $display("FIGURE latency_cycles %0d", latency_threshold_worst);
-    note($sformatf("latency: %0d threshold reports offered with the queue empty, worst %0d cycles", latency_samples, latency_threshold_worst));
-    if (latency_threshold_worst < 0) fail("bench: no threshold report was timed with the queue empty");
+    note($sformatf("latency: %0d reports timed without contention, worst threshold report %0d cycles", latency_samples, latency_threshold_worst));
+    if (latency_threshold_worst < 0) fail("bench: no threshold report was timed without contention");
 
     // a crossing that an eviction report displaces stays owed until the host's next update
     host_f = random_host(3'd6);
@@ -1673,6 +1971,51 @@ module hba_tb;
     wait_sent();
     settle();
     sparse(make_update(host_b, random32(), 32'd10, 16'd1, 8'h10, 16'd80, tick(3)));
+    settle();
+
+    // an owed kind goes with its host when the displacement's report is disabled
+    settings.report_enable = 5'b01110;
+    configure(settings);
+    host_d = random_host(3'd6);
+    beacon_destination = random32();
+    for (int i = 0; i < 5; i++) sparse(make_update(host_d, beacon_destination, 32'd100, 16'd1, 8'h10, 16'd53, tick(100)));
+    settle();
+    settings.report_enable = 5'b11110;
+    configure(settings);
+    sparse(make_update(host_at(3'd6, model.index_of(host_d), 19'(random32())), random32(), 32'd100, 16'd1, 8'h10, 16'd53, tick(1)));
+    settle();
+
+    // thresholds at 0: traffic and beacon are crossed at a host's first update, sketch never
+    settings.report_enable = 5'b11111;
+    settings.bytes_threshold = 40'd0;
+    settings.syn_threshold = 16'hFFFF;
+    settings.sketch_threshold = 24'd0;
+    settings.streak_threshold = 8'd0;
+    configure(settings);
+    for (int h = 0; h < 3; h++) begin
+      host_a = random_host(3'd6);
+      for (int i = 0; i < 20; i++) sparse(make_update(host_a, destination_for(i, 15), 32'd1, 16'd1, 8'h10, 16'd80, tick(1)));
+    end
+    sparse(make_update(host_at(3'd6, model.index_of(host_a), 19'(random32())), random32(), 32'd1, 16'd1, 8'h10, 16'd80, tick(1)));
+    settle();
+
+    // traffic thresholds met exactly, with bit patterns that set each bit of the comparison in one of them
+    settings.sketch_threshold = 24'h1E_0000;
+    settings.streak_threshold = 8'd3;
+    settings.syn_threshold = 16'hFFFF;
+    foreach (bytes_patterns[k]) begin
+      settings.bytes_threshold = bytes_patterns[k];
+      configure(settings);
+      bytes_boundary(bytes_patterns[k]);
+      settle();
+    end
+    settings.bytes_threshold = 40'hFF_FFFF_FFFF;
+    foreach (syn_patterns[k]) begin
+      settings.syn_threshold = 16'(syn_patterns[k]);
+      configure(settings);
+      syn_boundary(syn_patterns[k]);
+      settle();
+    end
     drain_and_check("thresholds");
   endtask
   // registers: reset values, read and write, unlisted offsets, read-only writes, misrouted updates, settings while active
@@ -1795,6 +2138,25 @@ module hba_tb;
     for (int i = 0; i < 50; i++) send(traffic(pool[below(100)], random32(), tick(below(2))));
     settle();
     check_statistics("after the new settings took effect");
+
+    // ENABLE cleared around a lone update, taken at each cycle of the write in turn. An update taken before
+    // the write reaches the core runs with the settings the datapath had, even while it waits in the input
+    // buffer, and one taken after the slice is enabled again runs with the new ones.
+    for (int offset = 0; offset < 64; offset++) begin
+      apb_write(REG_REPORT_EN, (offset % 2 == 0) ? 32'h1E : 32'h02);
+      fork
+        apb_write(REG_CTRL, shadow[REG_CTRL >> 2] & ~32'h1);
+        begin
+          @(posedge pclk);
+          repeat (offset) @(posedge clk);
+          send(make_update(random_host(3'd3), random32(), 32'd5000, 16'd1, 8'h10, 16'd443, tick(1)));
+        end
+      join
+      wait_idle();
+      enable_slice();
+      wait_sent();
+      settle();
+    end
     drain_and_check("registers");
   endtask
 
@@ -1832,13 +2194,17 @@ module hba_tb;
     foreach (reset_pool[i]) reset_pool[i] = random_host(3'd4);
     ready_mode = READY_RANDOM;
     ready_low_percent = 20;
-    idle_bound = 13;
 
     for (int round = 0; round < 4; round++) begin
       make_parity(round % 2);
       note($sformatf("core reset %0d: %0d cycles low after %0d APB accesses", round, low_cycles[round], apb_accesses));
       reset_traffic(2000, 3'd4);
-      wait_cycles(150 + below(100));
+      wait_cycles(60);
+
+      // A setting written while the slice is active takes effect when the walk has left the slice idle.
+      if (round == 1) apb_write(REG_SYN_THR, 32'd3);
+      if (round == 3) apb_write(REG_BYTES_THR_LO, 32'd12_000);
+      wait_cycles(100 + below(100));
       if (round == 2) begin
         new_gap = 32'd3 + 32'(below(100));
         fork
@@ -1879,6 +2245,7 @@ module hba_tb;
       apb_read(REG_CTRL, data, 1'b1);
       apb_write(REG_BEACON_GAP, 32'h00AB_CDEF, 1'b1);
       apb_read(REG_EPOCH, data, 1'b1);
+      apb_read(REG_STAT + 12'(8 * below(12)), data, 1'b1);
 
       // the first cycle after the walk: the waiting update goes in, the registers answer
       wait (!in_core_sequence);
@@ -1889,6 +2256,10 @@ module hba_tb;
                        first_after, last_accept_cycle));
       apb_expect(REG_CTRL, 32'h0000_0401, "CTRL kept through a core reset");
       apb_expect(REG_BEACON_GAP, expected_gap, "BEACON_GAP after a core reset");
+
+      // The holding register was cleared by the reset and the STAT_LO read during the walk copied nothing.
+      // Counts in a run stay far below 2^32, so it reads 0 either way.
+      apb_expect(REG_STAT + 12'(8 * below(12) + 4), 32'h0, "STAT_HI after a core reset");
       wait_sent();
       settle();
       check_statistics($sformatf("after core reset %0d", round));
@@ -1914,7 +2285,6 @@ module hba_tb;
     foreach (reset_pool[i]) reset_pool[i] = random_host(3'd3);
     ready_mode = READY_RANDOM;
     ready_low_percent = 20;
-    idle_bound = 13;
 
     // mid-traffic, after an even number of accesses
     make_parity(0);
@@ -2043,7 +2413,6 @@ module hba_tb;
           burst_max = 2 + below(12);
         end
       endcase
-      idle_bound = 14;
       for (int i = 0; i < 1500; i++) begin
         pick = below(100);
         if (pick < 10) send(traffic(beacon_hosts[i % 8], beacon_destinations[i % 8], tick(1)), 0);
@@ -2055,34 +2424,36 @@ module hba_tb;
     drain_and_check("random");
   endtask
 
+  // Each test runs from its own process, so that no single process grows too large to compile quickly.
+  bit powered = 1'b0;
+
   initial begin : run
     #0;
     for (int k = 0; k < 12; k++) shadow[k] = 32'h0;
-    for (int i = 0; i < HOSTS; i++) index_report_cycle[i] = -1;
+    for (int i = 0; i < HOSTS; i++) begin
+      index_report_cycle[i] = -1;
+      index_report_accepted[i] = 0;
+    end
     stimulus_state ^= longint'(seed) * 64'h9E37_79B9_7F4A_7C15;
     edge_state ^= longint'(seed) * 64'hC2B2_AE3D_27D4_EB4F;
     check_hashes();
-    case (test_name)
-      "workload": watchdog_us = 400.0;
-      "epoch": watchdog_us = 400.0;
-      default: watchdog_us = 300.0;
-    endcase
+    if (!(test_name inside {"workload", "same_key", "bank_conflict", "evict_storm", "holds", "epoch", "thresholds",
+                            "registers", "core_reset", "apb_reset", "random"}))
+      fail($sformatf("bench: unknown test %s", test_name));
     power_on();
-    case (test_name)
-      "workload": test_workload();
-      "same_key": test_same_key();
-      "bank_conflict": test_bank_conflict();
-      "evict_storm": test_evict_storm();
-      "holds": test_holds();
-      "epoch": test_epoch();
-      "thresholds": test_thresholds();
-      "registers": test_registers();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "random": test_random();
-      default: fail($sformatf("bench: unknown test %s", test_name));
-    endcase
-    finish_run();
+    powered = 1'b1;
   end
+
+  initial begin wait (powered); if (test_name == "workload") begin test_workload(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "same_key") begin test_same_key(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "bank_conflict") begin test_bank_conflict(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "evict_storm") begin test_evict_storm(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "holds") begin test_holds(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "epoch") begin test_epoch(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "thresholds") begin test_thresholds(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "registers") begin test_registers(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "core_reset") begin test_core_reset(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "apb_reset") begin test_apb_reset(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "random") begin test_random(); finish_run(); end end
 
 endmodule

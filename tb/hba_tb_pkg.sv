@@ -25,7 +25,6 @@ package hba_tb_pkg;
   localparam bit [31:0] ID_VALUE = 32'h4842_4101;
 
   // STATUS bits
-  localparam int STATUS_WALK = 0;
   localparam int STATUS_SWEEP = 1;
   localparam int STATUS_IDLE = 2;
   localparam int STATUS_ACTIVE = 3;
@@ -253,6 +252,11 @@ package hba_tb_pkg;
     function new();
       copy = '0;
       sweep_settings = '0;
+      sweeps_started = 0;
+      sweep_reports = 0;
+      floating_by_sweep = 0;
+      floating_by_update = 0;
+      order = 0;
       core_reset();
     endfunction
 
