@@ -29,7 +29,7 @@ KLAYOUT := klayout
 PYTHON_EXE ?= python3
 # The routed database that finishing takes: 12_eco once an ECO round is part of the flow.
 ROUTED ?= 11_detail_route
-ECO_SPEF_DIR ?= build/signoff/hba/parasitics
+ECO_SPEF_DIR ?=
 OPENROAD := openroad -no_init -no_splash -exit
 MEASURE := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 FLOW_THREADS := 8
@@ -60,9 +60,9 @@ INPUTS_08_detail_place := flow/hba/place.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/07
 SETTINGS_08_detail_place := design place
 INPUTS_09_clock := flow/hba/clock.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/08_detail_place.odb $(FUNC_SDC)
 SETTINGS_09_clock := design cts
-INPUTS_10_global_route := flow/hba/route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/09_clock.odb $(FUNC_SDC)
+INPUTS_10_global_route := flow/hba/global_route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/09_clock.odb $(FUNC_SDC)
 SETTINGS_10_global_route := design route
-INPUTS_11_detail_route := flow/hba/route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/10_global_route.odb $(FUNC_SDC)
+INPUTS_11_detail_route := flow/hba/detail_route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/10_global_route.odb $(FUNC_SDC)
 SETTINGS_11_detail_route := design route
 INPUTS_12_eco := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/11_detail_route.odb $(FUNC_SDC)
 SETTINGS_12_eco := design route eco
@@ -116,14 +116,14 @@ $(FLOW_BUILD)/09_clock.skew.rpt: $(FLOW_BUILD)/09_clock.odb
 	$(MAKE) clock-report CLOCK_DB=$< CLOCK_REPORT=$@
 
 $(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/10_global_route.inputs
-	INPUT_DB=$(FLOW_BUILD)/09_clock.odb SDC=$(FUNC_SDC) FLOW_STEP=global OUTPUT_DB=$@ \
-	$(MEASURE) $(OPENROAD) flow/hba/route.tcl 2>&1 | tee $(FLOW_BUILD)/10_global_route.log
+	INPUT_DB=$(FLOW_BUILD)/09_clock.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/10_global_route.log
 
 $(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/11_detail_route.inputs
-	INPUT_DB=$(FLOW_BUILD)/10_global_route.odb SDC=$(FUNC_SDC) FLOW_STEP=detail OUTPUT_DB=$@ \
-	$(MEASURE) $(OPENROAD) flow/hba/route.tcl 2>&1 | tee $(FLOW_BUILD)/11_detail_route.log
+	INPUT_DB=$(FLOW_BUILD)/10_global_route.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/11_detail_route.log
 
-# The ECO round works on the routed database, with sign-off's parasitics when a sign-off run left them.
+# The ECO round works on the routed database, with our own extraction, or sign-off's parasitics from ECO_SPEF_DIR.
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_eco.inputs
 	INPUT_DB=$(FLOW_BUILD)/11_detail_route.odb SDC=$(FUNC_SDC) SPEF_DIR=$(ECO_SPEF_DIR) OUTPUT_DB=$@ \
 	$(MEASURE) $(OPENROAD) flow/hba/eco.tcl 2>&1 | tee $(FLOW_BUILD)/12_eco.log
@@ -142,6 +142,17 @@ $(FLOW_BUILD)/13_final.gds: $(FLOW_BUILD)/13_final.odb
 	GDS_ALLOW_EMPTY='fakeram.*' $(MEASURE) $(KLAYOUT) -zz -rd design_name=hba -rd in_def=$(basename $@).def \
 	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(basename $@).stream.log
+
+# RC correlation: global-route estimate against extraction on the final database, with the SPEF
+# that finishing wrote from the kit's extraction rules
+RC_DB ?= $(FLOW_BUILD)/13_final.odb
+RC_SPEF ?= $(FLOW_BUILD)/13_final.spef
+.PHONY: rc-correlation
+rc-correlation:
+	INPUT_DB=$(RC_DB) SPEF=$(RC_SPEF) SDC=$(FUNC_SDC) OUTPUT=$(FLOW_BUILD)/rc_correlation.tsv \
+	    $(OPENROAD) scripts/rc_correlation.tcl 2>&1 | tee $(FLOW_BUILD)/rc_correlation.log
+	$(PYTHON) scripts/rc_correlation.py $(FLOW_BUILD)/rc_correlation.tsv --kit $(KIT) --run $(notdir $(RC_DB)) \
+	    | tee $(FLOW_BUILD)/rc_correlation.rpt
 
 # small layout picture for the run records
 LAYOUT_PICTURE ?= runs/layout.png
@@ -310,7 +321,7 @@ formal-rejects: | $(CHECKS_BUILD)
 # verification: sign-off's bench checks, the reference model, the window models
 # ---------------------------------------------------------------------------
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 GATE := scripts/pending_gate.sh
 
 .PHONY: bench model-test ci

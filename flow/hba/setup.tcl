@@ -67,3 +67,32 @@ set check(pin_sides) {
     clk south
     rst_n south
 }
+
+# clock tree
+set cts(root_port) clk
+set cts(root_buffer) BUFx24_ASAP7_75t_L
+set cts(buffers) {BUFx12_ASAP7_75t_L}
+set cts(cluster_size) 20
+set cts(cluster_diameter) 40
+set cts(clock_gate) ICGx*
+set cts(macro_clock_pin) clk
+set cts(level_buffer) BUFx12_ASAP7_75t_L
+set cts(level_buffer_ps) 18
+set cts(level_chain_max) 8
+set cts(level_percentile) 0.85
+set cts(macro_neighbours) 20
+set cts(setup_margin) 20
+set cts(hold_margin) 10
+set cts(hold_buffer_percent) 20
+
+# routing
+set route(adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route(macro_extension) 2
+set route(congestion_iterations) 50
+set route(setup_margin) 10
+set route(end_iteration) 64
+
+# ECO round
+set eco(setup_margin) 5
+set eco(hold_margin) 5
+set eco(hold_buffer_percent) 5

@@ -134,14 +134,15 @@ proc flow::limit_fast_vt {} {
 }
 
 # reports
-proc flow::report_stage {name} {
+proc flow::report_stage {name {parasitics placement}} {
     variable build
     set path $build/$name.rpt
-    estimate_parasitics -placement
+    if {$parasitics in {placement global_routing}} { estimate_parasitics -$parasitics }
     lassign [fast_vt_share] fast cells
     set summary [list \
         "stage $name" \
-        [format "setup WNS %.1f ps, TNS %.1f ps (slow corner, placement parasitics)" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        [format "setup WNS %.1f ps, TNS %.1f ps (%s parasitics)" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $parasitics] \
+        [format "hold WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] \
         [format "fast threshold share %d of %d cells (%.1f%%)" $fast $cells [expr {$cells ? 100.0 * $fast / $cells : 0}]]]
     set channel [open $path w]
     puts $channel [join $summary \n]\n
@@ -149,4 +150,5 @@ proc flow::report_stage {name} {
     puts [join $summary \n]
     report_design_area >> $path
     report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $path
+    report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded -digits 1 >> $path
 }

@@ -82,7 +82,9 @@ proc scan::clock_port {inst} {
     return ""
 }
 
-# Cuts the flops into chains of equal length by x, and orders each strip in rows that alternate direction.
+# Cuts the flops into chains of equal length by x. Each strip is taken one clock net at a time, so
+# that a link leaves its clock-gate group only a few times per chain, and each group in rows that
+# alternate direction. Links within a group see little skew, which keeps shift hold repair small.
 proc scan::order_by_location {insts chains row_height} {
     set located {}
     foreach inst $insts {
@@ -95,18 +97,28 @@ proc scan::order_by_location {insts chains row_height} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
         set last [expr {($chain + 1) * $total / $chains - 1}]
-        set rows {}
+        set groups {}
         foreach entry [lrange $located $first $last] {
             lassign $entry x y inst
-            dict lappend rows [expr {$y / $row_height}] $entry
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $entry
+        }
+        set centres {}
+        dict for {clock_net entries} $groups {
+            lappend centres [list [tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] $clock_net]
         }
         set strip {}
         set forward 1
-        foreach row [lsort -integer [dict keys $rows]] {
-            set entries [lsort -integer -index 0 [dict get $rows $row]]
-            if {!$forward} { set entries [lreverse $entries] }
-            foreach entry $entries { lappend strip [lindex $entry 2] }
-            set forward [expr {!$forward}]
+        foreach centre [lsort -integer -index 0 $centres] {
+            set rows {}
+            foreach entry [dict get $groups [lindex $centre 1]] {
+                dict lappend rows [expr {[lindex $entry 1] / $row_height}] $entry
+            }
+            foreach row [lsort -integer [dict keys $rows]] {
+                set entries [lsort -integer -index 0 [dict get $rows $row]]
+                if {!$forward} { set entries [lreverse $entries] }
+                foreach entry $entries { lappend strip [lindex $entry 2] }
+                set forward [expr {!$forward}]
+            }
         }
         lappend ordered $strip
     }

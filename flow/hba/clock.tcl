@@ -1,0 +1,176 @@
+# Clock tree: one tree for registers and SRAMs, the SRAMs levelled with their registers, then repair at both corners
+
+source flow/hba/setup.tcl
+source flow/lib/flow.tcl
+flow::start
+set ::flow_scan_free 1
+flow::read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock gates beside their registers
+set moved {}
+foreach inst [$block getInsts] {
+    if {![string match $cts(clock_gate) [[$inst getMaster] getName]]} continue
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} continue
+        incr x $pin_x
+        incr y $pin_y
+        incr sinks
+    }
+    if {!$sinks} continue
+    lassign [$inst getLocation] old_x old_y
+    set new_x [expr {$x / $sinks}]
+    set new_y [expr {$y / $sinks}]
+    $inst setLocation $new_x $new_y
+    lappend moved [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($dbu)}]
+}
+detailed_placement
+puts [format "clock gates: %d moved to their registers' centre, %.1f um on average" [llength $moved] \
+          [expr {[llength $moved] ? [tcl::mathop::+ {*}$moved] / [llength $moved] : 0}]]
+
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+    -sink_clustering_enable -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -repair_clock_nets
+
+# Port budgets now count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+flow::read_constraints
+estimate_parasitics -placement
+
+# The tree builder balances the gated branches against each other only coarsely, and the SRAMs sit
+# a gate and a branch ahead of their registers. Both are levelled by chains of tree buffers at the
+# sink: a clock gate's chain delays all its registers, an SRAM's brings it to its nearest registers.
+proc arrival {pin_name} {
+    set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
+    return [expr {[dict get $arrivals $::cts(root_port) ss] * 1e12}]
+}
+
+proc register_latencies {} {
+    set found {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $::cts(root_port)] {
+        dict set found $pin [expr {[dict get $corners ss] * 1e12}]
+    }
+    return $found
+}
+
+proc lengthen_chain {iterm count} {
+    global block cts chains
+    lassign [$iterm getAvgXY] found x y
+    set stem [string map {\\ "" . _ \[ _ \] _} [[$iterm getInst] getName]]
+    for {set i 0} {$i < $count} {incr i} {
+        set index [expr {[dict exists $chains $iterm] ? [llength [dict get $chains $iterm]] : 0}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(level_buffer)] clkbuf_level_${stem}_$index]
+        set output [odb::dbNet_create $block clknet_level_${stem}_$index]
+        $output setSigType CLOCK
+        set source [$iterm getNet]
+        $iterm disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $output
+        $iterm connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict lappend chains $iterm $buffer
+    }
+}
+
+# The first pass of each rounds down. A sink's load taken off the tree's net speeds that net up, so
+# the first stages add less than the nominal delay, and the second pass rounds to the nearest.
+proc level {sinks} {
+    global cts chains
+    foreach pass {1 2} {
+        sta::worst_slack_cmd max
+        foreach {iterm target now} [{*}$sinks] {
+            set gap [expr {($target - $now) / $cts(level_buffer_ps)}]
+            set count [expr {int($pass == 1 ? floor($gap) : round($gap))}]
+            set have [expr {[dict exists $chains $iterm] ? [llength [dict get $chains $iterm]] : 0}]
+            lengthen_chain $iterm [expr {max(0, min($count, $cts(level_chain_max) - $have))}]
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
+# clock gates to the latency that most registers have
+proc gate_sinks {} {
+    global block cts
+    set latencies [register_latencies]
+    if {![info exists ::gate_target]} {
+        set sorted [lsort -real [dict values $latencies]]
+        set ::gate_target [lindex $sorted [expr {int($cts(level_percentile) * ([llength $sorted] - 1))}]]
+    }
+    set target $::gate_target
+    set groups {}
+    dict for {pin latency} $latencies {
+        set driver ""
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        while {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set input [[$driver getInst] findITerm A]
+            set driver ""
+            foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        }
+        if {$driver ne "" && [string match $cts(clock_gate) [[[$driver getInst] getMaster] getName]]} {
+            dict lappend groups [[$driver getInst] findITerm CLK] $latency
+        }
+    }
+    set sinks {}
+    dict for {iterm values} $groups {
+        lappend sinks $iterm $target [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $sinks
+}
+
+# SRAMs to their nearest registers
+proc macro_sinks {} {
+    global block cts
+    set registers {}
+    dict for {pin latency} [register_latencies] {
+        lappend registers [list {*}[lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] $latency]
+    }
+    set sinks {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $cts(macro_clock_pin)]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set ranked {}
+        foreach register $registers {
+            lassign $register x y latency
+            lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $latency]
+        }
+        set near [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 $cts(macro_neighbours)-1] { lindex $entry 1 }]
+        lappend sinks $iterm [expr {[tcl::mathop::+ {*}$near] / [llength $near]}] [arrival [$inst getName]/$cts(macro_clock_pin)]
+    }
+    return $sinks
+}
+
+set chains {}
+level gate_sinks
+level macro_sinks
+sta::worst_slack_cmd max
+foreach {iterm target now} [concat [gate_sinks] [macro_sinks]] {
+    set count [expr {[dict exists $chains $iterm] ? [llength [dict get $chains $iterm]] : 0}]
+    puts [format "clock tree: %s at %.1f ps (target %.1f ps) behind %d chain buffers" \
+              [[$iterm getInst] getName] $now $target $count]
+}
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin 0 -max_buffer_percent $cts(hold_buffer_percent)
+flow::limit_fast_vt
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+flow::report_stage [file rootname [file tail $::env(OUTPUT_DB)]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+flow::save

@@ -1,0 +1,72 @@
+# ECO round on the routed database: timing repair on extracted parasitics, then an incremental route
+
+source flow/hba/setup.tcl
+source flow/lib/flow.tcl
+flow::start
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+flow::read_constraints
+set block [ord::get_db_block]
+set name [file rootname [file tail $::env(OUTPUT_DB)]]
+
+# Sign-off's parasitics when a sign-off run left them, else our own extraction of the same wires.
+set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
+set spefs {}
+foreach corner $flow::corners {
+    set found [glob -nocomplain $spef_dir/*[string toupper $corner]*.spef]
+    if {[llength $found] == 1} { lappend spefs $corner [lindex $found 0] }
+}
+if {[llength $spefs] == 2 * [llength $flow::corners]} {
+    foreach {corner spef} $spefs { read_spef -corner $corner $spef }
+    puts "eco: sign-off parasitics from $spef_dir"
+} else {
+    extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
+    puts "eco: own extraction, no sign-off parasitics in '$spef_dir'"
+}
+flow::report_stage ${name}_before extraction
+
+# cells as they stand, to find what the repair changes
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco(setup_margin)
+repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin 0 -max_buffer_percent $eco(hold_buffer_percent)
+flow::limit_fast_vt
+
+# Only new and resized cells move; the rest are locked around the legalization.
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+
+# Wires of every net whose pins changed or moved are taken up and routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set key [$inst getName]
+    if {[dict exists $before $key] && [dict get $before $key] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {net_name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+set fillers [concat $kit::fillers [lmap cell $kit::fillers { string map [list $kit::base_suffix $kit::fast_suffix] $cell }]]
+filler_placement $fillers
+check_placement -verbose
+flow::save
+
+extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
+flow::report_stage $name extraction

@@ -1,0 +1,92 @@
+Runs
+====
+
+One row per flow run that decided something, newest last. Setup and hold are the worst slack over the slow and
+fast corners as the flow sees them at the last stage reached (placement or global-route estimates before
+routing, our own extraction after it). TNS is the setup TNS. Overflow is the global router's total, DRC the
+detailed router's violation count, and area the standard-cell area with its utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - clock 1, depth 4
+     - clock tree, stopped
+     - not measured, 388 failing endpoints
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - clock 2
+     - clock tree, stopped
+     - not measured
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - clock 3
+     - clock tree, stopped
+     - not measured
+     -
+     -
+     -
+     -
+     -
+     - clock_tree.rst
+   * - clock 4
+     - clock tree, stopped in hold repair
+     - +8.5
+     - 0
+     - -118.6
+     -
+     -
+     -
+     - clock_tree.rst
+   * - flow 1
+     - clock tree
+     - +7.5
+     - 0
+     - +6.0
+     -
+     -
+     - 39,860 (59%)
+     - clock_tree.rst
+   * - flow 1
+     - global route, repair inside the incremental brackets, stopped
+     - +10.0
+     -
+     - -29.1, not repaired
+     - 0
+     -
+     -
+     - routing.rst
+   * - flow 1
+     - global route, hold repair on its estimate, stopped
+     - +10.0
+     -
+     - -56.8, not repaired
+     - 0
+     -
+     -
+     - routing.rst
+   * - flow 1
+     - global route
+     - +8.8
+     - 0
+     - -56.4
+     - 0
+     -
+     - 39,877 (59%)
+     - routing.rst

@@ -1,0 +1,97 @@
+"""Per-layer R and C fitted from extraction against the flow's values, and estimated against extracted wire delay."""
+
+import argparse
+import re
+import statistics
+import sys
+
+import numpy
+
+
+def read_rows(path):
+    nets = []
+    loads = []
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        layers = header[6:]
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "net":
+                values = [float(value) for value in fields[2:]]
+                nets.append((fields[1], values[:4], dict(zip(layers, values[4:]))))
+            else:
+                loads.append((fields[1], float(fields[2]), float(fields[3]), fields[4]))
+    return layers, nets, loads
+
+
+def flow_values(kit_path):
+    """set_layer_rc values of the kit set-up, in kohm/um and fF/um."""
+    text = open(kit_path).read()
+    values = {}
+    for layer, resistance, capacitance in re.findall(
+            r"set_layer_rc -layer (M\d) -resistance (\S+) -capacitance ([^\s}]+)", text):
+        values[layer] = (float(resistance), float(capacitance))
+    return values
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(round(fraction * (len(ordered) - 1))))]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("table")
+    parser.add_argument("--kit", required=True)
+    parser.add_argument("--min-length", type=float, default=20.0)
+    parser.add_argument("--run", default="")
+    arguments = parser.parse_args()
+
+    layers, nets, loads = read_rows(arguments.table)
+    metals = [layer for layer in layers if re.fullmatch(r"M\d", layer)]
+    cuts = [layer for layer in layers if re.fullmatch(r"V\d", layer)]
+    used = [layer for layer in metals if sum(lengths[layer] for _, _, lengths in nets) > 0]
+    flow = flow_values(arguments.kit)
+
+    # Least squares over every routed signal net: C = sum of c * length, R = sum of r * length + vias.
+    lengths = numpy.array([[net[2][layer] for layer in used] for net in nets])
+    vias = numpy.array([[net[2][layer] for layer in cuts] for net in nets])
+    extracted_r = numpy.array([net[1][2] for net in nets])
+    extracted_c = numpy.array([net[1][3] for net in nets])
+    capacitance, *_ = numpy.linalg.lstsq(lengths, extracted_c, rcond=None)
+    resistance, *_ = numpy.linalg.lstsq(numpy.hstack([lengths, vias]), extracted_r, rcond=None)
+
+    print(f"RC correlation of {arguments.run or arguments.table}: {len(nets)} routed signal nets")
+    print()
+    print("per-layer values, flow (set_layer_rc) against a fit to extraction")
+    print(f"{'layer':6} {'length um':>11} {'R flow':>10} {'R fit':>10} {'R diff':>8} {'C flow':>9} {'C fit':>9} {'C diff':>8}")
+    for index, layer in enumerate(used):
+        total = lengths[:, index].sum()
+        flow_r, flow_c = flow[layer]
+        fit_r = resistance[index]
+        fit_c = capacitance[index]
+        print(f"{layer:6} {total:11.0f} {flow_r:10.4e} {fit_r:10.4e} {100 * (flow_r / fit_r - 1):+7.1f}% "
+              f"{flow_c:9.4f} {fit_c:9.4f} {100 * (flow_c / fit_c - 1):+7.1f}%")
+    print("(R in kohm/um, C in fF/um; diff is flow against fit)")
+    print()
+
+    # wire delay to each load of nets longer than the threshold
+    long_nets = {name for name, _, layer_lengths in nets
+                 if sum(layer_lengths[layer] for layer in metals) > arguments.min_length}
+    errors = []
+    for pin, estimated, extracted, net in loads:
+        if net in long_nets and extracted > 0:
+            errors.append((estimated - extracted) / extracted)
+    if not errors:
+        print("no loads on nets over the length threshold")
+        return 1
+    magnitudes = [abs(error) for error in errors]
+    print(f"wire delay, global-route estimate against extraction, {len(errors)} loads on "
+          f"{len(long_nets)} nets over {arguments.min_length:.0f} um")
+    print(f"  median error {100 * statistics.median(magnitudes):.1f}%, 95th percentile {100 * percentile(magnitudes, 0.95):.1f}%, "
+          f"median signed {100 * statistics.median(errors):+.1f}%")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,73 @@
+# Wire R, C and delay of every signal net, as estimated from the global route and as extracted, for rc_correlation.py
+
+source flow/hba/setup.tcl
+source flow/lib/flow.tcl
+set flow::corners {ss}
+flow::load_kit
+read_db $::env(INPUT_DB)
+flow::set_parasitics
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set scene [sta::cmd_scene]
+
+# signal nets with a driver and a routed wire
+set nets {}
+foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL"} continue
+    if {![llength [get_pins -quiet -of_objects $net -filter "direction == output"]]} continue
+    lappend nets $net
+}
+
+# R and C of the net's wire, and the wire delay (worst of rise and fall, late) to each load pin
+proc record {nets} {
+    global scene
+    set found {}
+    foreach net $nets {
+        set loads {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set vertex [lindex [$pin vertices] 0]
+            set delay 0.0
+            set edges [$vertex in_edge_iterator]
+            while {[$edges has_next]} {
+                set edge [$edges next]
+                if {[$edge role] ne "wire"} continue
+                foreach arc [$edge timing_arcs] { set delay [expr {max($delay, [$edge arc_delay $arc $scene max])}] }
+            }
+            $edges finish
+            lappend loads [get_full_name $pin] $delay
+        }
+        dict set found [get_full_name $net] [list [rsz::sum_parasitic_network_resist $net] [$net wire_capacitance $scene max] $loads]
+    }
+    return $found
+}
+
+estimate_parasitics -global_routing
+set estimated [record $nets]
+read_spef $::env(SPEF)
+set extracted [record $nets]
+
+# one row per net: both estimates, layer lengths (um) and via counts, then one row per load pin
+set layers [lmap layer [$tech getLayers] { if {[$layer getRoutingLevel] || [$layer getType] eq "CUT"} { set layer } else continue }]
+set channel [open $::env(OUTPUT) w]
+puts $channel [join [concat {kind name estimated_r estimated_c extracted_r extracted_c} [lmap layer $layers { $layer getName }]] \t]
+foreach net $nets {
+    set name [get_full_name $net]
+    lassign [dict get $estimated $name] estimated_r estimated_c estimated_loads
+    lassign [dict get $extracted $name] extracted_r extracted_c extracted_loads
+    set lengths [drt::route_layer_lengths [[sta::sta_to_db_net $net] getWire]]
+    set row [list net $name $estimated_r $estimated_c $extracted_r $extracted_c]
+    foreach layer $layers {
+        set value [lindex $lengths [$layer getNumber]]
+        lappend row [expr {[$layer getRoutingLevel] ? double($value) / [$block getDbUnitsPerMicron] : $value}]
+    }
+    puts $channel [join $row \t]
+    foreach {pin delay} $estimated_loads {
+        puts $channel [join [list load $pin $delay [dict get $extracted_loads $pin] $name] \t]
+    }
+}
+close $channel
+puts "rc correlation: [llength $nets] signal nets written to $::env(OUTPUT)"
