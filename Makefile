@@ -161,6 +161,16 @@ layout-picture: $(FLOW_BUILD)/13_final.gds
 	$(KLAYOUT) -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$(LAYOUT_PICTURE) -rd width=960 \
 	    -r scripts/layout_picture.py
 
+# placement picture of the detailed-placed database, for the records before routing
+PLACEMENT_PICTURE ?= runs/placement.png
+.PHONY: placement-picture
+placement-picture: $(FLOW_BUILD)/08_detail_place.odb
+	echo "read_db $<; write_def $(FLOW_BUILD)/08_detail_place.def" > $(FLOW_BUILD)/write_def.tcl
+	$(OPENROAD) $(FLOW_BUILD)/write_def.tcl
+	$(KLAYOUT) -zz -rd def_file=$(FLOW_BUILD)/08_detail_place.def \
+	    -rd lefs="$$(tclsh <<< 'source $(KIT); puts [concat $$::kit::tech_lef $$::kit::cell_lefs $$::kit::macro_lefs]')" \
+	    -rd png=$(PLACEMENT_PICTURE) -rd width=960 -r scripts/layout_picture.py
+
 .PHONY: flow flow-synth flow-floorplan flow-place flow-clock flow-route flow-final flow-eco flow-redo-%
 flow: $(FLOW_BUILD)/13_final.gds
 flow-synth: $(FLOW_BUILD)/01_synth.v

@@ -46,3 +46,26 @@ fast-threshold cells need fillers of that implant. The fill now takes the kit's 
 Stage result: +8.8 ps setup, TNS 0, hold -56.4 ps (TNS -1,476.6 ps) on the global-route estimate, 65,192
 cells, 39,877 um2 (59%), 793 fast-threshold cells (1.2%), no antenna violation (the kit's LEF has no antenna
 rules), 10 min 45 s and 3.1 GB.
+
+Detailed route
+--------------
+
+The detailed route (``flow/hba/detail_route.tcl``, eight threads, up to 64 iterations) started from that
+database. Its first pass took 26 minutes and 34.4 GB at its peak and left 37,963 violations, most of them on
+M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    521      0    241      0     61      0     25      0
+    EOL                  0   2441      0    568      0    357      0     30      0     10      0      0
+    Metal Spacing      120   1038      0   2023      0    650      0    124      0    102      0     16
+    Recheck              9   3391      0   2534      0   1078      0    374      0    138      0     37
+    Short                0   3579    158   1152     32    668     36    231     16    193      3      7
+    eolKeepOut           0  12399      0   1856      0   1538      0    165      0     37      0      5
+    Total wire length = 937188 um.
+    Total number of vias = 877467.
+
+M2 carries 22,848 of the 37,963 markers while the global router saw it at 23% usage. The global router's
+picture of M2 is therefore far too optimistic for pin access in these rows, and the next global route should
+leave less of M2 to it (a larger adjustment on M2, and on M3, which carries 8,133). The second pass ran at
+about 2.4 minutes per tenth of the die, so the route was still running when this record was written, and
+the routed database, the ECO round, finishing and the sign-off run are not in this record.

@@ -90,3 +90,12 @@ detailed router's violation count, and area the standard-cell area with its util
      -
      - 39,877 (59%)
      - routing.rst
+   * - flow 1
+     - detailed route, first pass (running)
+     -
+     -
+     -
+     - 0
+     - 37,963 after the first pass
+     -
+     - routing.rst

@@ -1,12 +1,21 @@
 # Layout picture of a GDS for the records, with the platform's layer colours
 # klayout -zz -rd gds=FILE -rd layers=FILE.lyp -rd png=FILE -rd width=PIXELS -r scripts/layout_picture.py
+# or, for a placed database, -rd def_file=FILE -rd lefs='TECH.lef CELLS.lef ...' in place of gds and layers
 
 import pya
 
 width = int(globals().get("width", "960"))
 view = pya.LayoutView()
-view.load_layout(gds, False)
-view.load_layer_props(layers)
+
+# A placed database comes as DEF, read over the kit's LEFs
+if "def_file" in globals():
+    options = pya.LoadLayoutOptions()
+    options.lefdef_config.lef_files = lefs.split()
+    options.lefdef_config.read_lef_with_def = False
+    view.load_layout(def_file, options, False)
+else:
+    view.load_layout(gds, False)
+    view.load_layer_props(layers)
 view.max_hier()
 view.zoom_fit()
 box = view.box()

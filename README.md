@@ -12,18 +12,23 @@ The design is not signed off yet. What is open stands in `signoff/pending` with 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | placed, ideal clocks: +17.9 ps WNS | flow through detailed placement, `runs/` |
-| standard cells | about 46,000 | 46,096 (window depth 5) | `make sizing`, `runs/sizing.rst` |
-| throughput on the sustained workload | 1,000 updates/us | 999.3 | `signoff run --only bench`, workload run |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +17.9 ps placed (ideal clocks); +8.8 ps after global routing repair, on the router's estimate | `runs/runs.rst`, flow 1 |
+| hold at SS and FF | no violation | -56.4 ps on the global-route estimate, to be repaired in the ECO round | `runs/routing.rst` |
+| standard cells | about 46,000 | 46,096 synthesized (window depth 5) | `make sizing`, `runs/sizing.rst` |
+| throughput on the sustained workload | 1,000 updates/us | 999.3, open | bench workload run |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | bench figure `latency_cycles` |
 | utilization at the start | 54% | 54.0% (327.5 x 204.7 um core) | floorplan stage |
-| SLVT share | at most 32% | 0.5% after placement | `make check-vt` |
-| routing layers | signals M1 to M7 | not routed yet | |
+| SLVT share | at most 32% | 1.2% after global routing | `runs/routing.rst` |
+| routing layers | signals M1 to M7 | no global-route overflow on M2 to M7; detailed routing not finished | `runs/routing.rst` |
 | static IR drop | 3% per rail | not measured yet | |
+| testbench | self-checking, mutants and coverage | 11 runs pass; 28 of 30 mutants caught; coverage check passes | `signoff run --only bench,mutants,coverage` |
 
 ## Layout
 
-Not routed yet.
+The block is not routed yet in a committed run. This is the detailed-placed block (`runs/placement.rst`), with
+the macro rows north and south, logic in the band between them and in the pin channels, and the grid on top.
+
+<img src="runs/placement.png" width="320">
 
 ## Use
 
@@ -34,6 +39,7 @@ constraint and floorplan checks, sign-off's early check on the placed database, 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above, about 15 minutes |
+| `make signoff` | the whole flow to GDS and every sign-off check, hours |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make sizing` | synthesis at every legal window depth |
 | `make model` | the Murphi models of the forwarding windows (needs rumur, `scripts/install.sh --model`) |
