@@ -1818,9 +1818,10 @@ module hba_tb;
     drain_and_check("epoch");
   endtask
 
-  // Updates far enough apart that each meets an idle pipeline, so their reports are timed.
+  // Updates far enough apart that each meets an idle pipeline, with the report of the one before taken, so
+  // that their reports are timed.
   task automatic sparse(input bit [255:0] data);
-    send(data, QUIET_CYCLES + 12);
+    send(data, QUIET_CYCLES + LATENCY_LIMIT);
   endtask
 
   // A host whose bytes reach the threshold exactly. The update before the crossing leaves them one below, and
@@ -2024,8 +2025,8 @@ module hba_tb;
     bit [11:0] writable[8] = '{REG_EPOCH_CFG, REG_REPORT_EN, REG_BYTES_THR_LO, REG_BYTES_THR_HI,
                                REG_SYN_THR, REG_SKETCH_THR, REG_BEACON_CFG, REG_BEACON_GAP};
     bit [31:0] patterns[4] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
-    bit [11:0] unlisted[12] = '{12'h030, 12'h034, 12'h03C, 12'h0FC, 12'h160, 12'h164, 12'h168, 12'h1FC,
-                                12'h200, 12'h7F0, 12'h800, 12'hFFC};
+    bit [11:0] unlisted[15] = '{12'h030, 12'h034, 12'h03C, 12'h0FC, 12'h160, 12'h164, 12'h168, 12'h1FC,
+                                12'h200, 12'h7F0, 12'h800, 12'hFFC, 12'h001, 12'h029, 12'h103};
     bit [11:0] read_only[6] = '{REG_ID, REG_STATUS, REG_EPOCH, 12'h100, 12'h11C, 12'h15C};
     bit [31:0] pool[100];
     bit [31:0] hash;
@@ -2071,7 +2072,7 @@ module hba_tb;
     apb_expect(12'h100, 32'h0, "STAT_LO 0 after a write");
     apb_expect(12'h11C, 32'h0, "STAT_HI 3 after a write");
 
-    // unlisted offsets answer with an error and read 0
+    // unlisted offsets answer with an error and read 0, misaligned ones too
     foreach (unlisted[i]) begin
       apb_read(unlisted[i], data, 1'b1);
       apb_write(unlisted[i], 32'hDEAD_BEEF, 1'b1);
