@@ -4,7 +4,8 @@ Design review
 The plan was reviewed by reading it against the requirements alone, for ordinary operation, for limits, errors
 and mode changes, and against its budgets. A second reading of the plan added four cases. Each finding below was
 shown with a worked case. The fix is in the specification and the RTL, and the last column names the test or
-run that shows that it holds. Results are in the run records.
+run that shows that it holds. Every bench run named here passes, and the window models pass ``make model`` with
+each faulty variant stopping on its counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -102,5 +103,13 @@ run that shows that it holds. Results are in the run records.
      - medium
      - A low-word read copies the high 16 bits into a holding register that every high-word read returns. The
        interface specifies the low-then-high order.
-     - bench run ``registers`` (holding register behaviour); the carry itself needs 2^32 counts, which no
-       simulation reaches
+     - the statistics proof (``make formal``), which shows that a high-word read always completes the count of
+       the last low-word read from any start, and bench run ``registers`` for the read order
+   * - F1
+     - A run of updates of different hosts in one bank keeps that bank busy with reads, so its window entries
+       cannot drain, and once the window is full the front end holds. On the workload this happens 14 times in
+       20,000 updates at depth 5, so the slice takes 999.3 updates per microsecond rather than 1,000.
+     - medium
+     - None within the legal depths. A deeper window makes the holds rarer (53, 14 and 2 at depths 4, 5 and 6)
+       but cannot remove them with single-port macros, since k updates in one bank need 2k bank cycles.
+     - bench run ``workload`` (throughput figure) and the sizing record

@@ -18,6 +18,15 @@ detailed router's violation count, and area the standard-cell area with its util
      - DRC
      - Area (um2)
      - Record
+   * - placement, depth 5
+     - detailed placement
+     - +18.2
+     - 0
+     - -1.3
+     -
+     -
+     - 38,654 (57%)
+     - placement.rst
    * - clock 1, depth 4
      - clock tree, stopped
      - not measured, 388 failing endpoints
@@ -91,7 +100,7 @@ detailed router's violation count, and area the standard-cell area with its util
      - 39,877 (59%)
      - routing.rst
    * - flow 1
-     - detailed route, first pass (running)
+     - detailed route, first pass; the run ended with the session
      -
      -
      -

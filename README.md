@@ -21,7 +21,7 @@ The design is not signed off yet. What is open stands in `signoff/pending` with 
 | SLVT share | at most 32% | 1.2% after global routing | `runs/routing.rst` |
 | routing layers | signals M1 to M7 | no global-route overflow on M2 to M7; detailed routing not finished | `runs/routing.rst` |
 | static IR drop | 3% per rail | not measured yet | |
-| testbench | self-checking, mutants and coverage | 11 runs pass; 28 of 30 mutants caught; coverage check passes | `signoff run --only bench,mutants,coverage` |
+| testbench | self-checking, 90% lines and branches, mutants | 11 runs pass; 100% lines, 100% branches; 29 of 30 and 20 of 20 mutants caught | `signoff run --only bench,coverage,mutants` |
 
 ## Layout
 
