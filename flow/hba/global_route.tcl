@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 flow::read_constraints
 set name [file rootname [file tail $::env(OUTPUT_DB)]]
 
-# Track capacity left to the router, per layer, from the congestion map of the first run.
+# Track capacity left to the router, per layer. These are the kit's stock adjustments, which left no overflow.
 foreach {layer adjustment} $route(adjustments) { set_global_routing_layer_adjustment $layer $adjustment }
 set_macro_extension $route(macro_extension)
 global_route -congestion_iterations $route(congestion_iterations) \
