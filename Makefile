@@ -331,7 +331,7 @@ formal-rejects: | $(CHECKS_BUILD)
 # verification: sign-off's bench checks, the reference model, the window models
 # ---------------------------------------------------------------------------
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 GATE := scripts/pending_gate.sh
 
 .PHONY: bench model-test ci

@@ -4,18 +4,20 @@ Design review
 The plan was reviewed by reading it against the requirements alone, for ordinary operation, for limits, errors
 and mode changes, and against its budgets. A second reading of the plan added four cases. Each finding below was
 shown with a worked case. The fix is in the specification and the RTL, and the last column names the test or
-run that shows that it holds. Every bench run named here passes, and the window models pass ``make model`` with
-each faulty variant stopping on its counterexample.
+run that shows that it holds, and the last its result. The results are those of sign-off's bench check, ``make
+model``, ``make model-faults`` and ``make formal`` on the frozen RTL. Every bench run named here passes, and the
+window models pass with each faulty variant stopping on its counterexample.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 26 7 26 20 16
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR1
      - ``upd_valid`` is high every cycle when the epoch advances. Flushes could enter only in slots without an
        update, so none enters, and a host of the old epoch is never reported while the load lasts.
@@ -23,6 +25,7 @@ each faulty variant stopping on its counterexample.
      - Flushes take every empty slot, and while a sweep has indices left the front end gives one slot in 16 to
        it, about 16,400 cycles a sweep and 1,024 update slots an epoch.
      - bench run ``epoch`` (every old-epoch host reported, sweep length and rate printed)
+     - pass: the sweep took 1,024 update slots (``STAT`` 10) and every old-epoch host was reported, sweep of 16,414 cycles at 936.3 updates/us
    * - DR2
      - An eviction storm makes one report per update. One cycle of low ``rpt_ready`` puts a report into the
        single-port queue macro, and from then on the C7 write always beats the port's read, so the slice runs at
@@ -32,18 +35,21 @@ each faulty variant stopping on its counterexample.
        reports in order.
      - bench run ``evict_storm`` (order, no loss, no idle port cycle with a waiting report, slots lost against stall
        cycles)
+     - pass: 1,600 updates in 1,720 cycles with 124 cycles of ``rpt_ready`` low and 120 update slots lost, 3,657 reports in order
    * - DR3
      - A two-entry input buffer with a registered ``upd_ready`` gives accept, accept, idle (0.67 G updates/s),
        because the ready must assume no pop while the hold is decided at C2 in the same cycle.
      - high
      - Three entries, ``upd_ready`` high when count plus current ready is at most two.
      - bench run ``workload`` (throughput figure) and ``holds`` (no update lost or duplicated)
+     - pass: 999.3 updates/us on the workload, and no update lost or duplicated over 1,646 window and 612 report holds
    * - DR4
      - Host A, three idle cycles, then A again. The second update skips its read against the first, whose window
        entry drains meanwhile while the bypass registers hold bubbles, so A's state goes stale.
      - high
      - Skip only when an operation at C3 or C4 has the key in that same cycle. Farther back, read the macro.
      - bench run ``same_key`` (same-key pairs at spacings 1 to 6, with and without holds) and the pipeline model
+     - pass: 66,793 updates, 66,046 of them with a skipped read, state matches the model
    * - DR5
      - A spare register between the macro output and the merge, or on the host-to-cardinality hop, makes a
        same-host write three updates back miss both the merge and the two-deep bypass.
@@ -52,6 +58,7 @@ each faulty variant stopping on its counterexample.
        cycles from merge to window entry, and the pipeline model carries the same parameter.
      - pipeline model at the RTL's spacing and its faulty variant, bench run ``same_key`` (same key three and
        four apart in one bank)
+     - pass: pipeline model (675,072 states) and ``same_key``, faulty variant stops on its counterexample
    * - DR6
      - After an odd number of accesses both toggles rest at 1. A core reset alone clears the acknowledge, so the
        next access completes at once and never executes. An APB reset alone clears the request, so the core
@@ -61,6 +68,7 @@ each faulty variant stopping on its counterexample.
        together. It answers with an error while the core is in reset or walking.
      - bench runs ``core_reset`` and ``apb_reset`` (odd and even access counts, mid-access resets, an access in
        the first cycle after each reset)
+     - pass in both runs, accesses right after each reset execute once
    * - DR7
      - If a core reset clears the slice number, the first updates after the walk are dropped as misrouted. If it
        does not, nothing initializes the configuration at power-on and X reaches ``upd_ready``.
@@ -68,12 +76,14 @@ each faulty variant stopping on its counterexample.
      - Configuration and the slice enable are reset by ``presetn`` synchronized into ``clk``. ``upd_ready``
        stays low until the walk ends and the enable is set.
      - bench run ``core_reset`` (updates right after the walk without reprogramming) and the four-state run
+     - pass: updates accepted right after the walk, no unknown control output after reset
    * - DR8
      - The synchronous reset reaches the input buffer and the ready flop in the same cycle, so ``upd_ready`` is
        still 1 in the first cycle in which the buffer is in reset and that transfer is lost.
      - medium
      - The ready flop takes the reset one stage ahead of the buffer. A core reset may withdraw an offered report.
      - bench run ``core_reset`` (``upd_ready`` low from edge 3 after ``rst_n`` falls, as the interface states)
+     - pass
    * - R1
      - An APB reset alone clears the configuration that the running datapath still uses. The slice number
        becomes 0, so updates already accepted fail the slice check, and an epoch shift of 0 starts a sweep that
@@ -82,6 +92,7 @@ each faulty variant stopping on its counterexample.
      - The datapath has its own copy of the settings, which follows the registers only while the slice is not
        active and empty. A cleared enable always lowers ``upd_ready``.
      - bench run ``apb_reset`` (accepted updates finish under the old settings, host state kept)
+     - pass: 4,301 updates accepted, none lost or misrouted
    * - R2
      - The shortest APB reset right after a write that set ENABLE. The core half, synchronized from the port,
        leaves reset before the ``pclk`` half has cleared its request toggle, sees it still at 1, and executes
@@ -90,6 +101,7 @@ each faulty variant stopping on its counterexample.
      - The core copy of the APB reset is taken from the last flop of the ``pclk`` reset pipeline, so the core
        half stays in reset until the request toggle has cleared.
      - bench run ``apb_reset`` (three-cycle reset after the enabling write, ENABLE reads 0 afterwards)
+     - pass: shortest reset with 56 updates taken before it crossed, ENABLE reads 0
    * - R3
      - A threshold report displaced by an old-epoch or eviction report is never sent, because the next update
        makes no new crossing.
@@ -97,6 +109,7 @@ each faulty variant stopping on its counterexample.
      - Reported flags per kind. A kind is reported while it is crossed, enabled and not yet reported, so a
        displaced kind stays owed until the host's next update or its own epoch or eviction report.
      - bench run ``thresholds`` (owed kinds after eviction and after an epoch report)
+     - pass
    * - R4
      - A 48-bit statistic read as two 32-bit words is wrong by 2^32 when the count carries past bit 31 between
        the two accesses.
@@ -105,6 +118,7 @@ each faulty variant stopping on its counterexample.
        interface specifies the low-then-high order.
      - the statistics proof (``make formal``), which shows that a high-word read always completes the count of
        the last low-word read from any start, and bench run ``registers`` for the read order
+     - proof and cover pass, ``registers`` passes
    * - F1
      - A run of updates of different hosts in one bank keeps that bank busy with reads, so its window entries
        cannot drain, and once the window is full the front end holds. On the workload this happens 14 times in
@@ -113,3 +127,4 @@ each faulty variant stopping on its counterexample.
      - None within the legal depths. A deeper window makes the holds rarer (53, 14 and 2 at depths 4, 5 and 6)
        but cannot remove them with single-port macros, since k updates in one bank need 2k bank cycles.
      - bench run ``workload`` (throughput figure) and the sizing record
+     - open: 999.3 updates/us, 14 window holds in 20,000 updates

@@ -33,7 +33,7 @@ the macro rows north and south, logic in the band between them and in the pin ch
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after `scripts/install.sh` has installed what it needs. It
-runs sign-off's lock, design and bench checks, the reference model's tests, the flow through placement with its
+runs sign-off's lock, design, bench, coverage and mutant checks, the reference model's tests, the flow through placement with its
 constraint and floorplan checks, sign-off's early check on the placed database, and the project's own checks.
 
 | Command | What it does |
@@ -49,6 +49,13 @@ constraint and floorplan checks, sign-off's early check on the placed database, 
 The project needs the `signoff` command installed on the machine, which is its sign-off, and the EDA tools that
 it drives (Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, SBY, KLayout) with the ASAP7 platform of
 OpenROAD-flow-scripts. `build/` is made by the build and never committed.
+
+## RTL freeze
+
+The RTL is frozen at commit edf334d, the last commit that changed `rtl/` or `design.json` (window depth 5).
+No run of the layout flow has since called for an RTL change. From here on an RTL change needs a reason from a
+report, a review or a failing test, and that reason goes into its commit message. Coverage of at least 90% of
+lines and branches is part of `make ci`.
 
 ## Documents
 
