@@ -222,6 +222,10 @@ ci-flow: flow-checks check-floorplan check-floorplan-rejects
 flow-early: $(FLOW_CHECKED_DB)
 	signoff run signoff/hba.toml --early $(FLOW_CHECKED_DB)
 
+# scan shift simulation of the gate netlist, and the hand-off views
+include scripts/scan_sim/scan_sim.mk
+include flow/hba/views.mk
+
 # ---------------------------------------------------------------------------
 # sign-off: the whole build to GDS, the signoff command, then our own checks on the final database
 # ---------------------------------------------------------------------------
@@ -229,6 +233,7 @@ flow-early: $(FLOW_CHECKED_DB)
 .PHONY: signoff signoff-flow
 SIGNOFF_OUT ?= build/signoff/hba
 SIGNOFF_ONLY ?= timing,layout,decks,logic
+SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
 # Every step runs even when one before it fails, and the target fails at the end if any did.
 signoff:
@@ -237,6 +242,10 @@ signoff:
 	signoff run signoff/hba.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW_BUILD)/signoff.log || failed=1; \
 	$(MAKE) own-checks VT_INPUT=$(FLOW_BUILD)/13_final.odb || failed=1; \
 	$(MAKE) check-floorplan FLOW_CHECKED_DB=$(FLOW_BUILD)/13_final.odb || failed=1; \
+	$(MAKE) scan-sim || failed=1; \
+	$(MAKE) clock-report CLOCK_SPEF_DIR=$(SIGNOFF_SPEF_DIR) || failed=1; \
+	$(MAKE) views VIEWS_SPEF_DIR=$(SIGNOFF_SPEF_DIR) || failed=1; \
+	$(PYTHON) scripts/stage_margins.py --signoff $(SIGNOFF_OUT)/report.json | tee $(FLOW_BUILD)/stage_margins.rpt || failed=1; \
 	exit $$failed
 
 # The flow's own sign-off groups on the routed block, while working; the out folder is the flow's own.

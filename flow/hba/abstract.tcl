@@ -1,0 +1,29 @@
+# Abstract and gate netlist of the routed block
+
+source flow/hba/setup.tcl
+source flow/lib/flow.tcl
+set output $::env(OUTPUT_DIR)
+set design(threads) $::env(THREADS)
+set flow::corners tt
+flow::load_kit
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+
+# Every layer that the block uses is blocked whole, so the top routes over it on none of them.
+write_abstract_lef -bloat_occupied_layers $output/hba.lef
+
+# pins against the ports
+set channel [open $output/hba.lef]
+set pins [lsort [lmap {match name} [regexp -all -inline -line {^\s*PIN\s+(\S+)} [read $channel]] { set name }]]
+close $channel
+set ports [lsort [lmap bterm [$block getBTerms] { $bterm getName }]]
+set missing [lmap port $ports { if {$port in $pins} continue; set port }]
+set extra [lmap pin $pins { if {$pin in $ports} continue; set pin }]
+if {[llength $missing] || [llength $extra]} {
+    error "hba.lef: [llength $missing] ports without a pin ([lrange $missing 0 9]), [llength $extra] pins without a port ([lrange $extra 0 9])"
+}
+puts "views: hba.lef has a pin for each of the [llength $ports] ports"
+
+set fillers [concat $kit::fillers [lmap cell $kit::fillers { string map [list $kit::base_suffix $kit::fast_suffix] $cell }]]
+write_verilog -remove_cells [concat $fillers $kit::tap_cell] $output/hba.v
+puts "views: wrote hba.v without fill and taps"
