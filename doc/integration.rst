@@ -9,25 +9,39 @@ shows up in the statistics rather than in wrong host state.
 Views
 -----
 
-The hand-off is built by ``make`` from the repository and is never committed.
+The hand-off is built by ``make views`` from the repository into ``build/views/`` and is never committed. The
+Liberty and SPEF files are written one corner a session, because with several corners loaded the fast model
+took the slow corner's clock-to-output. ``scripts/check_views.py`` holds the set together: the netlist's and each
+model's pins equal the abstract's, and every register output's clock-to-output falls from ss to tt to ff.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Use
    * - GDS
-     - the routed block, macros as the kit's abstracts
+     - ``hba.gds``
+     - the routed block, the SRAMs as the kit's abstracts
    * - LEF
+     - ``hba.lef``
      - abstract for placement at the top, pins and obstructions on M1 to M9
    * - Liberty
-     - timing model at the slow and fast corners, written one corner per session
+     - ``hba_ss.lib``, ``hba_tt.lib``, ``hba_ff.lib``
+     - timing model at each corner, with propagated clocks and without the SDC's port driver
    * - Verilog netlist
-     - the routed netlist with scan
+     - ``hba.v``
+     - the routed netlist with scan, without fill and taps
    * - SPEF
-     - parasitics extracted from the routed block
+     - ``hba_ss.spef``, ``hba_tt.spef``, ``hba_ff.spef``
+     - sign-off's extraction of the routed block
    * - SDC
-     - the block's constraints by mode, ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``hba_func.sdc``, ``hba_shift.sdc``
+     - the block's constraints by mode
+
+The timing models carry no on-chip-variation derate, and the SRAMs have only a typical view, so their arcs are
+the same at every corner. Figures that rest on the SRAMs' timing are estimates. The SDC files take their port
+budgets from ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, which the top must source too.
 
 Placement and pins
 ------------------

@@ -64,8 +64,33 @@ M2::
     Total wire length = 937188 um.
     Total number of vias = 877467.
 
-M2 carries 22,848 of the 37,963 markers while the global router saw it at 23% usage. The global router's
-picture of M2 is therefore far too optimistic for pin access in these rows, and the next global route should
-leave less of M2 to it (a larger adjustment on M2, and on M3, which carries 8,133). The second pass ran at
-about 2.4 minutes per tenth of the die, so the route was still running when this record was written, and
-the routed database, the ECO round, finishing and the sign-off run are not in this record.
+M2 carries 22,848 of the 37,963 markers while the global router saw it at 23% usage. That run ended with the
+session before its second pass was done.
+
+The second run of the stage (flow 2) took the same global route again, since only a comment in its script had
+changed, and the same database came out (+8.8 ps, hold -56.4 ps). The detailed route then ran to the end, so
+the first pass's count was only the router's starting point and no layer adjustment was needed::
+
+    iteration    0      1      2     3    4    5    6    7    8 to 16   17
+    violations   37963  8322   7661  552  72   12   10   10   1         0
+
+    [INFO DRT-0267] cpu time = 13:15:46, elapsed time = 01:57:25, memory = 33000.91 (MB), peak = 36888.63 (MB)
+    Total wire length = 935234 um.
+    detailed route: 0 violations
+
+The first three passes took 26, 32 and about 20 minutes, and the rest 3 minutes each. The last violation
+stayed for nine passes before the router's stubborn-tile passes cleared it, so the ECO round, whose route only
+repairs around changed nets, ends after 20 passes (``eco(end_iteration)``).
+
+On our own extraction (``rcx_patterns.rules``) the routed block reads::
+
+    stage 11_detail_route
+    setup WNS -2.3 ps, TNS -2.9 ps (extraction parasitics)
+    hold WNS -48.8 ps, TNS -1471.2 ps
+    Design area 39877 um^2 59% utilization.
+
+Setup lost 11.1 ps from the global route's estimate (+8.8 ps). The worst hold paths all end at the report
+port's registers on one leaf of the register tree (``clknet_leaf_13_clk_regs``), for example ``rpt_ready`` to
+``u_report.output_valid[1]`` at -48.8 ps. That leaf hangs at the far end of a 100 um net from the buffer
+``max_length16792`` and is clocked late against the tree's mean, to which the port budgets count. Hold is
+repaired in the ECO round.

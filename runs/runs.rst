@@ -108,3 +108,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 37,963 after the first pass
      -
      - routing.rst
+   * - flow 2
+     - detailed route
+     - -2.3
+     - -2.9
+     - -48.8
+     - 0
+     - 0
+     - 39,877 (59%)
+     - routing.rst

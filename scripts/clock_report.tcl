@@ -24,6 +24,8 @@ if {$spef_dir ne ""} {
     set parasitics "sign-off extraction ($spef_dir)"
 } elseif {$routed} {
     extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
+    write_spef [file rootname $::env(OUTPUT)].spef
+    read_spef [file rootname $::env(OUTPUT)].spef
     set parasitics "own extraction of the routed wires"
 } else {
     estimate_parasitics -placement

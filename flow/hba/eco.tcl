@@ -19,9 +19,11 @@ foreach corner $flow::corners {
 if {[llength $spefs] == 2 * [llength $flow::corners]} {
     foreach {corner spef} $spefs { read_spef -corner $corner $spef }
     puts "eco: sign-off parasitics from $spef_dir"
+} elseif {[file exists [file rootname $::env(INPUT_DB)].spef]} {
+    read_spef [file rootname $::env(INPUT_DB)].spef
+    puts "eco: the routed stage's own extraction [file rootname $::env(INPUT_DB)].spef"
 } else {
-    extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
-    puts "eco: own extraction, no sign-off parasitics in '$spef_dir'"
+    error "eco: no parasitics, neither sign-off's in '$spef_dir' nor the routed stage's"
 }
 flow::report_stage ${name}_before extraction
 
@@ -62,11 +64,14 @@ dict for {net_name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1
 set fillers [concat $kit::fillers [lmap cell $kit::fillers { string map [list $kit::base_suffix $kit::fast_suffix] $cell }]]
 filler_placement $fillers
 check_placement -verbose
 flow::save
 
+# STA takes the extraction only from a SPEF file that it reads.
 extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
+write_spef $flow::build/$name.spef
+read_spef $flow::build/$name.spef
 flow::report_stage $name extraction

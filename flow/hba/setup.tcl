@@ -96,3 +96,4 @@ set route(end_iteration) 64
 set eco(setup_margin) 5
 set eco(hold_margin) 5
 set eco(hold_buffer_percent) 5
+set eco(end_iteration) 20
