@@ -76,3 +76,23 @@ registers at SS, and within -14 to +28 ps at FF (``build/flow/09_clock.skew.rpt`
 
 Not done: the ungated registers still spread over 100 ps (the tree builder's own delay buffers, 14 to 16
 levels deep), and the statistics counters stand 20 to 45 ps behind the rest. Neither is levelled yet.
+
+The routed tree
+---------------
+
+``scripts/clock_report.tcl`` on the detailed-routed database (flow 2), with our own extraction, reads::
+
+    clk   ss  registers 11050  insertion min  407.9 mean  457.0 max  522.4  skew 114.4  p2-p98  61.3  port registers  775, farthest  61.6 from the mean
+    clk   tt  registers 11050  insertion min  308.4 mean  345.9 max  407.4  skew  99.1  p2-p98  47.3  port registers  775, farthest  60.7 from the mean
+    clk   ff  registers 11050  insertion min  251.1 mean  281.0 max  341.3  skew  90.1  p2-p98  42.3  port registers  775, farthest  60.1 from the mean
+    pclk  ss  registers    87  insertion min  134.0 mean  143.2 max  145.9  skew  11.9  p2-p98  11.9  port registers   82, farthest   9.3 from the mean
+
+Insertion at SS stayed near the placement estimate (457 ps against 468 ps), but the spread from the 2nd to the
+98th percentile grew from 38 to 61 ps, and the farthest port register moved from 37 to 62 ps off the mean.
+That is over the 30 ps that sign-off allows an ASAP7 block's port registers. The late ones are the report
+port's registers on ``clknet_leaf_13_clk_regs``, whose leaf buffer sits at the far end of a 100 um net that
+``max_length16792`` drives to four leaves. The placement estimate takes that net at M5's resistance, while the
+router put it on M4 to M7 with many vias. The fix belongs in the tree stage: split that net so that no leaf
+of a port register hangs more than about 40 um from its driver, then route again. It is not done yet.
+The first run of this report, before ``write_spef``/``read_spef`` was added, timed the tree without wires
+(insertion mean 314 ps) and is not used.
