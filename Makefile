@@ -27,8 +27,8 @@ RTL_FILES = $(shell jq -r '.files[]' $(DESIGN) 2>/dev/null)
 YOSYS := yosys
 KLAYOUT := klayout
 PYTHON_EXE ?= python3
-# The routed database that finishing takes: 12_eco once an ECO round is part of the flow.
-ROUTED ?= 11_detail_route
+# The routed database that finishing takes.
+ROUTED ?= 12_eco
 ECO_SPEF_DIR ?=
 OPENROAD := openroad -no_init -no_splash -exit
 MEASURE := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'

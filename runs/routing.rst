@@ -94,3 +94,29 @@ port's registers on one leaf of the register tree (``clknet_leaf_13_clk_regs``),
 ``u_report.output_valid[1]`` at -48.8 ps. That leaf hangs at the far end of a 100 um net from the buffer
 ``max_length16792`` and is clocked late against the tree's mean, to which the port budgets count. Hold is
 repaired in the ECO round.
+
+ECO round
+---------
+
+The ECO round (``flow/hba/eco.tcl``) read the routed stage's SPEF, repaired slew on 14 nets, setup on 6
+endpoints (two cells resized) and hold on 699 endpoints with 78 buffers, locked every unchanged cell around the
+legalization, and routed the 2,203 touched nets again. The route came back clean in 20 passes (4,891, 1,126,
+1,078 ... 13, 0) in 69 minutes, 37.2 GB at its peak::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    final |       0 |      78 |            0 |    +0.2% |  -2.995 |  -2.995 | u_report.output_valid[1]$_SDFF_PP0_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+    stage 12_eco
+    setup WNS -31.7 ps, TNS -60.4 ps (extraction parasitics)
+    hold WNS -12.1 ps, TNS -14.7 ps
+
+Hold improved from -48.8 to -12.1 ps, but setup fell from -2.3 to -31.7 ps. The worst setup path now runs from
+``rpt_ready`` through the new hold buffers to the enable of the clock gate ``u_report.g_output[2].u_gate``, and
+the next from ``upd_valid`` to ``u_ingress.pipeline_idle``. Both are port paths whose capture registers sit on
+the late leaf that ``clock_tree.rst`` describes, so hold and setup pull on the same paths there. EST-0027 shows
+that the resizer timed its new nets with wire-load models, not the placement estimate, because no estimate was
+made in that session. The next round must call ``estimate_parasitics -placement`` after reading the SPEF, and
+the late leaf must be fixed in the clock-tree stage first, since no buffer on the data side can satisfy both
+checks on those paths. Finishing, the GDS and the first full sign-off run had not been reached when this
+record was written.

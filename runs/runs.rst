@@ -117,3 +117,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 39,877 (59%)
      - routing.rst
+   * - flow 2
+     - ECO round, hold repair and incremental route
+     - -31.7
+     - -60.4
+     - -12.1
+     - 0
+     - 0
+     - 39,960 (59%)
+     - routing.rst

@@ -12,20 +12,21 @@ The design is not signed off yet. What is open stands in `signoff/pending` with 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | +17.9 ps placed (ideal clocks); +8.8 ps after global routing repair, on the router's estimate | `runs/runs.rst`, flow 1 |
-| hold at SS and FF | no violation | -56.4 ps on the global-route estimate, to be repaired in the ECO round | `runs/routing.rst` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | -2.3 ps routed, -31.7 ps after the ECO round, on our own extraction; not signed off | `runs/routing.rst`, flow 2 |
+| hold at SS and FF | no violation | -48.8 ps routed, -12.1 ps after the ECO round | `runs/routing.rst`, flow 2 |
 | standard cells | about 46,000 | 46,096 synthesized (window depth 5) | `make sizing`, `runs/sizing.rst` |
 | throughput on the sustained workload | 1,000 updates/us | 999.3, open | bench workload run |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | bench figure `latency_cycles` |
 | utilization at the start | 54% | 54.0% (327.5 x 204.7 um core) | floorplan stage |
-| SLVT share | at most 32% | 1.2% after global routing | `runs/routing.rst` |
-| routing layers | signals M1 to M7 | no global-route overflow on M2 to M7; detailed routing not finished | `runs/routing.rst` |
+| SLVT share | at most 32% | 1.2% (811 of 66,325 cells) after the ECO round | `runs/routing.rst` |
+| port registers' clock arrival | within sign-off's window of the mean | 61.6 ps from the mean at SS, routed | `runs/clock_tree.rst` |
+| routing layers | signals M1 to M7 | routed on M2 to M7, 0 detailed-route violations after the ECO round | `runs/routing.rst`, flow 2 |
 | static IR drop | 3% per rail | not measured yet | |
 | testbench | self-checking, 90% lines and branches, mutants | 11 runs pass; 100% lines, 100% branches; 29 of 30 and 20 of 20 mutants caught | `signoff run --only bench,coverage,mutants` |
 
 ## Layout
 
-The block is not routed yet in a committed run. This is the detailed-placed block (`runs/placement.rst`), with
+The block is routed (`runs/routing.rst`), but no picture of the routed layout is committed yet. This is the detailed-placed block (`runs/placement.rst`), with
 the macro rows north and south, logic in the band between them and in the pin channels, and the grid on top.
 
 <img src="runs/placement.png" width="320">
