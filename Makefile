@@ -123,6 +123,10 @@ $(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/11_detail_route.inputs
 	INPUT_DB=$(FLOW_BUILD)/10_global_route.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
 	$(MEASURE) $(OPENROAD) flow/hba/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/11_detail_route.log
 
+# The routed stage writes its extraction beside its database.
+$(FLOW_BUILD)/11_detail_route.spef: $(FLOW_BUILD)/11_detail_route.odb
+	@test -s $@
+
 # The ECO round works on the routed database, with our own extraction, or sign-off's parasitics from ECO_SPEF_DIR.
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_eco.inputs
 	INPUT_DB=$(FLOW_BUILD)/11_detail_route.odb SDC=$(FUNC_SDC) SPEF_DIR=$(ECO_SPEF_DIR) OUTPUT_DB=$@ \

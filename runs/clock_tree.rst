@@ -93,6 +93,52 @@ That is over the 30 ps that sign-off allows an ASAP7 block's port registers. The
 port's registers on ``clknet_leaf_13_clk_regs``, whose leaf buffer sits at the far end of a 100 um net that
 ``max_length16792`` drives to four leaves. The placement estimate takes that net at M5's resistance, while the
 router put it on M4 to M7 with many vias. The fix belongs in the tree stage: split that net so that no leaf
-of a port register hangs more than about 40 um from its driver, then route again. It is not done yet.
+of a port register hangs more than about 40 um from its driver, then route again. Flow 3 below does it.
 The first run of this report, before ``write_spef``/``read_spef`` was added, timed the tree without wires
 (insertion mean 314 ps) and is not used.
+
+Flow 3: the tree rebuilt for the port registers
+-----------------------------------------------
+The build cache was lost between sessions, so flow 3 starts again from synthesis, on the same commit's RTL and
+with the core outline fixed at 327.456 x 204.660 um (the size that flow 2 computed). Placement ended at
++17.2 ps setup and +0.5 ps hold, as before. Four runs of the tree stage then started from that one placed
+database, each judged by the stage log and ``scripts/clock_report.tcl`` on placement parasitics at SS:
+
+==================================================  ========  =========  ====================
+clk at SS, placement estimate                        mean      p2-p98     port registers from
+                                                                          the mean, farthest
+==================================================  ========  =========  ====================
+A: the flow 2 stage, unchanged                       456.2     33.1       61.0
+B: buffers every 50 um (-distance_between_buffers)   475.0     39.2       47.9
+C: as B, without repair_clock_nets                   not run to the end   +52 (stage log)
+E: as C, sink clusters 25 um across                  not run to the end   +65 (stage log)
+flow 3: B with late port leaves re-parented          474.9     39.2       11.0
+==================================================  ========  =========  ====================
+
+A trace of run B's latest port registers up the tree (a diagnostic session on ``09_clock.odb``) found the
+cause. ``u_report.output_valid[0..2]``, on ``clkbuf_leaf_16_clk_regs`` at (241, 69) um, were 47.9 ps late
+behind two buffers, ``max_length17088`` and ``max_length17087``, that ``repair_clock_nets`` had put on the
+100 um net of ``clkbuf_1_1_0_clk_regs``. Each added about 45 ps at SS (arrival 379.0, 422.4, 473.2 ps at
+their inputs) to the leaves behind it and to no others. Buffers every 50 um along the builder's own wires
+(run B) did not reach that net, which runs from the tree's last branch point to its sinks. Without the repair
+(run C) the long net was later still; smaller clusters (run E) were worse. Both were stopped in repair.
+
+The stage now keeps ``-distance_between_buffers 50`` and adds two steps after the gates and SRAMs are
+levelled. A leaf buffer whose port registers lie more than 9 ps after the mean of all registers takes its
+clock from the net before its driving buffer, one hop a pass, two passes at most; then each leaf whose port
+registers lie more than 9 ps before the mean gets a chain of ``BUFx12`` at its input, as the gates do. The
+stage log names each move::
+
+    clock tree: clkbuf_leaf_16_clk_regs (port registers at 526.6 ps, mean 479.2 ps) moved from net17084 to net17085
+    clock tree: max_length17087 (port registers at 494.6 ps, mean 479.2 ps) moved from net17085 to clknet_1_1_0_clk_regs
+    clock tree: clkbuf_leaf_16_clk_regs (port registers at 500.9 ps, mean 479.1 ps) moved from net17085 to clknet_1_1_0_clk_regs
+    clock tree: port registers at SS from 472.5 to 489.7 ps against the mean of all registers, 479.3 ps
+
+Moving ``max_length17087`` also brings forward the non-port registers behind it. Hold repair then inserted
+2,534 buffers (run A: 543) and the stage ended at -8.9 ps setup and +1.1 ps hold on placement parasitics.
+The clock report of the stage (``build/flow/09_clock.skew.rpt``)::
+
+    clk   ss  registers 11050  insertion min  393.4 mean  474.9 max  508.9  skew 115.5  p2-p98  39.2  port registers  775, farthest  11.0 from the mean
+    clk   tt  registers 11050  insertion min  299.3 mean  363.6 max  395.1  skew  95.8  p2-p98  31.8  port registers  775, farthest   9.8 from the mean
+    clk   ff  registers 11050  insertion min  246.7 mean  300.1 max  331.1  skew  84.4  p2-p98  30.2  port registers  775, farthest  11.5 from the mean
+

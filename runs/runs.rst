@@ -126,3 +126,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 39,960 (59%)
      - routing.rst
+   * - flow 3
+     - clock tree, late port leaves re-parented
+     - -8.9
+     - -22.2
+     - +1.1
+     -
+     -
+     -
+     - clock_tree.rst

@@ -34,7 +34,11 @@ detailed_placement
 puts [format "clock gates: %d moved to their registers' centre, %.1f um on average" [llength $moved] \
           [expr {[llength $moved] ? [tcl::mathop::+ {*}$moved] / [llength $moved] : 0}]]
 
+# Tree buffers every cts(buffer_distance) along the builder's own wires, so that no net of the tree is long
+# enough for its routed resistance to stray far from the estimate. The routed tree of the first full pass had
+# a 100 um net behind the report port's leaf, 62 ps late against the mean where placement said 37 ps.
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+    -distance_between_buffers $cts(buffer_distance) \
     -sink_clustering_enable -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
     -repair_clock_nets
 
@@ -148,10 +152,88 @@ proc macro_sinks {} {
     return $sinks
 }
 
+# registers on port paths: endpoints of paths from the data inputs, startpoints of paths to the outputs
+proc port_registers {} {
+    set found {}
+    set inputs [lmap port [all_inputs] { if {[get_full_name $port] in {clk pclk}} continue; set port }]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        dict set found [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$cells ne ""} { dict set found [get_full_name $cells] 1 }
+    }
+    return $found
+}
+
+# Port registers to the mean of all registers, since the port budgets count from it: an early leaf of port
+# registers gets a chain at its buffer's input. A late leaf cannot be brought forward here and is reported.
+proc port_sinks {} {
+    global cts
+    set latencies [register_latencies]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set ports [port_registers]
+    set groups {}
+    dict for {pin latency} $latencies {
+        if {![dict exists $ports [get_full_name [$pin instance]]]} continue
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                dict lappend groups [[$iterm getInst] findITerm A] $latency
+            }
+        }
+    }
+    set sinks {}
+    dict for {iterm values} $groups {
+        set now [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$now < $mean - $cts(port_tolerance)} { lappend sinks $iterm $mean $now }
+    }
+    set ::port_report [list $mean [tcl::mathfunc::min {*}[join [dict values $groups]]] [tcl::mathfunc::max {*}[join [dict values $groups]]]]
+    return $sinks
+}
+
+# A leaf of port registers that lies late hangs, as a rule, behind a buffer that repair_clock_nets put on a
+# long net of the tree, about 45 ps a buffer at SS. Its buffer then takes its clock from the net before that
+# buffer, one hop a pass, and the chains above bring it back to the mean if that makes it early.
+proc reparent_late_ports {} {
+    global cts
+    set latencies [register_latencies]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set ports [port_registers]
+    set groups {}
+    dict for {pin latency} $latencies {
+        if {![dict exists $ports [get_full_name [$pin instance]]]} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            dict lappend groups [[$driver getInst] findITerm A] $latency
+        }
+    }
+    set moved 0
+    dict for {iterm values} $groups {
+        set now [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$now <= $mean + $cts(port_tolerance)} continue
+        set parent [[$iterm getNet] getFirstOutput]
+        if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
+        set net [[[$parent getInst] findITerm A] getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+        puts [format "clock tree: %s (port registers at %.1f ps, mean %.1f ps) moved from %s to %s" \
+                  [[$iterm getInst] getName] $now $mean [[$iterm getNet] getName] [$net getName]]
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+    }
+    estimate_parasitics -placement
+    return $moved
+}
+
 set chains {}
 level gate_sinks
 level macro_sinks
+foreach pass {1 2} { if {![reparent_late_ports]} break }
+level port_sinks
 sta::worst_slack_cmd max
+port_sinks
+lassign $::port_report mean early late
+puts [format "clock tree: port registers at SS from %.1f to %.1f ps against the mean of all registers, %.1f ps" $early $late $mean]
 foreach {iterm target now} [concat [gate_sinks] [macro_sinks]] {
     set count [expr {[dict exists $chains $iterm] ? [llength [dict get $chains $iterm]] : 0}]
     puts [format "clock tree: %s at %.1f ps (target %.1f ps) behind %d chain buffers" \

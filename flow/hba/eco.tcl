@@ -13,7 +13,7 @@ set name [file rootname [file tail $::env(OUTPUT_DB)]]
 set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
 set spefs {}
 foreach corner $flow::corners {
-    set found [glob -nocomplain $spef_dir/*[string toupper $corner]*.spef]
+    set found [lsort -unique [glob -nocomplain $spef_dir/*[string toupper $corner]*.spef $spef_dir/*${corner}*.spef]]
     if {[llength $found] == 1} { lappend spefs $corner [lindex $found 0] }
 }
 if {[llength $spefs] == 2 * [llength $flow::corners]} {
@@ -26,6 +26,11 @@ if {[llength $spefs] == 2 * [llength $flow::corners]} {
     error "eco: no parasitics, neither sign-off's in '$spef_dir' nor the routed stage's"
 }
 flow::report_stage ${name}_before extraction
+
+# The resizer keeps the SPEF on the nets it leaves alone and times those it changes by the incremental
+# global route. Without this, repair_design found no parasitics source and fell back to wire-load models
+# (EST-0027); repair_timing sets the same source itself on a routed design.
+est::set_parasitics_src detailed_routing
 
 # cells as they stand, to find what the repair changes
 set before {}

@@ -26,8 +26,8 @@ set floorplan(pin_layers_horizontal) {M4 M6}
 set floorplan(pin_layers_vertical) {M5}
 
 # Core size in um, empty until RTL freeze, then fixed here.
-set floorplan(core_width) ""
-set floorplan(core_height) ""
+set floorplan(core_width) 327.456
+set floorplan(core_height) 204.660
 
 # power grid
 set pdn(mesh_width) 1.6
@@ -76,6 +76,8 @@ set cts(cluster_size) 20
 set cts(cluster_diameter) 40
 set cts(clock_gate) ICGx*
 set cts(macro_clock_pin) clk
+set cts(buffer_distance) 50
+set cts(port_tolerance) 9
 set cts(level_buffer) BUFx12_ASAP7_75t_L
 set cts(level_buffer_ps) 18
 set cts(level_chain_max) 8
