@@ -116,7 +116,33 @@ Hold improved from -48.8 to -12.1 ps, but setup fell from -2.3 to -31.7 ps. The 
 the next from ``upd_valid`` to ``u_ingress.pipeline_idle``. Both are port paths whose capture registers sit on
 the late leaf that ``clock_tree.rst`` describes, so hold and setup pull on the same paths there. EST-0027 shows
 that the resizer timed its new nets with wire-load models, not the placement estimate, because no estimate was
-made in that session. The next round must call ``estimate_parasitics -placement`` after reading the SPEF, and
+made in that session. The next round must give the resizer a parasitics source after reading the SPEF, and
 the late leaf must be fixed in the clock-tree stage first, since no buffer on the data side can satisfy both
 checks on those paths. Finishing, the GDS and the first full sign-off run had not been reached when this
 record was written.
+
+Flow 3
+------
+
+Flow 3 routes the tree of ``clock_tree.rst`` (flow 3). In the ECO round, ``estimate_parasitics -placement``
+would have replaced the SPEF on every net, so the round sets the resizer's source to the detailed route
+(``est::set_parasitics_src detailed_routing``), which keeps the SPEF on untouched nets and times changed ones
+on the incremental global route; ``repair_timing`` does the same on a routed design by itself.
+
+Global route (``build/flow/10_global_route.log``, 649 s, 3.1 GB) left no overflow, with 1,058,180 um of wire
+and M3 the fullest layer at 34%::
+
+    stage 10_global_route_before_repair
+    setup WNS -25.3 ps, TNS -883.4 ps (global_routing parasitics)
+    hold WNS -47.0 ps, TNS -1891.6 ps
+
+    stage 10_global_route
+    setup WNS 5.4 ps, TNS 0.0 ps (global_routing parasitics)
+    hold WNS -109.7 ps, TNS -4324.4 ps
+
+The worst hold path ends on ``u_host.u_build.report_data[87]``, clocked at 460.4 ps at FF against 286.0 ps at its
+launch. Its leaf, ``clkbuf_leaf_12_u_host.u_build.report_clk``, drives 18 registers in two groups 50 um apart
+(x from 131 to 190 um), and the global route gives its net 226 um of wire on M2 to M7, against a box of 58 by
+10 um. A scan of the tree stage's database found 74 of its 1,321 clock nets with a sink more than 40 um from
+the driver. Hold is left to the ECO round, as before.
+

@@ -135,3 +135,12 @@ detailed router's violation count, and area the standard-cell area with its util
      -
      -
      - clock_tree.rst
+   * - flow 3
+     - global route
+     - +5.4
+     - 0
+     - -109.7
+     - 0
+     -
+     - 39,639 (59%)
+     - routing.rst
