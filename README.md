@@ -55,7 +55,9 @@ OpenROAD-flow-scripts. `build/` is made by the build and never committed.
 
 The RTL is frozen at commit edf334d, the last commit that changed `rtl/` or `design.json` (window depth 5).
 No run of the layout flow has since called for an RTL change. From here on an RTL change needs a reason from a
-report, a review or a failing test, and that reason goes into its commit message. Coverage of at least 90% of
+report, a review or a failing test, and that reason goes into its commit message. The core outline is fixed
+with it, at 327.456 x 204.660 um (`floorplan(core_width)` and `floorplan(core_height)` in `flow/hba/setup.tcl`),
+the size that the floorplan stage computed at 54% utilization for the frozen netlist. Coverage of at least 90% of
 lines and branches is part of `make ci`.
 
 ## Documents
