@@ -142,3 +142,40 @@ The clock report of the stage (``build/flow/09_clock.skew.rpt``)::
     clk   tt  registers 11050  insertion min  299.3 mean  363.6 max  395.1  skew  95.8  p2-p98  31.8  port registers  775, farthest   9.8 from the mean
     clk   ff  registers 11050  insertion min  246.7 mean  300.1 max  331.1  skew  84.4  p2-p98  30.2  port registers  775, farthest  11.5 from the mean
 
+Flow 3, second tree: leaf buffers at their sinks
+------------------------------------------------
+The first global route of this tree (``routing.rst``, flow 3) read -109.7 ps of hold, and a slew scan of its
+database at TT (``get_property slew_max`` on every register and SRAM clock pin, global-route parasitics) found
+100 clock pins over sign-off's 60 ps for ASAP7, the worst at 194 ps on ``u_host.c6_fields``. Their buffer,
+``clkbuf_4_9__f_u_host.c6_clk``, stood at (147, 67) um with the 20 registers it drives at x 184 to 190 um:
+the builder leaves the last buffers of a gated tree at the branch points of its own topology, and five of
+``c6_clk``'s stood in one column at x = 146 um. The detailed route of that tree was stopped 50 minutes in.
+
+The stage now moves every tree buffer that drives only registers and SRAMs (the builder's dummy-load
+inverters aside) to the centre of its sinks before the levelling, and legalizes. Two trials ran from the
+same placed database beside that route, at four threads, and were judged at global route:
+
+=============================================  ==========  ===========  ===========  ==================
+trial                                          setup (ps)  hold (ps)    hold TNS     clock pins over
+                                                                        (ps)         60 ps at TT
+=============================================  ==========  ===========  ===========  ==================
+first tree (routed flow 3 database)            +5.4        -109.7       -4324.4      100
+G: clusters of 12, 25 um across                +7.6        -81.5        -1870.3      103
+H: leaf buffers moved to their sinks           +6.5        -61.4        -2987.7      29
+=============================================  ==========  ===========  ===========  ==================
+
+Trial G also left port registers 44 ps late after re-parenting. H moved 169 leaf buffers, 16.8 um on average
+and 89.6 um at most, needed 1,741 hold buffers in the stage (the first tree 2,534), and ended the stage at
++2.8 ps setup and +5.4 ps hold. The tree and the global route now run on four threads
+(``stage_threads`` in ``flow/hba/setup.tcl``), so that they can run beside a detailed route; the stage was
+then rebuilt by make from the committed scripts, with the same stage report as trial H. Its clock report::
+
+    clock tree: 169 leaf buffers moved to their sinks' centre, 16.8 um on average, 89.6 at most
+    clk   ss  registers 11050  insertion min  393.6 mean  476.0 max  510.3  skew 116.7  p2-p98  36.8  port registers  775, farthest  12.3 from the mean
+    clk   tt  registers 11050  insertion min  299.5 mean  364.3 max  396.4  skew  96.9  p2-p98  32.6  port registers  775, farthest  11.2 from the mean
+    clk   ff  registers 11050  insertion min  246.8 mean  300.6 max  332.3  skew  85.4  p2-p98  31.5  port registers  775, farthest  12.2 from the mean
+
+Still open in the tree: 29 clock pins over 60 ps at TT on trial H's global route, most of them on
+``u_host.u_build.report_clk``, whose leaf drives two groups of registers 50 um apart, and 84 clock nets with
+a sink more than 40 um from their driver. A leaf that spans two groups should be split in two.
+

@@ -144,3 +144,21 @@ detailed router's violation count, and area the standard-cell area with its util
      -
      - 39,639 (59%)
      - routing.rst
+   * - flow 3
+     - detailed route of the first tree, stopped at 50 minutes
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - clock_tree.rst
+   * - flow 3
+     - clock tree, leaf buffers at their sinks
+     - +2.8
+     - 0
+     - +5.4
+     -
+     -
+     - 39,628 (59%)
+     - clock_tree.rst

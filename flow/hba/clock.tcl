@@ -3,6 +3,7 @@
 source flow/hba/setup.tcl
 source flow/lib/flow.tcl
 flow::start
+set_thread_count $stage_threads(clock)
 set ::flow_scan_free 1
 flow::read_constraints
 set block [ord::get_db_block]
@@ -41,6 +42,46 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
     -distance_between_buffers $cts(buffer_distance) \
     -sink_clustering_enable -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
     -repair_clock_nets
+
+# The builder leaves the last buffers of a gated tree at the branch points of its own topology, up to 40 um
+# from the registers that they drive: on flow 3's first global route, clkbuf_4_9__f_u_host.c6_clk stood at
+# (147, 67) um and its 20 registers at x 184 to 190 um, with 194 ps of slew at their clock pins at TT. Each
+# buffer that drives only registers and SRAMs moves to the centre of its sinks, and its input net grows instead.
+set relocated {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        # the builder's dummy loads: an inverter with nothing on its output
+        if {[string match INV* [$master getName]] && [[[$iterm getInst] findITerm Y] getNet] eq "NULL"} continue
+        if {[string match BUF* [$master getName]] || [string match INV* [$master getName]] || [string match $cts(clock_gate) [$master getName]]} {
+            set sinks 0
+            break
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        incr sinks
+    }
+    if {!$sinks} continue
+    lassign [$inst getLocation] old_x old_y
+    set new_x [expr {$x / $sinks}]
+    set new_y [expr {$y / $sinks}]
+    set distance [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($dbu)}]
+    if {$distance < 5} continue
+    $inst setLocation $new_x $new_y
+    lappend relocated $distance
+}
+detailed_placement
+puts [format "clock tree: %d leaf buffers moved to their sinks' centre, %.1f um on average, %.1f at most" [llength $relocated] \
+          [expr {[llength $relocated] ? [tcl::mathop::+ {*}$relocated] / [llength $relocated] : 0}] \
+          [expr {[llength $relocated] ? [tcl::mathfunc::max {*}$relocated] : 0}]]
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1

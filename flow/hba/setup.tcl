@@ -2,6 +2,10 @@
 
 set design(name) hba
 set design(threads) 8
+# The tree and the global route run on four threads, so that they can run beside a detailed route. The
+# count is fixed per stage, since a stage repeats exactly only at the same count.
+set stage_threads(clock) 4
+set stage_threads(global_route) 4
 
 # kit
 set kit_settings(base_vt) LVT
