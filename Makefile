@@ -236,6 +236,8 @@ include flow/hba/views.mk
 
 .PHONY: signoff signoff-flow
 SIGNOFF_OUT ?= build/signoff/hba
+# --record renews runs/signoff.csv from this run, after a change that moves the main figures
+SIGNOFF_ARGS ?=
 SIGNOFF_ONLY ?= timing,layout,decks,logic
 SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
@@ -243,7 +245,7 @@ SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 signoff:
 	$(MAKE) flow
 	failed=0; \
-	signoff run signoff/hba.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(FLOW_BUILD)/signoff.log || failed=1; \
+	signoff run signoff/hba.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log || failed=1; \
 	$(MAKE) own-checks VT_INPUT=$(FLOW_BUILD)/13_final.odb || failed=1; \
 	$(MAKE) check-floorplan FLOW_CHECKED_DB=$(FLOW_BUILD)/13_final.odb || failed=1; \
 	$(MAKE) scan-sim || failed=1; \

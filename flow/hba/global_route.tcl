@@ -30,7 +30,10 @@ repair_timing -setup -setup_margin $route(setup_margin)
 flow::limit_fast_vt
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+# The incremental route after setup repair once ended in congestion (GRT-0116) where a full route of
+# the same placement had none; the detailed router takes the few overfull edges, and its violation
+# count judges them.
+global_route -end_incremental -allow_congestion
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing; it stays as the check.
 check_antennas
