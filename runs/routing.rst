@@ -146,3 +146,27 @@ launch. Its leaf, ``clkbuf_leaf_12_u_host.u_build.report_clk``, drives 18 regist
 10 um. A scan of the tree stage's database found 74 of its 1,321 clock nets with a sink more than 40 um from
 the driver. Hold is left to the ECO round, as before.
 
+Flow 3, second tree
+-------------------
+The tree with its leaf buffers at their sinks (``clock_tree.rst``) went to global route through make. The
+incremental route after setup repair ended in congestion (GRT-0116), where trial H's route of the same scripts
+had not; the two tree databases differed in one mirrored instance (``optimize_mirroring``, 21,873 against
+21,874). That route now runs with ``-allow_congestion`` and leaves the few overfull edges to the detailed
+router (``build/flow/10_global_route.log``, 675 s)::
+
+    stage 10_global_route_before_repair
+    setup WNS -35.5 ps, TNS -4042.0 ps (global_routing parasitics)
+    hold WNS -37.4 ps, TNS -1734.1 ps
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    stage 10_global_route
+    setup WNS -11.8 ps, TNS -147.1 ps (global_routing parasitics)
+    hold WNS -55.2 ps, TNS -4584.9 ps
+
+On this route's parasitics 33 clock pins on nine nets are over 60 ps at TT, the worst 141.7 ps on
+``clknet_leaf_7_u_report.g_output[2].entry_clk`` (20 sinks in a box of 27 by 19 um) and 133.0 ps on
+``clknet_leaf_12_u_host.u_build.report_clk`` (two groups 58 um apart). A third trial, S, split each leaf whose
+sinks spread over 30 um at its widest gap (45 leaves) before moving the buffers: 4 pins over 60 ps, worst
+93.8 ps, but 8,562 hold buffers in the tree stage against 1,741, and -43.8 ps of hold at global route. It was
+not taken into the flow in this run, since its stage and route would have had to be rebuilt before the
+detailed route could start.
+

@@ -162,3 +162,12 @@ detailed router's violation count, and area the standard-cell area with its util
      -
      - 39,628 (59%)
      - clock_tree.rst
+   * - flow 3
+     - global route of the second tree
+     - -11.8
+     - -147.1
+     - -55.2
+     - not printed; incremental route ended congested
+     -
+     -
+     - routing.rst
