@@ -36,6 +36,59 @@ est::set_parasitics_src detailed_routing
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
 
+# Clock leaves whose registers see more than eco(clock_slew_ps) of slew at the slow corner are split at the
+# widest gap between their sinks along the longer side; each half gets its buffer at its sinks' centre, the
+# copy on the same input net. Sign-off holds clock pins to 60 ps at the typical corner.
+set split 0
+if {$eco(clock_slew_ps) ne ""} {
+    set leaves {}
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */$cts(macro_clock_pin)]] {
+        if {[get_property $pin slew_max] <= $eco(clock_slew_ps)} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        dict set leaves [[$driver getInst] getName] [$driver getInst]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name inst} $leaves {
+        set net [[$inst findITerm Y] getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]] }
+        }
+        # leaves only: a buffer that drives tree buffers is left as it is
+        if {[llength $sinks] < 4 || [llength [lsearch -all -glob [lmap sink $sinks { [[[lindex $sink 0] getInst] getMaster] getName }] BUF*]]} continue
+        set xs [lmap sink $sinks { lindex $sink 1 }]
+        set ys [lmap sink $sinks { lindex $sink 2 }]
+        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $index $sinks]
+        set gap 0
+        set cut 0
+        for {set i 2} {$i < [llength $sorted] - 1} {incr i} {
+            set step [expr {[lindex $sorted $i $index] - [lindex $sorted $i-1 $index]}]
+            if {$step > $gap} { set gap $step; set cut $i }
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] ${name}_eco]
+        set copy_net [odb::dbNet_create $block [$net getName]_eco]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach sink [lrange $sorted $cut end] {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy_net
+        }
+        foreach {buffer part} [list $inst [lrange $sorted 0 $cut-1] $copy [lrange $sorted $cut end]] {
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / [llength $part]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / [llength $part]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        puts [format "eco: clock leaf %s split, %d and %d sinks, at a gap of %.1f um" $name $cut [expr {[llength $sorted] - $cut}] [expr {double($gap) / $dbu}]]
+        incr split
+    }
+}
+puts "eco: $split clock leaves split"
+
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -43,9 +96,9 @@ repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin 0 -max_buffer_percent $eco(hold_buffer_percent)
 flow::limit_fast_vt
 
-# Only new and resized cells move; the rest are locked around the legalization.
+# Only new, resized and moved cells move; the rest are locked around the legalization.
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
 }
