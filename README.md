@@ -66,3 +66,20 @@ lines and branches is part of `make ci`.
 - `doc/interface.rst`: ports, formats and registers, enough to verify from.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
 - `runs/`: the run records.
+
+## Open items
+
+Each stands in `signoff/pending` when a sign-off check fails on it, with its figure.
+
+- Throughput on the sustained workload is 999.3 updates/us against 1,000 (`runs/sizing.rst`).
+- Mutant 22 of the bench's mutant run survives: `u_host.merged_write` stuck at 1 (`rtl/hba_host_stage.sv`,
+  the C5 write select). It differs from the design only on a sweep visit of an entry that is neither updated
+  nor displaced, where the extra write-back carries the entry unchanged into the window; what changes is
+  window occupancy and drain traffic, which no bench run observes yet. The bench needs a run that does.
+- Sign-off's `rtl` check, run on the globally routed database (flow 3), fails: 3,705 of 11,883 registers'
+  next states and 2,492 of 3,045 SRAM inputs differ from the RTL, 1,828 registers are unmatched, 738 RTL
+  registers (`u_*.u_window.entry_mask`) and three netlist registers (`u_*.u_window.earlier[0][0]`) have no
+  partner. `equiv` (final against synthesized netlist) passes. Most of the differing registers are the
+  forwarding windows', whose age bits are reachable under two names (`earlier` and `older`); synthesis keeps
+  one name for a register and the RTL reading another. Not resolved yet.
+
