@@ -80,6 +80,7 @@ Each stands in `signoff/pending` when a sign-off check fails on it, with its fig
   next states and 2,492 of 3,045 SRAM inputs differ from the RTL, 1,828 registers are unmatched, 738 RTL
   registers (`u_*.u_window.entry_mask`) and three netlist registers (`u_*.u_window.earlier[0][0]`) have no
   partner. `equiv` (final against synthesized netlist) passes. Most of the differing registers are the
-  forwarding windows', whose age bits are reachable under two names (`earlier` and `older`); synthesis keeps
-  one name for a register and the RTL reading another. Not resolved yet.
+  forwarding windows'. Their age bits carry two names (`earlier` and `older`), and the unmatched names
+  suggest that synthesis and the RTL reading name some registers differently; that is not shown yet, and
+  the failure is not resolved.
 
