@@ -27,10 +27,11 @@ if {[llength $spefs] == 2 * [llength $flow::corners]} {
 }
 flow::report_stage ${name}_before extraction
 
-# The resizer keeps the SPEF on the nets it leaves alone and times those it changes by the incremental
-# global route. Without this, repair_design found no parasitics source and fell back to wire-load models
-# (EST-0027); repair_timing sets the same source itself on a routed design.
-est::set_parasitics_src detailed_routing
+# repair_timing keeps the SPEF on the nets it leaves alone and times those it changes by the incremental
+# global route (it sets the parasitics source to the detailed route itself on a routed design). Setting that
+# source before repair_design made it build a tree from the global route of every net, and it stopped on a
+# net whose guides reach one pin of six (RSZ-0074, flow 3); repair_design therefore runs without a source
+# and times the few nets it changes with wire-load models (EST-0027).
 
 # cells as they stand, to find what the repair changes
 set before {}

@@ -104,4 +104,4 @@ set eco(hold_margin) 5
 set eco(hold_buffer_percent) 5
 set eco(end_iteration) 20
 # slow-corner clock-pin slew over which a clock leaf is split in the ECO round; empty: none
-set eco(clock_slew_ps) ""
+set eco(clock_slew_ps) 60
