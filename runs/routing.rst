@@ -170,3 +170,32 @@ sinks spread over 30 um at its widest gap (45 leaves) before moving the buffers:
 not taken into the flow in this run, since its stage and route would have had to be rebuilt before the
 detailed route could start.
 
+Detailed route of the second tree (``build/flow/11_detail_route.log``) came back clean in 12 passes
+(38,395, 9,034, 7,807, 798, 130, 43, 22, 5, 4, 4, 4, 0) in 7,219 s, 38.0 GB at its peak::
+
+    detailed route: 0 violations
+    stage 11_detail_route
+    setup WNS -6.5 ps, TNS -37.1 ps (extraction parasitics)
+    hold WNS -37.2 ps, TNS -2851.6 ps
+
+On its extraction (TT corner, our own rules) 33 clock pins on the same nine nets as at global route are over
+60 ps, the worst 122.0 ps on ``clknet_leaf_7_u_report.g_output[2].entry_clk``; at SS the worst is 124.4 ps.
+
+ECO round of flow 3
+~~~~~~~~~~~~~~~~~~~
+
+The first start stopped one minute in: with the parasitics source set to the detailed route before
+``repair_design``, the resizer built a tree from the global route of every net and stopped on one whose
+guides reach one of six pins (``RSZ-0074 ... net10086 ... found route to 1 pins, expected 6``). That line is
+gone again; ``repair_timing`` sets the source itself. The round now also splits each clock leaf whose pins see
+more than 60 ps at SS (``eco(clock_slew_ps)``) at the widest gap between its sinks and moves each half's
+buffer to its sinks' centre. It split eight leaves::
+
+    eco: clock leaf clkbuf_leaf_7_u_report.g_output\[2\].entry_clk split, 10 and 10 sinks, at a gap of 21.1 um
+    eco: clock leaf clkbuf_leaf_12_u_host.u_build.report_clk split, 11 and 7 sinks, at a gap of 36.2 um
+    eco: clock leaf clkbuf_4_15__f_u_control.settings_clk split, 6 and 2 sinks, at a gap of 50.2 um
+    eco: 8 clock leaves split
+
+``clknet_1_1_0_clk_regs`` and ``net17084`` (three pins over 60 ps) drive tree buffers as well as registers and
+are left as they are.
+

@@ -171,3 +171,12 @@ detailed router's violation count, and area the standard-cell area with its util
      -
      -
      - routing.rst
+   * - flow 3
+     - detailed route of the second tree
+     - -6.5
+     - -37.1
+     - -37.2
+     -
+     - 0
+     - 39,653 (59%)
+     - routing.rst
