@@ -147,16 +147,20 @@ $(FLOW_BUILD)/13_final.gds: $(FLOW_BUILD)/13_final.odb
 	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(basename $@).stream.log
 
-# RC correlation: global-route estimate against extraction on the final database, with the SPEF
-# that finishing wrote from the kit's extraction rules
-RC_DB ?= $(FLOW_BUILD)/13_final.odb
-RC_SPEF ?= $(FLOW_BUILD)/13_final.spef
+# RC correlation: the global route's estimate (on its own database, whose guides reach the pins) against
+# our extraction of the detailed route of the same netlist, with the SPEF that the routed stage wrote
+RC_ESTIMATE_DB ?= $(FLOW_BUILD)/10_global_route.odb
+RC_DB ?= $(FLOW_BUILD)/11_detail_route.odb
+RC_SPEF ?= $(FLOW_BUILD)/11_detail_route.spef
 .PHONY: rc-correlation
 rc-correlation:
-	INPUT_DB=$(RC_DB) SPEF=$(RC_SPEF) SDC=$(FUNC_SDC) OUTPUT=$(FLOW_BUILD)/rc_correlation.tsv \
-	    $(OPENROAD) scripts/rc_correlation.tcl 2>&1 | tee $(FLOW_BUILD)/rc_correlation.log
-	$(PYTHON) scripts/rc_correlation.py $(FLOW_BUILD)/rc_correlation.tsv --kit $(KIT) --run $(notdir $(RC_DB)) \
-	    | tee $(FLOW_BUILD)/rc_correlation.rpt
+	MODE=estimate INPUT_DB=$(RC_ESTIMATE_DB) SDC=$(FUNC_SDC) OUTPUT=$(FLOW_BUILD)/rc_estimate.tsv \
+	    $(OPENROAD) scripts/rc_correlation.tcl > $(FLOW_BUILD)/rc_estimate.log 2>&1 & \
+	MODE=extract INPUT_DB=$(RC_DB) SPEF=$(RC_SPEF) SDC=$(FUNC_SDC) OUTPUT=$(FLOW_BUILD)/rc_extract.tsv \
+	    $(OPENROAD) scripts/rc_correlation.tcl > $(FLOW_BUILD)/rc_extract.log 2>&1 & \
+	wait %1 || exit 1; wait %2 || exit 1
+	$(PYTHON) scripts/rc_correlation.py --estimate $(FLOW_BUILD)/rc_estimate.tsv --extract $(FLOW_BUILD)/rc_extract.tsv \
+	    --kit $(KIT) --run "$(notdir $(RC_ESTIMATE_DB)) against $(notdir $(RC_DB))" | tee $(FLOW_BUILD)/rc_correlation.rpt
 
 # small layout picture for the run records
 LAYOUT_PICTURE ?= runs/layout.png

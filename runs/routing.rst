@@ -199,3 +199,31 @@ buffer to its sinks' centre. It split eight leaves::
 ``clknet_1_1_0_clk_regs`` and ``net17084`` (three pins over 60 ps) drive tree buffers as well as registers and
 are left as they are.
 
+RC correlation
+--------------
+``make rc-correlation`` compares the global route's estimate with our extraction of the same netlist's
+detailed route (flow 3: ``10_global_route.odb`` against ``11_detail_route.odb`` and its SPEF). The estimate
+comes from its own session on the global-route database: on the detailed-routed database the guides no longer
+reach the pins (EST-0026) and the first run of the script read every estimate as zero, which the script now
+rejects (seen to fail on a table with the capacitances zeroed). The per-layer values that the flow gives
+``set_layer_rc`` stand beside a least-squares fit of extracted R and C to each net's length per layer (and its
+via count, for R), over 64,552 routed signal nets (``build/flow/rc_correlation.rpt``)::
+
+    layer    length um     R flow      R fit   R diff    C flow     C fit   C diff
+    M2           97474 4.6231e-02 2.9744e-02   +55.4%    0.1845    0.2271   -18.7%
+    M3          243681 3.6325e-02 3.1286e-02   +16.1%    0.1540    0.1462    +5.3%
+    M4          155228 2.0308e-02 1.8020e-02   +12.7%    0.1894    0.2241   -15.5%
+    M5          199911 1.9301e-02 1.8990e-02    +1.6%    0.1716    0.1707    +0.5%
+    M6          135748 1.1862e-02 1.1865e-02    -0.0%    0.1761    0.1695    +3.9%
+    M7           58589 1.2531e-02 1.2501e-02    +0.2%    0.1470    0.1760   -16.5%
+    (R in kohm/um, C in fF/um; diff is flow against fit)
+
+    wire delay, global-route estimate against extraction, 62272 loads on 10933 nets over 20 um
+      median error 18.7%, 95th percentile 49.7%, median signed -14.4%
+
+M5 to M7 resistance and M3, M5 and M6 capacitance agree within 6%. The flow's M2 resistance is 55% above the
+fit and its M2, M4 and M7 capacitance 16 to 19% below; the global-route estimate of wire delay on nets over
+20 um runs 14% below extraction at the median. The fit is over whole nets, so fringe and coupling fall into
+each layer's C in proportion to its length. These are first figures; the flow's layer values are not changed
+on them yet.
+

@@ -9,18 +9,21 @@ import numpy
 
 
 def read_rows(path):
-    nets = []
-    loads = []
+    """Net rows (name -> R ohm, C F, layer values) and load rows (pin -> delay s, net) of one session's table."""
+    nets = {}
+    loads = {}
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
-        layers = header[6:]
+        layers = header[4:]
         for line in table:
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "net":
                 values = [float(value) for value in fields[2:]]
-                nets.append((fields[1], values[:4], dict(zip(layers, values[4:]))))
+                nets[fields[1]] = (values[0], values[1], dict(zip(layers, values[2:])))
+            elif fields[0] == "load":
+                loads[fields[1]] = (float(fields[2]), fields[3])
             else:
-                loads.append((fields[1], float(fields[2]), float(fields[3]), fields[4]))
+                raise SystemExit(f"rc correlation: unparsed row in {path}: {line.strip()}")
     return layers, nets, loads
 
 
@@ -41,13 +44,27 @@ def percentile(values, fraction):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("table")
+    parser.add_argument("--estimate", required=True, help="table of the estimate session")
+    parser.add_argument("--extract", required=True, help="table of the extraction session")
     parser.add_argument("--kit", required=True)
     parser.add_argument("--min-length", type=float, default=20.0)
     parser.add_argument("--run", default="")
     arguments = parser.parse_args()
 
-    layers, nets, loads = read_rows(arguments.table)
+    _, estimated_nets, estimated_loads = read_rows(arguments.estimate)
+    layers, extracted_nets, extracted_loads = read_rows(arguments.extract)
+    names = sorted(set(estimated_nets) & set(extracted_nets))
+    if len(names) < 0.9 * len(extracted_nets):
+        raise SystemExit(f"rc correlation: only {len(names)} of {len(extracted_nets)} routed nets have an estimate")
+    zero = sum(1 for name in names if estimated_nets[name][1] == 0.0)
+    if zero > 0.1 * len(names):
+        raise SystemExit(f"rc correlation: {zero} of {len(names)} nets have no estimated capacitance")
+    # (name, [estimated R, estimated C, extracted R, extracted C], layer lengths), R in kohm and C in fF
+    nets = [(name, [estimated_nets[name][0] / 1e3, estimated_nets[name][1] * 1e15,
+                    extracted_nets[name][0] / 1e3, extracted_nets[name][1] * 1e15], extracted_nets[name][2])
+            for name in names]
+    loads = [(pin, estimated_loads[pin][0], delay, net) for pin, (delay, net) in extracted_loads.items()
+             if pin in estimated_loads]
     metals = [layer for layer in layers if re.fullmatch(r"M\d", layer)]
     cuts = [layer for layer in layers if re.fullmatch(r"V\d", layer)]
     used = [layer for layer in metals if sum(lengths[layer] for _, _, lengths in nets) > 0]
@@ -61,7 +78,7 @@ def main():
     capacitance, *_ = numpy.linalg.lstsq(lengths, extracted_c, rcond=None)
     resistance, *_ = numpy.linalg.lstsq(numpy.hstack([lengths, vias]), extracted_r, rcond=None)
 
-    print(f"RC correlation of {arguments.run or arguments.table}: {len(nets)} routed signal nets")
+    print(f"RC correlation of {arguments.run or arguments.extract}: {len(nets)} routed signal nets")
     print()
     print("per-layer values, flow (set_layer_rc) against a fit to extraction")
     print(f"{'layer':6} {'length um':>11} {'R flow':>10} {'R fit':>10} {'R diff':>8} {'C flow':>9} {'C fit':>9} {'C diff':>8}")

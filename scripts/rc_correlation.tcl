@@ -1,4 +1,7 @@
-# Wire R, C and delay of every signal net, as estimated from the global route and as extracted, for rc_correlation.py
+# Wire R, C and delay of every signal net, for rc_correlation.py, in one of two sessions:
+# MODE=estimate on the global-route database (its guides give the estimate; on a detailed-routed database
+# they no longer reach the pins, EST-0026, and every estimate came out zero), and MODE=extract on the
+# detailed-routed database with its SPEF, which also gives each net's length per layer and its vias.
 
 source flow/hba/setup.tcl
 source flow/lib/flow.tcl
@@ -13,11 +16,12 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set scene [sta::cmd_scene]
 
-# signal nets with a driver and a routed wire
+# signal nets with a driver (and, for the extraction, a routed wire)
 set nets {}
 foreach net [get_nets *] {
     set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL"} continue
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    if {$::env(MODE) eq "extract" && [$db_net getWire] eq "NULL"} continue
     if {![llength [get_pins -quiet -of_objects $net -filter "direction == output"]]} continue
     lappend nets $net
 }
@@ -45,29 +49,34 @@ proc record {nets} {
     return $found
 }
 
-estimate_parasitics -global_routing
-set estimated [record $nets]
-read_spef $::env(SPEF)
-set extracted [record $nets]
+set mode $::env(MODE)
+if {$mode eq "estimate"} {
+    estimate_parasitics -global_routing
+} elseif {$mode eq "extract"} {
+    read_spef $::env(SPEF)
+} else {
+    error "MODE must be estimate or extract, not '$mode'"
+}
+set values [record $nets]
 
-# one row per net: both estimates, layer lengths (um) and via counts, then one row per load pin
+# one row per net: R (ohm), C (F), then for the extraction each layer's length (um) and each cut layer's via
+# count; one row per load pin with its wire delay (s)
 set layers [lmap layer [$tech getLayers] { if {[$layer getRoutingLevel] || [$layer getType] eq "CUT"} { set layer } else continue }]
 set channel [open $::env(OUTPUT) w]
-puts $channel [join [concat {kind name estimated_r estimated_c extracted_r extracted_c} [lmap layer $layers { $layer getName }]] \t]
+puts $channel [join [concat {kind name r c} [lmap layer $layers { $layer getName }]] \t]
 foreach net $nets {
     set name [get_full_name $net]
-    lassign [dict get $estimated $name] estimated_r estimated_c estimated_loads
-    lassign [dict get $extracted $name] extracted_r extracted_c extracted_loads
-    set lengths [drt::route_layer_lengths [[sta::sta_to_db_net $net] getWire]]
-    set row [list net $name $estimated_r $estimated_c $extracted_r $extracted_c]
-    foreach layer $layers {
-        set value [lindex $lengths [$layer getNumber]]
-        lappend row [expr {[$layer getRoutingLevel] ? double($value) / [$block getDbUnitsPerMicron] : $value}]
+    lassign [dict get $values $name] r c loads
+    set row [list net $name $r $c]
+    if {$mode eq "extract"} {
+        set lengths [drt::route_layer_lengths [[sta::sta_to_db_net $net] getWire]]
+        foreach layer $layers {
+            set value [lindex $lengths [$layer getNumber]]
+            lappend row [expr {[$layer getRoutingLevel] ? double($value) / [$block getDbUnitsPerMicron] : $value}]
+        }
     }
     puts $channel [join $row \t]
-    foreach {pin delay} $estimated_loads {
-        puts $channel [join [list load $pin $delay [dict get $extracted_loads $pin] $name] \t]
-    }
+    foreach {pin delay} $loads { puts $channel [join [list load $pin $delay $name] \t] }
 }
 close $channel
-puts "rc correlation: [llength $nets] signal nets written to $::env(OUTPUT)"
+puts "rc correlation ($mode): [llength $nets] signal nets written to $::env(OUTPUT)"
