@@ -166,7 +166,7 @@ rc-correlation:
 LAYOUT_PICTURE ?= runs/layout.png
 .PHONY: layout-picture
 layout-picture: $(FLOW_BUILD)/13_final.gds
-	$(KLAYOUT) -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$(LAYOUT_PICTURE) -rd width=960 \
+	$(KLAYOUT) -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$(LAYOUT_PICTURE) -rd width=960 -rd hide_below=19 \
 	    -r scripts/layout_picture.py
 
 # placement picture of the detailed-placed database, for the records before routing

@@ -26,10 +26,11 @@ The design is not signed off yet. What is open stands in `signoff/pending` with 
 
 ## Layout
 
-The block is routed (`runs/routing.rst`), but no picture of the routed layout is committed yet. This is the detailed-placed block (`runs/placement.rst`), with
-the macro rows north and south, logic in the band between them and in the pin channels, and the grid on top.
+The detailed-routed block of flow 3 before its ECO round (`build/flow/11_detail_route.gds`, `make
+layout-picture` with its GDS), front-end layers hidden: the SRAM rows north and south with the grid and the
+routing over them, logic in the band between them and in the channels between the SRAMs.
 
-<img src="runs/placement.png" width="320">
+<img src="runs/layout.png" width="480">
 
 ## Use
 
