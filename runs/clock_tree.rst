@@ -179,3 +179,22 @@ Still open in the tree: 29 clock pins over 60 ps at TT on trial H's global route
 ``u_host.u_build.report_clk``, whose leaf drives two groups of registers 50 um apart, and 84 clock nets with
 a sink more than 40 um from their driver. A leaf that spans two groups should be split in two.
 
+The routed second tree
+----------------------
+``scripts/clock_report.tcl`` on the detailed-routed database of flow 3 (``11_detail_route.odb``, our own
+extraction of its wires), before the ECO round::
+
+    clk   ss  registers 11050  insertion min  394.8 mean  475.0 max  526.0  skew 131.1  p2-p98  59.4  port registers  775, farthest  40.5 from the mean
+    clk   tt  registers 11050  insertion min  301.6 mean  362.1 max  408.1  skew 106.5  p2-p98  50.0  port registers  775, farthest  36.9 from the mean
+    clk   ff  registers 11050  insertion min  248.4 mean  295.9 max  339.9  skew  91.4  p2-p98  44.5  port registers  775, farthest  34.6 from the mean
+
+The farthest port registers moved from 61.6 ps (flow 2) to 40.5 ps at SS, still over the 30 ps we aim for.
+They are no longer the report port's: a trace on the same database (the diagnostic session above, reading the
+stage's SPEF) finds the input buffer's entries, ``u_ingress.u_buffer.g_entry[0..2].word``, which capture
+``upd_data`` at the west edge, 29 to 37 ps late on all 16 leaves of each entry's gated tree. The placement
+estimate had them within 12 ps, and the gate levelling had put two chain buffers (about 18 ps each) before each
+of their clock gates. The extraction makes those trees' wires slower than the estimate did, as the RC
+correlation (``routing.rst``) finds M2 and M4 capacitance 16 to 19% above the flow's values. The next step is
+in the levelling: count the estimate's shortfall, or take a chain buffer off a late gated group in the ECO
+round.
+
