@@ -194,7 +194,7 @@ stage's SPEF) finds the input buffer's entries, ``u_ingress.u_buffer.g_entry[0..
 ``upd_data`` at the west edge, 29 to 37 ps late on all 16 leaves of each entry's gated tree. The placement
 estimate had them within 12 ps, and the gate levelling had put two chain buffers (about 18 ps each) before each
 of their clock gates. The extraction makes those trees' wires slower than the estimate did, as the RC
-correlation (``routing.rst``) finds M2 and M4 capacitance 16 to 19% above the flow's values. The next step is
+correlation (``routing.rst``) finds the flow's M2 and M4 capacitance 16 to 19% below the fit to extraction. The next step is
 in the levelling: count the estimate's shortfall, or take a chain buffer off a late gated group in the ECO
 round.
 
