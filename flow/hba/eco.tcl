@@ -121,9 +121,40 @@ foreach inst [$block getInsts] {
 dict for {net_name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+# pins that an earlier round found without an access point: their nets are routed again as well
+foreach pin_name $eco(reroute_pins) {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no pin $pin_name" }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set touched [$net getName] $net
+}
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1
+# The router can stop on a pin that its neighbours' kept wires leave without an access point (DRT-1231),
+# on a net that the round did not touch (flow 3: u_sketch.u_window.g_entry[4].word[20]/SE). That net's wires
+# are taken up too, and the route starts again, a few times at most.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1} message]} break
+    # The error's text is the message's number; the pin is named in the stage log.
+    set text $message
+    if {[file exists $flow::build/$name.log]} {
+        set channel [open $flow::build/$name.log]
+        append text \n [read $channel]
+        close $channel
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt >= $eco(route_attempts) || ![llength $pins]} {
+        error "eco: detailed route failed: $message"
+    }
+    set pin_name [lindex $pins end]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin_name]] }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: detailed route failed on $pin_name: $message" }
+    set net [$iterm getNet]
+    puts "eco: no access point on $pin_name; net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 set fillers [concat $kit::fillers [lmap cell $kit::fillers { string map [list $kit::base_suffix $kit::fast_suffix] $cell }]]
 filler_placement $fillers
 check_placement -verbose

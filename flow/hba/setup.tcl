@@ -103,5 +103,7 @@ set eco(setup_margin) 5
 set eco(hold_margin) 5
 set eco(hold_buffer_percent) 5
 set eco(end_iteration) 20
+set eco(route_attempts) 4
+set eco(reroute_pins) {{u_sketch.u_window.g_entry\[4\].word\[20\]$_DFF_P_/SE}}
 # slow-corner clock-pin slew over which a clock leaf is split in the ECO round; empty: none
 set eco(clock_slew_ps) 60
