@@ -180,3 +180,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 39,653 (59%)
      - routing.rst
+   * - flow 3
+     - sign-off, all checks, on the detailed route before the ECO round
+     - -6.5
+     - -37.1
+     - -38.1
+     -
+     - 0 routing; 150 M6.W.2 in the grid
+     - 9,741 (59%)
+     - signoff.rst
