@@ -187,5 +187,5 @@ detailed router's violation count, and area the standard-cell area with its util
      - -38.1
      -
      - 0 routing; 150 M6.W.2 in the grid
-     - 9,741 (59%)
+     - 39,387 (59%), cells and SRAMs
      - signoff.rst
