@@ -227,3 +227,15 @@ fit and its M2, M4 and M7 capacitance 16 to 19% below; the global-route estimate
 each layer's C in proportion to its length. These are first figures; the flow's layer values are not changed
 on them yet.
 
+The second start ran to the end (``build/flow/12_eco.log``, 4,382 s, 36.5 GB at its peak). With
+``u_sketch.u_window.g_entry[4].word[20]$_DFF_P_/SE`` in ``eco(reroute_pins)`` the route did not stop again.
+The round repaired slew on 12 nets (11 buffers), inserted 1,476 hold buffers, routed 3,132 nets again and came
+back clean in 8 passes (6,875, 1,482, 1,293, 66, 20, 17, 17, 0)::
+
+    stage 12_eco
+    setup WNS -23.7 ps, TNS -50.6 ps (extraction parasitics)
+    hold WNS -31.3 ps, TNS -237.5 ps
+
+Hold TNS fell from -2851.6 to -237.5 ps, but the worst hold and setup paths are still negative: the repair
+timed the split clock leaves and every changed net on the incremental global route, which the extraction
+after the route does not bear out. Finishing (``13_final``) wrote the database, DEF, netlist and GDS.

@@ -189,3 +189,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0 routing; 150 M6.W.2 in the grid
      - 39,387 (59%), cells and SRAMs
      - signoff.rst
+   * - flow 3
+     - ECO round (8 clock leaves split, 1,476 hold buffers), finishing, GDS
+     - -23.7
+     - -50.6
+     - -31.3
+     -
+     - 0
+     -
+     - routing.rst

@@ -28,9 +28,9 @@ The design is not signed off yet. The first full sign-off run (`runs/signoff.rst
 
 ## Layout
 
-The detailed-routed block of flow 3 before its ECO round (`build/flow/11_detail_route.gds`, `make
-layout-picture` with its GDS), front-end layers hidden: the SRAM rows north and south with the grid and the
-routing over them, logic in the band between them and in the channels between the SRAMs.
+The final block of flow 3, after its ECO round (`build/flow/13_final.gds`, `make layout-picture`),
+front-end layers hidden: the SRAM rows north and south with the grid and the routing over them, logic in the
+band between them and in the channels between the SRAMs.
 
 <img src="runs/layout.png" width="480">
 
