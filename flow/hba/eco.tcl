@@ -37,6 +37,11 @@ flow::report_stage ${name}_before extraction
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
 
+# The incremental global route starts before any change, so that it routes the nets that the round
+# makes: three split clock nets made before it had no guides and were left unrouted (flow 3).
+remove_fillers
+global_route -start_incremental
+
 # Clock leaves whose registers see more than eco(clock_slew_ps) of slew at the slow corner are split at the
 # widest gap between their sinks along the longer side; each half gets its buffer at its sinks' centre, the
 # copy on the same input net. Sign-off holds clock pins to 60 ps at the typical corner.
@@ -90,8 +95,6 @@ if {$eco(clock_slew_ps) ne ""} {
 }
 puts "eco: $split clock leaves split"
 
-remove_fillers
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin 0 -max_buffer_percent $eco(hold_buffer_percent)
