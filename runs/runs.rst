@@ -198,3 +198,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      -
      - routing.rst
+   * - flow 3
+     - sign-off, all checks, on the final database (SIGNOFF FAIL)
+     - -23.7
+     - -50.6
+     - -34.8
+     -
+     - 0 routing; 3 nets unrouted; 150 M6.W.2 in the grid
+     - 39,499 (59%), cells and SRAMs
+     - signoff.rst

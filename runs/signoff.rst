@@ -64,3 +64,47 @@ What each failure says, as far as it was read:
 The synthesis row uses global placement's report, since synthesis itself reports no wire delay; its margin
 of 250 ps is the clock period's share that synthesis keeps back, and is far wider than its loss. Placement's
 20 ps margin fell 3.7 ps short of the 23.7 ps lost from detailed placement to sign-off.
+
+Second full run: the final database
+-----------------------------------
+``signoff run signoff/hba.toml -j 8 --out build/signoff/hba --record`` on flow 3's final database and GDS
+(``13_final``, after the ECO round), with nothing else running, in about 1,300 s (``build/flow/signoff.log``)::
+
+    PASS  lock, size, placement, structure, grid, design, crossings, corners, equiv, bench, macros, constrained,
+          exceptions, sdc, power, coverage, gatesim, mutants
+    FAIL  parasitics   fail SS: 3 of 67596 loaded nets have no or partial parasitics (unrouted or open?):
+                       clknet_leaf_0_u_host.u_build.report_clk_eco, clknet_leaf_11_u_host.u_build.report_clk_eco,
+                       clknet_leaf_7_u_report.g_output\[2\].entry_clk_eco
+    FAIL  lvs          fail opens: 3 of 67913 nets open: clknet_leaf_11_u_host.u_build.report_clk_eco ...
+    FAIL  routing      fail opens: 3 of 67911 signal nets open: clknet_leaf_11_u_host.u_build.report_clk_eco ...
+    OPEN  electrical   fail slew/func/SS: 29 pins over; worst _42196_/B1 0.3636 ns (at most 0.32) (FF: 46 pins, 0.3743 ns)
+    OPEN  slack        fail setup/func/SS: -0.02368 ns, u_control.settings[38]$_DFF_P_/QN to u_sketch.sketch_threshold$_SDFF_PP0_/D; 6 of 25129 endpoints miss
+                       fail hold/func/FF: -0.034774 ns, u_control.u_syn_thr.value[8]$_SDFF_PP0_/QN to u_control.settings[68]$_DFF_P_/D; 45 of 25056 endpoints miss
+    OPEN  clocks       fail slew/func/TT: 92.006 ps (at most 60), u_host.c6_valid$_SDFF_PP0_/CLK; 3 of 11137 pins over
+    OPEN  ir           fail drop/VDD: 10.186 % (at most 3), 71.3 mV at clkbuf_4_2__f_u_ingress.op_clk (17.28, 94.77)
+                       fail drop/VSS: 9.4754 % (at most 3), 66.3 mV at place10652 (20.439, 64.8)
+    OPEN  drc          fail rule/M6.W.2: 150 of 'Max. vertical width of M6 : 640nm' ...; stock blocks have none
+    OPEN  rtl          fail registers: 3705 of 11883 registers' next states differ from the RTL ...
+    OPEN  goals        fail bench_updates_per_us: 999.3 (at least 1000)
+    FAIL  record       fail pending/*: nothing fails under the pending row hba:record: remove the row
+    SIGNOFF FAIL hba (not signed off): 18 passed; failed: routing, lvs, parasitics, record; open: rtl, ir, drc, slack, clocks, electrical, goals
+
+Figures: setup slack -23.7 ps at SS, +106.1 ps at TT, +144.3 ps at FF (func); hold -3.5, -22.2 and -34.8 ps;
+clock latency 475.5 ps, clock skew 142.9 ps, port skew 39.1 ps, clock slew 92.0 ps; power 148.3 mW (SRAMs
+123.1 mW); IR drop 10.19% (71.3 mV); 65,175 placed cells, 9,853.1 um2 of standard cells, 59.3% utilization;
+936,002 um of wire.
+
+Against the first run, the ECO round took the clock pins over 60 ps at TT from 32 (122.0 ps) to 3 (92.0 ps),
+signal pins over 320 ps at SS from 100 to 29, and hold endpoints missing at FF from 353 to 45, while setup at
+SS fell from -6.5 to -23.7 ps. It also left three of its eight split clock nets unrouted: it made them before
+``global_route -start_incremental``, so they had no guides, and the detailed router, whose violation count was
+zero, never saw them. ``flow/hba/eco.tcl`` now starts the incremental route first; the round has not run
+again. ``routing``, ``lvs`` and ``parasitics`` fail on those three nets alone.
+
+This run wrote ``runs/signoff.csv`` (``--record``), the figures that the record check holds later runs to; it
+is sign-off's output, committed as written. Its record check then failed only because ``signoff/pending`` still
+listed it, and that row is removed.
+
+The project's own checks on the same database: the scan shift simulation of ``build/flow/13_final.v`` passes
+all nine chains (1,509 shift clocks); ``scripts/clock_report.tcl`` with our extraction reads port registers
+39.1 ps from the mean at SS (35.2 at TT, 33.0 at FF), insertion mean 475.5 ps, skew 142.9 ps.

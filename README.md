@@ -6,23 +6,23 @@ distinct destinations and a beacon detector for each of 1,024 hosts in its eight
 space, and sends host reports to the scoring engine. Software sets it up over APB. The block is signed off in
 ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM macros.
 
-The design is not signed off yet. The first full sign-off run (`runs/signoff.rst`) ended SIGNOFF FAIL; what is open stands in `signoff/pending` with its figure.
+The design is not signed off yet. Both full sign-off runs so far (`runs/signoff.rst`) ended SIGNOFF FAIL; what is open stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | -6.5 ps (12 endpoints) at sign-off on the routed block before its ECO round; not signed off | `runs/signoff.rst`, flow 3, routed from 33ca272 |
-| hold at SS, TT and FF | no violation | -38.1 ps at FF (353 endpoints), same run | `runs/signoff.rst` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | -23.7 ps (6 endpoints) at sign-off on the final database; not signed off | `runs/signoff.rst`, second run |
+| hold at SS, TT and FF | no violation | -34.8 ps at FF (45 endpoints), same run | `runs/signoff.rst` |
 | standard cells | about 46,000 | 46,096 synthesized (window depth 5) | `make sizing`, `runs/sizing.rst` |
 | throughput on the sustained workload | 1,000 updates/us | 999.3, open | sign-off's bench figure |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
-| utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.2% routed | floorplan stage, `runs/signoff.rst` |
-| SLVT share | at most 32% | 1.8% (1,121 of 63,680 cells) routed | detailed-route stage report |
-| port registers' clock arrival | within sign-off's window of the mean | 40.5 ps from the mean at SS, within the window (clocks check) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| clock-pin slew at TT | at most 60 ps (ASAP7) | 122.0 ps on 32 pins before the ECO round's leaf splits | `runs/signoff.rst` |
-| routing layers | signals M1 to M7 | routed on M2 to M7, 0 detailed-route violations | `runs/routing.rst`, flow 3 |
-| static IR drop | 3% per rail | 10.18% VDD, 9.46% VSS at 148.2 mW | `runs/signoff.rst` |
+| utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.3% final | floorplan stage, `runs/signoff.rst` |
+| SLVT share | at most 32% | 1.8% (1,184 of 65,175 cells) final | finishing stage report |
+| port registers' clock arrival | within sign-off's window of the mean | 39.1 ps from the mean at SS, within the window (clocks check) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| clock-pin slew at TT | at most 60 ps (ASAP7) | 92.0 ps on 3 pins (122.0 ps on 32 before the ECO round) | `runs/signoff.rst` |
+| routing layers | signals M1 to M7 | routed on M2 to M7, 0 detailed-route violations; 3 clock nets of the ECO round left unrouted | `runs/routing.rst`, `runs/signoff.rst` |
+| static IR drop | 3% per rail | 10.19% VDD, 9.48% VSS at 148.3 mW | `runs/signoff.rst` |
 | DRC | no class beyond a stock block's | 150 M6.W.2 markers in the grid's via stacks | `runs/signoff.rst` |
 | testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 29 of 30 and 20 of 20 mutants caught; passes on both netlists | `runs/signoff.rst` |
 
