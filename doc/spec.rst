@@ -257,10 +257,16 @@ pins would then lie parallel to the edge.
 Power and clock
 ---------------
 
-Signals route on M1 to M7. The grid uses M1 rails, M2, M5 and M6 straps (M5 crossing the macros' M4 supply
+Signals route on M1 to M7. The grid uses M1 rails, M2, M5, M6 and M7 straps (M5 crossing the macros' M4 supply
 stripes), and M8 and M9 for a mesh that carries nothing else. The block's supply pins are on M9. Static drop is
 held to the specification's 3% per rail with 3 mW per SRAM, fed at the chip's bump points over the block, one
 source per bump, 50 um apart per rail.
+
+The SRAMs draw about five sixths of the block's power, so the mesh must spread each bump's current over a wide
+area. The M8 and M9 straps are 2 um wide (the deck's maximum) at 7.143 um per rail, a seventh of the bump pitch,
+which puts a crossing of both rails' straps under every bump. M7 straps (0.544 um every 10.8 um per rail) join
+the horizontal M6 straps to M8, because a via stack from M5 straight to M8 leaves M6 pads taller than the deck
+allows. The M7 straps take about 13% of that layer's tracks.
 
 One clock tree serves the registers and the macros' clock pins. Port registers are balanced to the tree's mean,
 which the port budgets count from.

@@ -58,8 +58,8 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["M9", 19.660, 25.000], ["M9", 69.660, 25.000], ["M9", 119.660, 25.000], ["M9", 169.660, 25.000], ["M9", 219.660, 25.000], ["M9", 269.660, 25.000], ["M9", 319.660, 25.000], ["M9", 19.660, 75.000], ["M9", 69.660, 75.000], ["M9", 119.660, 75.000], ["M9", 169.660, 75.000], ["M9", 219.660, 75.000], ["M9", 269.660, 75.000], ["M9", 319.660, 75.000], ["M9", 19.660, 125.000], ["M9", 69.660, 125.000], ["M9", 119.660, 125.000], ["M9", 169.660, 125.000], ["M9", 219.660, 125.000], ["M9", 269.660, 125.000], ["M9", 319.660, 125.000], ["M9", 19.660, 175.000], ["M9", 69.660, 175.000], ["M9", 119.660, 175.000], ["M9", 169.660, 175.000], ["M9", 219.660, 175.000], ["M9", 269.660, 175.000], ["M9", 319.660, 175.000]]
-sources.VSS = [["M9", 57.160, 50.000], ["M9", 107.160, 50.000], ["M9", 157.160, 50.000], ["M9", 207.160, 50.000], ["M9", 257.160, 50.000], ["M9", 307.160, 50.000], ["M9", 57.160, 100.000], ["M9", 107.160, 100.000], ["M9", 157.160, 100.000], ["M9", 207.160, 100.000], ["M9", 257.160, 100.000], ["M9", 307.160, 100.000], ["M9", 57.160, 150.000], ["M9", 107.160, 150.000], ["M9", 157.160, 150.000], ["M9", 207.160, 150.000], ["M9", 257.160, 150.000], ["M9", 307.160, 150.000], ["M9", 57.160, 200.000], ["M9", 107.160, 200.000], ["M9", 157.160, 200.000], ["M9", 207.160, 200.000], ["M9", 257.160, 200.000], ["M9", 307.160, 200.000]]
+sources.VDD = [["M9", 25.000, 25.000], ["M9", 75.001, 25.000], ["M9", 125.002, 25.000], ["M9", 175.003, 25.000], ["M9", 225.004, 25.000], ["M9", 275.005, 25.000], ["M9", 325.006, 25.000], ["M9", 25.000, 75.001], ["M9", 75.001, 75.001], ["M9", 125.002, 75.001], ["M9", 175.003, 75.001], ["M9", 225.004, 75.001], ["M9", 275.005, 75.001], ["M9", 325.006, 75.001], ["M9", 25.000, 125.002], ["M9", 75.001, 125.002], ["M9", 125.002, 125.002], ["M9", 175.003, 125.002], ["M9", 225.004, 125.002], ["M9", 275.005, 125.002], ["M9", 325.006, 125.002], ["M9", 25.000, 175.003], ["M9", 75.001, 175.003], ["M9", 125.002, 175.003], ["M9", 175.003, 175.003], ["M9", 225.004, 175.003], ["M9", 275.005, 175.003], ["M9", 325.006, 175.003]]
+sources.VSS = [["M9", 50.001, 50.001], ["M9", 100.002, 50.001], ["M9", 150.003, 50.001], ["M9", 200.004, 50.001], ["M9", 250.005, 50.001], ["M9", 300.006, 50.001], ["M9", 50.001, 100.002], ["M9", 100.002, 100.002], ["M9", 150.003, 100.002], ["M9", 200.004, 100.002], ["M9", 250.005, 100.002], ["M9", 300.006, 100.002], ["M9", 50.001, 150.003], ["M9", 100.002, 150.003], ["M9", 150.003, 150.003], ["M9", 200.004, 150.003], ["M9", 250.005, 150.003], ["M9", 300.006, 150.003], ["M9", 50.001, 200.004], ["M9", 100.002, 200.004], ["M9", 150.003, 200.004], ["M9", 200.004, 200.004], ["M9", 250.005, 200.004], ["M9", 300.006, 200.004]]
 
 # scan is stitched after synthesis
 [[inserted]]

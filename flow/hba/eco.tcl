@@ -95,7 +95,7 @@ if {$eco(clock_slew_ps) ne ""} {
 }
 puts "eco: $split clock leaves split"
 
-repair_design
+repair_design -slew_margin $eco(slew_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin 0 -max_buffer_percent $eco(hold_buffer_percent)
 flow::limit_fast_vt

@@ -19,7 +19,7 @@ flow::report_stage ${name}_before_repair global_routing
 # Repair on the routed estimate. Only the legalization runs inside the incremental brackets,
 # since a repair inside them reroutes after every change and did not finish in 12 minutes.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route(slew_margin)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

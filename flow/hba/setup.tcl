@@ -34,13 +34,20 @@ set floorplan(core_width) 327.456
 set floorplan(core_height) 204.660
 
 # power grid
-set pdn(mesh_width) 1.6
-set pdn(mesh_spacing) 10.9
-set pdn(mesh_pitch) 25.0
-set pdn(mesh_offset) 5.0
-set pdn(cut_pitch_m5_m8) {0.34 0.08}
-set pdn(cut_pitch_m8_m9) 0.114
+# The M8 and M9 straps cross under every bump. VSS bumps stand at multiples of the bump pitch and VDD
+# bumps half a pitch further, so the mesh pitch is a seventh of the bump pitch (VDD 3.5 pitches from
+# VSS), and the first VSS strap is centred one pitch from the die's origin.
 set pdn(bump_pitch) 50.0
+set pdn(mesh_width) 2.0
+set pdn(mesh_pitch) 7.143
+set pdn(mesh_spacing) 1.571
+set pdn(mesh_offset) 4.983
+set pdn(m7_width) 0.544
+set pdn(m7_spacing) 4.856
+set pdn(m7_pitch) 10.8
+set pdn(cut_pitch_m6_m7) {0.34 0.08}
+set pdn(cut_pitch_m7_m8) {0.16 0.16}
+set pdn(cut_pitch_m8_m9) 0.114
 
 # placement
 set place(density) 0.62
@@ -96,11 +103,15 @@ set route(adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route(macro_extension) 2
 set route(congestion_iterations) 50
 set route(setup_margin) 10
+# Extraction read signal slews up to 14% over the estimates that repair_design works on (flow 3:
+# 29 pins over Liberty's 320 ps after the ECO round), so the last two repairs keep a margin, in percent.
+set route(slew_margin) 15
 set route(end_iteration) 64
 
 # ECO round
 set eco(setup_margin) 5
 set eco(hold_margin) 5
+set eco(slew_margin) 15
 set eco(hold_buffer_percent) 5
 set eco(end_iteration) 20
 set eco(route_attempts) 4
