@@ -47,7 +47,9 @@ module hba_window
   logic [WIDTH-1:0]              entry_data [DEPTH];
 
   // Age is kept for each pair i < j only: earlier[i][j] is set when entry i was written before entry j.
-  logic [DEPTH-1:0]              earlier [DEPTH];
+  // The array is packed because Yosys took the unpacked form for a memory and named its flops in another
+  // order (earlier[0][4i+j-1]), so that an equivalence check by register name paired them with the wrong bits.
+  logic [DEPTH-1:0][DEPTH-1:0]   earlier;
 
   logic [DEPTH-1:0]              older [DEPTH];
   logic [DEPTH-1:0]              in_bank [BANKS];

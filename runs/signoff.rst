@@ -108,3 +108,34 @@ listed it, and that row is removed.
 The project's own checks on the same database: the scan shift simulation of ``build/flow/13_final.v`` passes
 all nine chains (1,509 shift clocks); ``scripts/clock_report.tcl`` with our extraction reads port registers
 39.1 ps from the mean at SS (35.2 at TT, 33.0 at FF), insertion mean 475.5 ps, skew 142.9 ps.
+
+The rtl check's misses
+----------------------
+
+The rtl check pairs the final netlist's registers with the RTL's by name before it proves their next states.
+Its note on the second run named three netlist registers without a partner, ``u_*.u_window.earlier[0][0]``,
+although the RTL never sets that bit. Synthesizing a five-entry copy of the age matrix alone showed why: Yosys
+took the unpacked array ``logic [DEPTH-1:0] earlier [DEPTH]`` for a memory and named the flop of RTL bit
+``earlier[i][j]`` as ``earlier[0][4i+j-1]``. The check then paired, for example, the netlist's
+``earlier[0][1]`` (RTL ``earlier[0][2]``) with the RTL's ``earlier[0][1]``, and every register downstream of
+the window's age order differed. Runs of ``signoff run --only rtl`` on flow 3's final database, each in a scratch
+copy of the project:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the scratch copy
+     - rtl check
+   * - none (second full run)
+     - 3,705 registers and 2,492 SRAM inputs differ
+   * - entry masks not stored (the windows' masks are all ones, so synthesis drops those 738 flops)
+     - 3,703 registers and 2,492 SRAM inputs differ: not the cause
+   * - the 30 age flops renamed in the database by the mapping above
+     - passes (one compare point rests on random cycles)
+   * - ``earlier`` packed in the RTL, database unchanged
+     - passes (one compare point rests on random cycles)
+
+The RTL now declares the matrix packed (``rtl/hba_window.sv``), which both readers flatten the same way. The
+change alters no logic: the check proves flow 3's netlist, synthesized from the unpacked form, equal to the new
+RTL. A fresh synthesis of the packed form gave 46,193 cells against 46,096, since the flops are now mapped as
+plain registers with enable rather than through the memory path.

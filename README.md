@@ -56,9 +56,12 @@ OpenROAD-flow-scripts. `build/` is made by the build and never committed.
 
 ## RTL freeze
 
-The RTL is frozen at commit edf334d, the last commit that changed `rtl/` or `design.json` (window depth 5).
-No run of the layout flow has since called for an RTL change. From here on an RTL change needs a reason from a
-report, a review or a failing test, and that reason goes into its commit message. The core outline is fixed
+The RTL was frozen at commit edf334d (window depth 5). An RTL change needs a reason from a report, a review or
+a failing test, and that reason goes into its commit message. One change has been made since: the windows' age
+matrix `earlier` became a packed array, because sign-off's rtl check reported 3,705 registers and 2,492 SRAM
+inputs different from the RTL. Yosys had mapped the unpacked array as a memory and named its flops
+`earlier[0][4i+j-1]`, which the check paired with the wrong RTL bits. With the packed array the check passes on
+flow 3's final netlist, which was synthesized before the change (`runs/signoff.rst`). The core outline is fixed
 with it, at 327.456 x 204.660 um (`floorplan(core_width)` and `floorplan(core_height)` in `flow/hba/setup.tcl`),
 the size that the floorplan stage computed at 54% utilization for the frozen netlist. Coverage of at least 90% of
 lines and branches is part of `make ci`.
