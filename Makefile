@@ -28,7 +28,7 @@ YOSYS := yosys
 KLAYOUT := klayout
 PYTHON_EXE ?= python3
 # The routed database that finishing takes.
-ROUTED ?= 12_eco
+ROUTED ?= 12_eco2
 ECO_SPEF_DIR ?=
 OPENROAD := openroad -no_init -no_splash -exit
 MEASURE := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
@@ -38,7 +38,7 @@ export KIT FLOW_BUILD
 # Each stage runs when the content of its inputs changes: its scripts, the previous stage's
 # output and the lines of the block settings that it reads.
 STAGES := kit 01_synth 02_floorplan 03_scan_swap 04_pdn 05_global_place 06_scan_stitch 07_resize 08_detail_place \
-          09_clock 10_global_route 11_detail_route 12_eco 13_final
+          09_clock 10_global_route 11_detail_route 12_eco 12_eco2 13_final
 
 INPUTS_kit := flow/lib/kit.tcl $(PLATFORM_DIR)/config.mk
 SETTINGS_kit := kit_settings
@@ -66,6 +66,8 @@ INPUTS_11_detail_route := flow/hba/detail_route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BU
 SETTINGS_11_detail_route := design route
 INPUTS_12_eco := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/11_detail_route.odb $(FLOW_BUILD)/11_detail_route.spef $(FUNC_SDC)
 SETTINGS_12_eco := design route eco
+INPUTS_12_eco2 := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef $(FUNC_SDC)
+SETTINGS_12_eco2 := design route eco
 INPUTS_13_final = flow/hba/final.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/$(ROUTED).odb $(FUNC_SDC)
 SETTINGS_13_final := design final
 
@@ -132,6 +134,15 @@ $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_eco.inputs
 	INPUT_DB=$(FLOW_BUILD)/11_detail_route.odb SDC=$(FUNC_SDC) SPEF_DIR=$(ECO_SPEF_DIR) OUTPUT_DB=$@ \
 	$(MEASURE) $(OPENROAD) flow/hba/eco.tcl 2>&1 | tee $(FLOW_BUILD)/12_eco.log
 
+# A second round on the first's extraction. The first round times the nets it makes on the incremental
+# global route, and extraction left 45 hold and 6 setup endpoints short of it (flow 3).
+$(FLOW_BUILD)/12_eco.spef: $(FLOW_BUILD)/12_eco.odb
+	@test -s $@
+
+$(FLOW_BUILD)/12_eco2.odb: $(FLOW_BUILD)/12_eco2.inputs
+	INPUT_DB=$(FLOW_BUILD)/12_eco.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/eco.tcl 2>&1 | tee $(FLOW_BUILD)/12_eco2.log
+
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/13_final.inputs
 	INPUT_DB=$(FLOW_BUILD)/$(ROUTED).odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
 	$(MEASURE) $(OPENROAD) flow/hba/final.tcl 2>&1 | tee $(FLOW_BUILD)/13_final.log
@@ -187,7 +198,7 @@ flow-place: $(FLOW_BUILD)/08_detail_place.odb
 flow-clock: $(FLOW_BUILD)/09_clock.skew.rpt
 flow-route: $(FLOW_BUILD)/11_detail_route.odb
 flow-final: $(FLOW_BUILD)/13_final.gds
-flow-eco: $(FLOW_BUILD)/12_eco.odb
+flow-eco: $(FLOW_BUILD)/12_eco2.odb
 
 # Reruns one stage and what follows it, from the database that the stage before it saved.
 flow-redo-%:
