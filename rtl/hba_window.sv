@@ -46,10 +46,10 @@ module hba_window
   logic [NIBBLE_COUNT-1:0]       entry_mask [DEPTH];
   logic [WIDTH-1:0]              entry_data [DEPTH];
 
-  // Age is kept for each pair i < j only: earlier[i][j] is set when entry i was written before entry j.
-  // The array is packed because Yosys took the unpacked form for a memory and named its flops in another
+  // Age is kept for each pair i < j only: bit i * DEPTH + j is set when entry i was written before entry j.
+  // It is one flat vector because Yosys took an array of rows for a memory and named its flops in another
   // order (earlier[0][4i+j-1]), so that an equivalence check by register name paired them with the wrong bits.
-  logic [DEPTH-1:0][DEPTH-1:0]   earlier;
+  logic [DEPTH*DEPTH-1:0]        earlier;
 
   logic [DEPTH-1:0]              older [DEPTH];
   logic [DEPTH-1:0]              in_bank [BANKS];
@@ -74,9 +74,9 @@ module hba_window
       older[i] = '0;
       for (int j = 0; j < DEPTH; j++) begin
         if (i < j) begin
-          older[i][j] = earlier[i][j];
+          older[i][j] = earlier[i*DEPTH+j];
         end else if (i > j) begin
-          older[i][j] = !earlier[j][i];
+          older[i][j] = !earlier[j*DEPTH+i];
         end
       end
     end
@@ -169,18 +169,16 @@ module hba_window
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        earlier[i] <= '0;
-      end
+      earlier <= '0;
     end else begin
       valid <= (valid & ~leaving) | write_slot;
       for (int k = 0; k < DEPTH; k++) begin
         if (write_slot[k]) begin
           for (int i = 0; i < DEPTH; i++) begin
             if (i < k) begin
-              earlier[i][k] <= 1'b1;
+              earlier[i*DEPTH+k] <= 1'b1;
             end else if (i > k) begin
-              earlier[k][i] <= 1'b0;
+              earlier[k*DEPTH+i] <= 1'b0;
             end
           end
         end

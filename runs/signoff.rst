@@ -132,10 +132,14 @@ copy of the project:
      - 3,703 registers and 2,492 SRAM inputs differ: not the cause
    * - the 30 age flops renamed in the database by the mapping above
      - passes (one compare point rests on random cycles)
-   * - ``earlier`` packed in the RTL, database unchanged
+   * - ``earlier`` a packed two-dimensional array in the RTL, database unchanged
+     - passes (one compare point rests on random cycles)
+   * - ``earlier`` one flat vector in the RTL, database unchanged
      - passes (one compare point rests on random cycles)
 
-The RTL now declares the matrix packed (``rtl/hba_window.sv``), which both readers flatten the same way. The
-change alters no logic: the check proves flow 3's netlist, synthesized from the unpacked form, equal to the new
-RTL. A fresh synthesis of the packed form gave 46,193 cells against 46,096, since the flops are now mapped as
-plain registers with enable rather than through the memory path.
+The packed two-dimensional form stopped the project's four-state Icarus run, which takes no variable index
+into it, so the RTL now keeps the matrix as one flat vector, bit ``i * DEPTH + j`` for the pair i, j
+(``rtl/hba_window.sv``). Both readers name its flops alike, and the change alters no logic: the check proves
+flow 3's netlist, synthesized from the array of rows, equal to the new RTL. A fresh synthesis of the flat form
+gave 46,134 cells against 46,096, since the flops are now mapped as plain registers with enable rather than
+through the memory path.

@@ -58,10 +58,10 @@ OpenROAD-flow-scripts. `build/` is made by the build and never committed.
 
 The RTL was frozen at commit edf334d (window depth 5). An RTL change needs a reason from a report, a review or
 a failing test, and that reason goes into its commit message. One change has been made since: the windows' age
-matrix `earlier` became a packed array, because sign-off's rtl check reported 3,705 registers and 2,492 SRAM
-inputs different from the RTL. Yosys had mapped the unpacked array as a memory and named its flops
-`earlier[0][4i+j-1]`, which the check paired with the wrong RTL bits. With the packed array the check passes on
-flow 3's final netlist, which was synthesized before the change (`runs/signoff.rst`). The core outline is fixed
+matrix `earlier` became one flat vector (bit i x 5 + j for the pair i, j), because sign-off's rtl check reported
+3,705 registers and 2,492 SRAM inputs different from the RTL. Yosys had mapped the array of rows as a memory and
+named its flops `earlier[0][4i+j-1]`, which the check paired with the wrong RTL bits. With the flat vector the
+check passes on flow 3's final netlist, which was synthesized before the change (`runs/signoff.rst`). The core outline is fixed
 with it, at 327.456 x 204.660 um (`floorplan(core_width)` and `floorplan(core_height)` in `flow/hba/setup.tcl`),
 the size that the floorplan stage computed at 54% utilization for the frozen netlist. Coverage of at least 90% of
 lines and branches is part of `make ci`.
@@ -82,11 +82,4 @@ Each stands in `signoff/pending` when a sign-off check fails on it, with its fig
   the C5 write select). It differs from the design only on a sweep visit of an entry that is neither updated
   nor displaced, where the extra write-back carries the entry unchanged into the window; what changes is
   window occupancy and drain traffic, which no bench run observes yet. The bench needs a run that does.
-- Sign-off's `rtl` check, run on the globally routed database (flow 3), fails: 3,705 of 11,883 registers'
-  next states and 2,492 of 3,045 SRAM inputs differ from the RTL, 1,828 registers are unmatched, 738 RTL
-  registers (`u_*.u_window.entry_mask`) and three netlist registers (`u_*.u_window.earlier[0][0]`) have no
-  partner. `equiv` (final against synthesized netlist) passes. Most of the differing registers are the
-  forwarding windows'. Their age bits carry two names (`earlier` and `older`), and the unmatched names
-  suggest that synthesis and the RTL reading name some registers differently; that is not shown yet, and
-  the failure is not resolved.
 
