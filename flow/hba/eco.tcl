@@ -42,9 +42,10 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst g
 remove_fillers
 global_route -start_incremental
 
-# Clock leaves whose registers see more than eco(clock_slew_ps) of slew at the slow corner are split at the
-# widest gap between their sinks along the longer side; each half gets its buffer at its sinks' centre, the
-# copy on the same input net. Sign-off holds clock pins to 60 ps at the typical corner.
+# Clock nets whose registers see more than eco(clock_slew_ps) of slew at the slow corner are split: a leaf at
+# the widest gap between its sinks along the longer side, a buffer that also drives buffers between those and
+# its registers. Each part gets its buffer at its sinks' centre, the copy on the same input net. Sign-off holds
+# clock pins to 60 ps at the typical corner.
 set split 0
 if {$eco(clock_slew_ps) ne ""} {
     set leaves {}
@@ -62,17 +63,31 @@ if {$eco(clock_slew_ps) ne ""} {
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} { lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]] }
         }
-        # leaves only: a buffer that drives tree buffers is left as it is
-        if {[llength $sinks] < 4 || [llength [lsearch -all -glob [lmap sink $sinks { [[[lindex $sink 0] getInst] getMaster] getName }] BUF*]]} continue
-        set xs [lmap sink $sinks { lindex $sink 1 }]
-        set ys [lmap sink $sinks { lindex $sink 2 }]
-        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        set sorted [lsort -integer -index $index $sinks]
-        set gap 0
-        set cut 0
-        for {set i 2} {$i < [llength $sorted] - 1} {incr i} {
-            set step [expr {[lindex $sorted $i $index] - [lindex $sorted $i-1 $index]}]
-            if {$step > $gap} { set gap $step; set cut $i }
+        # A tree buffer that drives both buffers and registers keeps the buffers, and its copy takes the
+        # registers (flow 3: three pins at 92 ps on such nets, which a split by position left alone).
+        set buffers {}
+        set registers {}
+        foreach sink $sinks {
+            if {[string match BUF* [[[[lindex $sink 0] getInst] getMaster] getName]]} { lappend buffers $sink } else { lappend registers $sink }
+        }
+        if {[llength $buffers] && [llength $registers]} {
+            set sorted [concat $buffers $registers]
+            set cut [llength $buffers]
+            set by_kind 1
+        } elseif {[llength $buffers] || [llength $sinks] < 4} {
+            continue
+        } else {
+            set by_kind 0
+            set xs [lmap sink $sinks { lindex $sink 1 }]
+            set ys [lmap sink $sinks { lindex $sink 2 }]
+            set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+            set sorted [lsort -integer -index $index $sinks]
+            set gap 0
+            set cut 0
+            for {set i 2} {$i < [llength $sorted] - 1} {incr i} {
+                set step [expr {[lindex $sorted $i $index] - [lindex $sorted $i-1 $index]}]
+                if {$step > $gap} { set gap $step; set cut $i }
+            }
         }
         set copy [odb::dbInst_create $block [$inst getMaster] ${name}_eco]
         set copy_net [odb::dbNet_create $block [$net getName]_eco]
@@ -83,13 +98,20 @@ if {$eco(clock_slew_ps) ne ""} {
             [lindex $sink 0] disconnect
             [lindex $sink 0] connect $copy_net
         }
-        foreach {buffer part} [list $inst [lrange $sorted 0 $cut-1] $copy [lrange $sorted $cut end]] {
+        # The tree buffer keeps its place, so that the buffers below it keep their latency.
+        set placed [list $copy [lrange $sorted $cut end]]
+        if {!$by_kind} { lappend placed $inst [lrange $sorted 0 $cut-1] }
+        foreach {buffer part} $placed {
             set x [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / [llength $part]}]
             set y [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / [llength $part]}]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
         }
-        puts [format "eco: clock leaf %s split, %d and %d sinks, at a gap of %.1f um" $name $cut [expr {[llength $sorted] - $cut}] [expr {double($gap) / $dbu}]]
+        if {!$by_kind} {
+            puts [format "eco: clock leaf %s split, %d and %d sinks, at a gap of %.1f um" $name $cut [expr {[llength $sorted] - $cut}] [expr {double($gap) / $dbu}]]
+        } else {
+            puts [format "eco: clock buffer %s keeps %d buffers, its copy takes %d registers" $name $cut [expr {[llength $sorted] - $cut}]]
+        }
         incr split
     }
 }
