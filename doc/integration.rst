@@ -92,6 +92,11 @@ Power
 
 The specification allows a static drop of 3% per rail across the block at 3 mW per SRAM. The block's figure is
 measured with one feed point per bump of the chip's bump array over the block, each rail's bumps 50 um apart.
+The mesh assumes that array's position: VSS bumps at multiples of 50 um from the block's origin in x and y, and
+VDD bumps 25 um further in both. The block's M9 supply pins are straps 2 um wide at 7.143 um per rail, so that an
+M8 and M9 crossing of each rail lies under every bump. A top that places the block off this grid feeds it between
+crossings, and the block's drop rises: in the grid's design runs, 1.6 um straps read 2.5% with the bumps off the
+crossings and 1.9% with them on (runs/power_grid.rst).
 The drop in the chip's own grid above M9 comes on top of the block's, so the top's budget must leave the block's
 share.
 

@@ -160,14 +160,11 @@ global_route -end_incremental
 # on a net that the round did not touch (flow 3: u_sketch.u_window.g_entry[4].word[20]/SE). That net's wires
 # are taken up too, and the route starts again, a few times at most.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1} message]} break
-    # The error's text is the message's number; the pin is named in the stage log.
-    set text $message
-    if {[file exists $flow::build/$name.log]} {
-        set channel [open $flow::build/$name.log]
-        append text \n [read $channel]
-        close $channel
-    }
+    # The error's text is the message's number alone, and the stage log is not flushed yet when the route
+    # stops (flow 4), so the router's own lines are kept to find the pin.
+    set route_log ""
+    if {![catch {tee -variable route_log {detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1}} message]} break
+    set text "$message\n$route_log"
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
     if {$attempt >= $eco(route_attempts) || ![llength $pins]} {
         error "eco: detailed route failed: $message"
