@@ -163,7 +163,8 @@ for {set attempt 1} {1} {incr attempt} {
     # The error's text is the message's number alone, and the stage log is not flushed yet when the route
     # stops (flow 4), so the router's own lines are kept to find the pin.
     set route_log ""
-    if {![catch {tee -variable route_log {detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1}} message]} break
+    set command [list detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1]
+    if {![catch {tee -variable route_log $command} message]} break
     set text "$message\n$route_log"
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
     if {$attempt >= $eco(route_attempts) || ![llength $pins]} {
