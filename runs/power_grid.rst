@@ -106,3 +106,8 @@ The first ECO round stopped after 53 minutes on a pin without access point (DRT-
 there, because the log is written through a pipe and was not flushed yet. The round now keeps the router's
 lines with OpenROAD's ``tee``, and the pin is listed in ``eco(reroute_pins)``; the round was started again
 from the routed database.
+
+The second start failed at once: ``tee`` takes its command without Tcl substitution, and the route read the
+iteration count as text (STA-0574). With the command built as a list, the third start ran; its route stopped
+on another pin without access point (``u_host.c3_op[81]$_DFF_P_/D``, 1,473 violations left at that point),
+and the retry took that net's wires up and routed again, as intended.
