@@ -6,7 +6,10 @@ distinct destinations and a beacon detector for each of 1,024 hosts in its eight
 space, and sends host reports to the scoring engine. Software sets it up over APB. The block is signed off in
 ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM macros.
 
-The design is not signed off yet. Both full sign-off runs so far (`runs/signoff.rst`) ended SIGNOFF FAIL; what is open stands in `signoff/pending` with its figure.
+The design is not signed off yet. Both full sign-off runs so far (`runs/signoff.rst`, flow 3) ended SIGNOFF FAIL;
+what is open stands in `signoff/pending` with its figure. The figures below are flow 3's. Flow 4 has the
+redesigned power grid (`runs/power_grid.rst`) and routes clean; its ECO round and sign-off are recorded there
+as far as they ran.
 
 ## Targets and results
 
