@@ -111,3 +111,11 @@ The second start failed at once: ``tee`` takes its command without Tcl substitut
 iteration count as text (STA-0574). With the command built as a list, the third start ran; its route stopped
 on another pin without access point (``u_host.c3_op[81]$_DFF_P_/D``, 1,473 violations left at that point),
 and the retry took that net's wires up and routed again, as intended.
+
+After 1,473 and then 2,857 violations, the route stopped a third time, on
+``u_beacon.u_window.g_entry[2].key[1]$_DFF_P_/D``. Each retry starts the incremental route over, about 50
+minutes at this size, and the round was stopped there for lack of time. All three pins are now listed in
+``eco(reroute_pins)``. Flow 4 has no final database yet, so the drop and DRC of the new grid on a routed block
+are not measured; the figures above come from the design runs only. A retry that restarts the whole route for
+each pin is too slow here: the next round should take up the wires around every D and SE pin that the ECO's
+new cells crowd before the first route, or let the router finish and repair the few opens after.

@@ -207,3 +207,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0 routing; 3 nets unrouted; 150 M6.W.2 in the grid
      - 39,499 (59%), cells and SRAMs
      - signoff.rst
+   * - flow 4 (new grid)
+     - detailed route; ECO round stopped on pins without access point
+     - -32.3
+     - -166.1
+     - -36.1
+     - 0
+     - 0
+     - 39,642 (59%), cells and SRAMs
+     - power_grid.rst

@@ -116,6 +116,6 @@ set eco(hold_buffer_percent) 5
 set eco(end_iteration) 20
 set eco(route_attempts) 4
 # pins that the router found without an access point in an earlier round (flow 3, flow 4)
-set eco(reroute_pins) {{u_sketch.u_window.g_entry\[4\].word\[20\]$_DFF_P_/SE} {u_host.c3_op\[71\]$_DFF_P_/D}}
+set eco(reroute_pins) {{u_sketch.u_window.g_entry\[4\].word\[20\]$_DFF_P_/SE} {u_host.c3_op\[71\]$_DFF_P_/D} {u_host.c3_op\[81\]$_DFF_P_/D} {u_beacon.u_window.g_entry\[2\].key\[1\]$_DFF_P_/D}}
 # slow-corner clock-pin slew over which a clock leaf is split in the ECO round; empty: none
 set eco(clock_slew_ps) 60
