@@ -17,7 +17,7 @@ as far as they ran.
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 1.0 GHz | -23.7 ps (6 endpoints) at sign-off on the final database; not signed off | `runs/signoff.rst`, second run |
 | hold at SS, TT and FF | no violation | -34.8 ps at FF (45 endpoints), same run | `runs/signoff.rst` |
-| standard cells | about 46,000 | 46,096 synthesized (window depth 5) | `make sizing`, `runs/sizing.rst` |
+| standard cells | about 46,000 | 46,096 synthesized (window depth 5, flows 3 and 4); 46,134 from the current RTL | `make sizing`, `runs/sizing.rst`, `runs/signoff.rst` |
 | throughput on the sustained workload | 1,000 updates/us | 999.3, open | sign-off's bench figure |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
 | utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.3% final | floorplan stage, `runs/signoff.rst` |
