@@ -248,7 +248,7 @@ proc reparent_late_ports {} {
             dict lappend groups [[$driver getInst] findITerm A] $latency
         }
     }
-    set moved 0
+    set moves {}
     dict for {iterm values} $groups {
         set now [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         if {$now <= $mean + $cts(port_tolerance)} continue
@@ -256,13 +256,38 @@ proc reparent_late_ports {} {
         if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
         set net [[[$parent getInst] findITerm A] getNet]
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+        # A clock gate's output takes no more buffers: sixteen leaves hung on one gate's output put its
+        # port registers 240 ps late (flow 5).
+        if {![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
         puts [format "clock tree: %s (port registers at %.1f ps, mean %.1f ps) moved from %s to %s" \
                   [[$iterm getInst] getName] $now $mean [[$iterm getNet] getName] [$net getName]]
+        lappend moves $iterm [$iterm getNet] $now
         $iterm disconnect
         $iterm connect $net
-        incr moved
     }
     estimate_parasitics -placement
+
+    # A move that left its leaf later than before goes back.
+    set after {}
+    dict for {pin latency} [register_latencies] {
+        if {![dict exists $ports [get_full_name [$pin instance]]]} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL"} { dict lappend after [[$driver getInst] findITerm A] $latency }
+    }
+    set moved 0
+    set reverted 0
+    foreach {iterm old_net before} $moves {
+        if {![dict exists $after $iterm]} { incr moved; continue }
+        set values [dict get $after $iterm]
+        set now [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$now <= $before} { incr moved; continue }
+        puts [format "clock tree: %s back on %s, its port registers at %.1f ps after the move, %.1f ps before" \
+                  [[$iterm getInst] getName] [$old_net getName] $now $before]
+        $iterm disconnect
+        $iterm connect $old_net
+        incr reverted
+    }
+    if {$reverted} { estimate_parasitics -placement }
     return $moved
 }
 
