@@ -198,3 +198,21 @@ correlation (``routing.rst``) finds the flow's M2 and M4 capacitance 16 to 19% b
 in the levelling: count the estimate's shortfall, or take a chain buffer off a late gated group in the ECO
 round.
 
+
+A late leaf on a clock gate's output (flow 5)
+---------------------------------------------
+Flow 5 is the release build from a clean checkout, on the flat-vector RTL (46,134 cells) and the grid of flow 4.
+Its first tree stage ended at -157.4 ps setup on the placement estimate, against +2.8 ps for flow 4. The
+re-parenting of late port leaves had found the 16 leaves of ``u_ingress.u_buffer.g_entry[1].entry_clk`` 10 ps
+over the mean, moved two of them from the net below the gate's first buffer onto the gate's output in the first
+pass, and the other fourteen in the second, since the added load had made them later still::
+
+    clock tree: clkbuf_4_15__f_u_ingress.u_buffer.g_entry\[1\].entry_clk (port registers at 470.7 ps, mean 460.3 ps) moved from clknet_0_u_ingress.u_buffer.g_entry\[1\].entry_clk to u_ingress.u_buffer.g_entry\[1\].entry_clk
+    clock tree: clkbuf_4_1__f_u_ingress.u_buffer.g_entry\[1\].entry_clk (port registers at 516.2 ps, mean 461.0 ps) moved from clknet_0_u_ingress.u_buffer.g_entry\[1\].entry_clk to u_ingress.u_buffer.g_entry\[1\].entry_clk
+    clock tree: port registers at SS from 455.5 to 705.5 ps against the mean of all registers, 465.1 ps
+
+A leaf is now never moved onto a net that a clock gate drives, and a move after which the leaf's port registers
+are later than before is undone. The same stage then moved one leaf and ended at +1.0 ps setup and +1.1 ps hold::
+
+    clock tree: clkbuf_leaf_14_clk_regs (port registers at 492.7 ps, mean 460.3 ps) moved from clknet_1_1_0_clk_regs to clknet_0_clk_regs
+    clock tree: port registers at SS from 452.1 to 474.4 ps against the mean of all registers, 461.4 ps
