@@ -119,3 +119,20 @@ minutes at this size, and the round was stopped there for lack of time. All thre
 are not measured; the figures above come from the design runs only. A retry that restarts the whole route for
 each pin is too slow here: the next round should take up the wires around every D and SE pin that the ECO's
 new cells crowd before the first route, or let the router finish and repair the few opens after.
+
+With the three pins listed, a fourth start (the same 1,188 hold buffers, 44 slew buffers and 7 clock splits,
+2,473 nets routed again) passed its first two iterations (6,132 and 1,463 violations) and stopped in the third
+on ``u_report.u_fifo.g_entry[5].word[72]$_DFF_P_/SI``. Its retry was stopped after a few minutes, so that the
+release build (flow 5, from a clean checkout of the current RTL) could take the machine's memory for its
+detailed route: each route holds about 37 GB of the 47. Flow 4 therefore ends without an ECO round, final
+database or sign-off run.
+
+We tested one cause of these stops: that the ECO's fresh pin access gives untouched pins other access points
+than those their kept wires use. A script ran the round's repairs on flow 4's routed database (the same 1,188
+hold buffers) and then OpenROAD's ``pin_access``, and compared every pin's preferred access point with the one
+stored by the detailed route::
+
+    unchanged-instance pins 232698, preferred access point changed on 0
+
+The same comparison without the repairs also found none changed. The cause is therefore not a moved access
+point, and it stays unknown; the retry per pin remains the only handling.
