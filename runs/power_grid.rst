@@ -135,4 +135,7 @@ stored by the detailed route::
     unchanged-instance pins 232698, preferred access point changed on 0
 
 The same comparison without the repairs also found none changed. The cause is therefore not a moved access
-point, and it stays unknown; the retry per pin remains the only handling.
+point. Nor is it crowding by the new cells, which the record above suggested: all four pins are D or SI pins of
+SDFHx1 scan flops, and the nearest cell that the round added or moved lay 1.6 um (``key[1]``), 6.5 um (both
+``c3_op`` bits, in adjacent rows) and more than 20 um (``word[72]``) away. The cause stays unknown, and the retry
+per pin remains the only handling.
