@@ -136,6 +136,6 @@ stored by the detailed route::
 
 The same comparison without the repairs also found none changed. The cause is therefore not a moved access
 point. Nor is it crowding by the new cells, which the record above suggested: all four pins are D or SI pins of
-SDFHx1 scan flops, and the nearest cell that the round added or moved lay 1.6 um (``key[1]``), 6.5 um (both
+SDFHx1 scan flops, and the nearest cell that the round added or moved lay 2.0 um (``key[1]``), 9.0 um (both
 ``c3_op`` bits, in adjacent rows) and more than 20 um (``word[72]``) away. The cause stays unknown, and the retry
 per pin remains the only handling.
