@@ -69,7 +69,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=random"
+      "+test=random",
+      "+test=sweep_visits"
     ],
     "seconds": 40
   },

@@ -1648,6 +1648,52 @@ module hba_tb;
     drain_and_check("holds");
   endtask
 
+  // A sweep visit writes the host entry only when it finds a host of an older epoch, so while this sweep
+  // crosses invalid entries and hosts of the current epoch, only the updates write the windows. With five
+  // updates of distinct bank 0 hosts one slot apart and then four slots left to the sweep, each entry waits at
+  // most three cycles for a cycle without a bank 0 read, whatever the phase of the sweep's slot in 16 and of
+  // its bank order. No window then holds more than two entries, so none is full at any depth from 3 to 6 and
+  // STAT 8 must not move. A visit that wrote its entry back would add a bank 0 write at every fourth flush.
+  task automatic test_sweep_visits();
+    settings_t settings;
+    bit [31:0] first;
+    bit [31:0] pool[24];
+    bit [31:0] status;
+    longint held_before;
+    longint held_after;
+
+    settings = base_settings(3'd6);
+    settings.bytes_threshold = 40'hFF_FFFF_FFFF;
+    settings.syn_threshold = 16'hFFFF;
+    settings.sketch_threshold = 24'h0;
+    settings.streak_threshold = 8'hFF;
+    configure(settings);
+    timestamp = 48'h5000;
+
+    // one host sets the epoch, away from the pool's indices
+    first = host_at(3'd6, 1021, 19'(random32()));
+    send(traffic(first, random32(), tick(1)));
+    settle();
+    foreach (pool[i]) pool[i] = host_at(3'd6, 4 * (10 * i + 3), 19'(random32()));
+    read_statistic(STAT_HOLD_WINDOW, held_before);
+
+    // advance, then bank 0 updates in the sweep's slots
+    send(traffic(first, random32(), timestamp_for_epoch(model.epoch_now + 16'd1, model.copy.epoch_shift)));
+    for (int period = 0; period < 40; period++) begin
+      for (int k = 0; k < 5; k++) send(traffic(pool[(5 * period + k) % 24], random32(), tick(0)), (k == 0) ? 4 : 1);
+    end
+    wait_sent();
+    wait_cycles(8);
+    read_statistic(STAT_HOLD_WINDOW, held_after);
+    read_status(status);
+    if (!status[STATUS_SWEEP]) fail("bench: the sweep ended before the bank 0 updates did");
+    note($sformatf("sweep visits: STAT 8 rose by %0d over 200 bank 0 updates between flushes", held_after - held_before));
+    if (held_after != held_before)
+      fail($sformatf("STAT 8 (cycles held for a full window) rose by %0d while the sweep visited entries that it leaves unchanged, where only the updates write the windows and no window can be full (block specification, Forwarding windows and Stages)",
+                     held_after - held_before));
+    drain_and_check("sweep_visits");
+  endtask
+
   // an epoch boundary at full load, then restarts and wrap-around at rest
   bit poll_stop = 1'b0;
   longint sweep_clear_seen = -1;
@@ -2439,7 +2485,7 @@ module hba_tb;
     edge_state ^= longint'(seed) * 64'hC2B2_AE3D_27D4_EB4F;
     check_hashes();
     if (!(test_name inside {"workload", "same_key", "bank_conflict", "evict_storm", "holds", "epoch", "thresholds",
-                            "registers", "core_reset", "apb_reset", "random"}))
+                            "registers", "core_reset", "apb_reset", "random", "sweep_visits"}))
       fail($sformatf("bench: unknown test %s", test_name));
     power_on();
     powered = 1'b1;
@@ -2456,5 +2502,6 @@ module hba_tb;
   initial begin wait (powered); if (test_name == "core_reset") begin test_core_reset(); finish_run(); end end
   initial begin wait (powered); if (test_name == "apb_reset") begin test_apb_reset(); finish_run(); end end
   initial begin wait (powered); if (test_name == "random") begin test_random(); finish_run(); end end
+  initial begin wait (powered); if (test_name == "sweep_visits") begin test_sweep_visits(); finish_run(); end end
 
 endmodule
