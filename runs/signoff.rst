@@ -143,3 +143,27 @@ into it, so the RTL now keeps the matrix as one flat vector, bit ``i * DEPTH + j
 flow 3's netlist, synthesized from the array of rows, equal to the new RTL. A fresh synthesis of the flat form
 gave 46,134 cells against 46,096, since the flops are now mapped as plain registers with enable rather than
 through the memory path.
+
+Mutant 22
+---------
+The mutant run of the full runs above left one mutant alive: ``u_host.merged_write`` stuck at 1
+(``rtl/hba_host_stage.sv``, the C5 write select). It differs from the design only when a sweep visits an entry
+that it leaves unchanged, where it writes the entry back. The bench's ``sweep_visits`` run now makes that
+visible. A sweep crosses invalid entries and hosts of the current epoch, which the specification says it
+leaves unwritten (block specification, Stages), while bank 0 takes five updates of distinct hosts in every period
+of nine slots. By the window rules (block specification, Forwarding windows) no window then holds more than two
+entries at any legal depth, so STAT 8, the count of cycles held for a full window, must not move. We checked that
+bound on the RTL at depths 3, 5 and 6 over 64 phases of the sweep, with throwaway copies of the bench. The
+mutant moves STAT 8 by 73::
+
+    BENCH FAIL: STAT 8 (cycles held for a full window) rose by 73 ...
+    22,all,caught,test=sweep_visits,"rtl/hba_host_stage.sv:432: u_host.merged_write stuck at 1 ..."
+
+``signoff run signoff/hba.toml --only bench,coverage,mutants`` at commit c9aa6ee::
+
+    PASS  bench        16 of 16 items passed, 253 s
+    PASS  coverage     3 of 3 items passed, 276 s
+    PASS  mutants      2 of 2 items passed, 377 s
+
+Coverage stayed at 767 of 767 lines and 304 of 304 branches, and the mutant run caught 30 of 30 and 20 of 20.
+The bench now has 12 runs, the most that sign-off takes, so a further test must join an existing run.

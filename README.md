@@ -27,7 +27,7 @@ as far as they ran.
 | routing layers | signals M1 to M7 | routed on M2 to M7, 0 detailed-route violations; 3 clock nets of the ECO round left unrouted | `runs/routing.rst`, `runs/signoff.rst` |
 | static IR drop | 3% per rail | 10.19% VDD, 9.48% VSS at 148.3 mW | `runs/signoff.rst` |
 | DRC | no class beyond a stock block's | 150 M6.W.2 markers in the grid's via stacks | `runs/signoff.rst` |
-| testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 29 of 30 and 20 of 20 mutants caught; passes on both netlists | `runs/signoff.rst` |
+| testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 30 of 30 and 20 of 20 mutants caught (bench, coverage and mutant checks at commit c9aa6ee); passes on both netlists (flow 3) | `runs/signoff.rst` |
 
 ## Layout
 
@@ -81,8 +81,4 @@ lines and branches is part of `make ci`.
 Each stands in `signoff/pending` when a sign-off check fails on it, with its figure.
 
 - Throughput on the sustained workload is 999.3 updates/us against 1,000 (`runs/sizing.rst`).
-- Mutant 22 of the bench's mutant run survives: `u_host.merged_write` stuck at 1 (`rtl/hba_host_stage.sv`,
-  the C5 write select). It differs from the design only on a sweep visit of an entry that is neither updated
-  nor displaced, where the extra write-back carries the entry unchanged into the window; what changes is
-  window occupancy and drain traffic, which no bench run observes yet. The bench needs a run that does.
 
