@@ -150,8 +150,8 @@ The mutant run of the full runs above left one mutant alive: ``u_host.merged_wri
 (``rtl/hba_host_stage.sv``, the C5 write select). It differs from the design only when a sweep visits an entry
 that it leaves unchanged, where it writes the entry back. The bench's ``sweep_visits`` run now makes that
 visible. A sweep crosses invalid entries and hosts of the current epoch, which the specification says it
-leaves unwritten (block specification, Stages), while bank 0 takes five updates of distinct hosts in every period
-of nine slots. By the window rules (block specification, Forwarding windows) no window then holds more than two
+leaves unwritten (block specification, Stages), while bank 0 takes runs of five updates of distinct hosts, one slot
+apart, with four slots left to the sweep between runs. By the window rules (block specification, Forwarding windows) no window then holds more than two
 entries at any legal depth, so STAT 8, the count of cycles held for a full window, must not move. We checked that
 bound on the RTL at depths 3, 5 and 6 over 64 phases of the sweep, with throwaway copies of the bench. The
 mutant moves STAT 8 by 73::
