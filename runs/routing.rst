@@ -239,3 +239,27 @@ back clean in 8 passes (6,875, 1,482, 1,293, 66, 20, 17, 17, 0)::
 Hold TNS fell from -2851.6 to -237.5 ps, but the worst hold and setup paths are still negative: the repair
 timed the split clock leaves and every changed net on the incremental global route, which the extraction
 after the route does not bear out. Finishing (``13_final``) wrote the database, DEF, netlist and GDS.
+
+Flow 5, the release build
+-------------------------
+Flow 5 is built by ``make`` from a clean checkout of commit 2ed8396 (the flat-vector RTL, 46,134 synthesized
+cells, and the grid of flow 4), in a build folder that started empty. After the tree fix in ``clock_tree.rst``
+the tree stage ended at +1.0 ps setup and +1.1 ps hold. The global route left no overflow (23.6% of the
+capacity used, 1,066,169 um) and read +8.4 ps setup and -66.4 ps hold (TNS -4,498.8 ps) after its setup
+repair; hold is left to the ECO round.
+
+The detailed route needed 27 passes to end clean, in 10,959 s at 38.8 GB, against 9 passes for flow 4. The
+violation counts were 37,413, 8,857, 7,288, 491, 49 and 30, then 3 at pass 7, 2 from pass 11 and 1 from pass 20,
+the last on M3 and M4 (one spacing marker on each layer and a short on M4). Passes on a few markers still took
+one to seven minutes each, since every pass initializes its tiles over the whole die. Our extraction of the
+routed block::
+
+    setup WNS -15.7 ps, TNS -29.8 ps (extraction parasitics)
+    hold WNS -43.0 ps, TNS -3148.7 ps
+    Design area 39555 um^2 59% utilization.
+
+The ECO round added 1,409 hold buffers and routed 2,925 nets again. Its detailed route stopped three times in
+its first pass on pins without access point, each time within minutes: ``u_report.u_fifo.g_entry[0].word[42]``
+and ``u_sketch.c5_word[137]`` (SE pins, both named in the first stop, of which the retry took only the last) and
+``u_sketch.c4_word[31]`` (SI). The fourth start, the last that ``eco(route_attempts)`` allows, passed its first
+two passes (7,817 and 3,132 violations). A retry should take up every pin that a stop names, not only the last.
