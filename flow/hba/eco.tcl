@@ -170,13 +170,15 @@ for {set attempt 1} {1} {incr attempt} {
     if {$attempt >= $eco(route_attempts) || ![llength $pins]} {
         error "eco: detailed route failed: $message"
     }
-    set pin_name [lindex $pins end]
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin_name]] }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: detailed route failed on $pin_name: $message" }
-    set net [$iterm getNet]
-    puts "eco: no access point on $pin_name; net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    # every pin that the stop names: one stop named two, and a retry on the last alone met the first again (flow 5)
+    foreach {line pin_name} $pins {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin_name]] }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: detailed route failed on $pin_name: $message" }
+        set net [$iterm getNet]
+        puts "eco: no access point on $pin_name; net [$net getName] routed again"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
 }
 set fillers [concat $kit::fillers [lmap cell $kit::fillers { string map [list $kit::base_suffix $kit::fast_suffix] $cell }]]
 filler_placement $fillers

@@ -115,7 +115,7 @@ set eco(slew_margin) 15
 set eco(hold_buffer_percent) 5
 set eco(end_iteration) 20
 set eco(route_attempts) 4
-# pins that the router found without an access point in an earlier round (flow 3, flow 4)
-set eco(reroute_pins) {{u_sketch.u_window.g_entry\[4\].word\[20\]$_DFF_P_/SE} {u_host.c3_op\[71\]$_DFF_P_/D} {u_host.c3_op\[81\]$_DFF_P_/D} {u_beacon.u_window.g_entry\[2\].key\[1\]$_DFF_P_/D}}
+# pins that the router found without an access point in an earlier round (flows 3, 4 and 5)
+set eco(reroute_pins) {{u_sketch.u_window.g_entry\[4\].word\[20\]$_DFF_P_/SE} {u_host.c3_op\[71\]$_DFF_P_/D} {u_host.c3_op\[81\]$_DFF_P_/D} {u_beacon.u_window.g_entry\[2\].key\[1\]$_DFF_P_/D} {u_report.u_fifo.g_entry\[5\].word\[72\]$_DFF_P_/SI} {u_report.u_fifo.g_entry\[0\].word\[42\]$_DFF_P_/SE} {u_sketch.c5_word\[137\]$_DFF_P_/SE} {u_sketch.c4_word\[31\]$_DFF_P_/SI}}
 # slow-corner clock-pin slew over which a clock leaf is split in the ECO round; empty: none
 set eco(clock_slew_ps) 60
