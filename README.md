@@ -8,8 +8,9 @@ ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM ma
 
 The design is not signed off yet. Both full sign-off runs so far (`runs/signoff.rst`, flow 3) ended SIGNOFF FAIL;
 what is open stands in `signoff/pending` with its figure. The figures below are flow 3's. Flow 4 has the
-redesigned power grid (`runs/power_grid.rst`) and routes clean; its ECO round and sign-off are recorded there
-as far as they ran.
+redesigned power grid (`runs/power_grid.rst`) and routed clean, but its ECO round never finished. Flow 5, built
+by `make` from a clean checkout of commit 2ed8396 with that grid and the current RTL, routed clean and read
+-15.7 ps setup and -43.0 ps hold on our extraction before its ECO round (`runs/routing.rst`).
 
 ## Targets and results
 
