@@ -263,3 +263,9 @@ its first pass on pins without access point, each time within minutes: ``u_repor
 and ``u_sketch.c5_word[137]`` (SE pins, both named in the first stop, of which the retry took only the last) and
 ``u_sketch.c4_word[31]`` (SI). The fourth start, the last that ``eco(route_attempts)`` allows, passed its first
 two passes (7,817 and 3,132 violations). A retry should take up every pin that a stop names, not only the last.
+It then stalled: from its twelfth pass to its twentieth and last (``eco(end_iteration)``), every pass ended on
+the same 1,990 violations (shorts, spacing and end-of-line markers on M1 to M7, most on M2 and M3), and the
+stage saved that database. Its extraction read -28.7 ps setup (TNS -46.9 ps) and -16.1 ps hold (TNS -53.8 ps),
+so the round did repair hold, but its route is not usable. Sign-off therefore judged flow 5's routed database
+before the round (``signoff.rst``). Why the route stalls is not yet known; the DRC report of the round is in
+the build folder and has not been read.

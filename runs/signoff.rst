@@ -144,6 +144,37 @@ flow 3's netlist, synthesized from the array of rows, equal to the new RTL. A fr
 gave 46,134 cells against 46,096, since the flops are now mapped as plain registers with enable rather than
 through the memory path.
 
+Third full run: flow 5, the release build
+-----------------------------------------
+Flow 5 was built by ``make`` from a clean checkout of commit 2ed8396 into an empty build folder, and signed off
+on the detailed-routed database before its ECO round (``make ... ROUTED=11_detail_route``), since the round's
+route ended with 1,990 violations (``routing.rst``). The first run read the pending rows of flow 3, which
+no longer matched; the rows were then renewed from it and the run repeated with ``--record``.
+
+The redesigned grid passes the drop, DRC, LVS and routing checks on a routed block for the first time::
+
+    ir | drop/VDD | pass | 1.436 % (at most 3), 10.1 mV at clkbuf_leaf_5_clk (74.952, 206.55)
+    ir | drop/VSS | pass | 1.7057 % (at most 3), 11.9 mV at clkbuf_level_u_host_g_bank_2__u_lo_u_macro_3 (20.52, 85.32)
+    drc | deck | pass | ran 258 rules
+    routing | opens | pass | 0 of 64964 signal nets open
+    lvs | opens | pass | 0 of 64966 nets open
+    power | total | pass | 148.1 mW on the run test=workload, mode func, corner TT
+
+The rtl check passes on a netlist synthesized from the flat-vector RTL (7 of 7 items), as it did on flow 3's.
+What stays open::
+
+    slack | setup/func/SS | fail | -0.015745 ns, u_ingress.u_buffer.head_select[2] to u_ingress.op[25]; 3 of 25129 endpoints miss
+    slack | hold/func/FF | fail | -0.041921 ns, u_sketch.report_hsum[9] to u_host.u_build.report_data[193]; 251 of 25056 endpoints miss
+    clocks | slew/func/TT | fail | 216.6 ps (at most 60), u_host.u_build.report_data[145]/CLK; 16 of 11137 pins over
+    electrical | slew/func/SS | fail | 5 pins over; worst place15199/A 0.337 ns (at most 0.32)
+    goals | bench_updates_per_us | fail | 999.3 (at least 1000)
+
+Hold is repaired only in the ECO round, which did not give a usable database on flow 5, so these figures are
+those of the routed block. The round's own extraction after its route read -28.7 ps setup and -16.1 ps hold,
+on a database that still had the router's 1,990 violations. Port skew passed at every corner (24.7 ps at SS
+against 50). The mutant run of this checkout caught 29 of 30 mutants, since the run that catches mutant 22
+landed after commit 2ed8396.
+
 Mutant 22
 ---------
 The mutant run of the full runs above left one mutant alive: ``u_host.merged_write`` stuck at 1
