@@ -216,3 +216,48 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 39,642 (59%), cells and SRAMs
      - power_grid.rst
+   * - flow 5 (release build)
+     - clock tree, after the re-parenting fix
+     - +1.0
+     - 0
+     - +1.1
+     -
+     -
+     -
+     - clock_tree.rst
+   * - flow 5
+     - global route
+     - +8.4
+     - 0
+     - -66.4
+     - 0
+     -
+     -
+     - routing.rst
+   * - flow 5
+     - detailed route, 27 passes
+     - -15.7
+     - -29.8
+     - -43.0
+     -
+     - 0
+     - 39,555 (59%), cells and SRAMs
+     - routing.rst
+   * - flow 5
+     - ECO round (1,409 hold buffers); route stalled
+     - -28.7
+     - -46.9
+     - -16.1
+     -
+     - 1,990
+     - 39,666 (59%), cells and SRAMs
+     - routing.rst
+   * - flow 5
+     - sign-off, all checks, on the detailed route before the ECO round
+     - -15.7
+     - -29.8
+     - -41.9
+     -
+     - 0 routing; drc passes
+     - 39,289 (59%), cells and SRAMs
+     - signoff.rst

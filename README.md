@@ -16,25 +16,25 @@ by `make` from a clean checkout of commit 2ed8396 with that grid and the current
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | -23.7 ps (6 endpoints) at sign-off on the final database; not signed off | `runs/signoff.rst`, second run |
-| hold at SS, TT and FF | no violation | -34.8 ps at FF (45 endpoints), same run | `runs/signoff.rst` |
-| standard cells | about 46,000 | 46,096 synthesized (window depth 5, flows 3 and 4); 46,134 from the current RTL | `make sizing`, `runs/sizing.rst`, `runs/signoff.rst` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | -15.7 ps (3 endpoints) at sign-off on flow 5's routed database, before an ECO round; not signed off | `runs/signoff.rst`, third run |
+| hold at SS, TT and FF | no violation | -41.9 ps at FF (251 endpoints), -33.6 at TT, -23.2 at SS, same run; hold is repaired in the ECO round, which stalled on flow 5 | `runs/signoff.rst`, `runs/routing.rst` |
+| standard cells | about 46,000 | 46,134 synthesized (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
 | throughput on the sustained workload | 1,000 updates/us | 999.3, open | sign-off's bench figure |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
-| utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.3% final | floorplan stage, `runs/signoff.rst` |
-| SLVT share | at most 32% | 1.8% (1,184 of 65,175 cells) final | finishing stage report |
-| port registers' clock arrival | within sign-off's window of the mean | 39.1 ps from the mean at SS, within the window (clocks check) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| clock-pin slew at TT | at most 60 ps (ASAP7) | 92.0 ps on 3 pins (122.0 ps on 32 before the ECO round) | `runs/signoff.rst` |
-| routing layers | signals M1 to M7 | routed on M2 to M7, 0 detailed-route violations; 3 clock nets of the ECO round left unrouted | `runs/routing.rst`, `runs/signoff.rst` |
-| static IR drop | 3% per rail | 10.19% VDD, 9.48% VSS at 148.3 mW | `runs/signoff.rst` |
-| DRC | no class beyond a stock block's | 150 M6.W.2 markers in the grid's via stacks | `runs/signoff.rst` |
+| utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.0% routed (flow 5) | floorplan stage, `runs/signoff.rst` |
+| SLVT share | at most 32% | 1.1% (662 of 62,256 cells), flow 5 routed | finishing stage report |
+| port registers' clock arrival | within sign-off's window of the mean | 24.7 ps from the mean at SS against 50, flow 5 | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| clock-pin slew at TT | at most 60 ps (ASAP7) | 216.6 ps on 16 pins of one report_clk leaf, flow 5 before its ECO round | `runs/signoff.rst` |
+| routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, 0 opens (flow 5) | `runs/routing.rst`, `runs/signoff.rst` |
+| static IR drop | 3% per rail | 1.44% VDD, 1.71% VSS at 148.1 mW (flow 5) | `runs/signoff.rst`, `runs/power_grid.rst` |
+| DRC | no class beyond a stock block's | passes (258 rules), flow 5 | `runs/signoff.rst` |
 | testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 30 of 30 and 20 of 20 mutants caught (bench, coverage and mutant checks at commit c9aa6ee); passes on both netlists (flow 3) | `runs/signoff.rst` |
 
 ## Layout
 
-The final block of flow 3, after its ECO round (`build/flow/13_final.gds`, `make layout-picture`),
-front-end layers hidden: the SRAM rows north and south with the grid and the routing over them, logic in the
-band between them and in the channels between the SRAMs.
+Flow 5's routed block (`build/flow/13_final.gds`, `make layout-picture`), front-end layers hidden: the SRAM
+rows north and south with the grid and the routing over them, logic in the band between them and in the
+channels between the SRAMs.
 
 <img src="runs/layout.png" width="480">
 
@@ -83,3 +83,8 @@ Each stands in `signoff/pending` when a sign-off check fails on it, with its fig
 
 - Throughput on the sustained workload is 999.3 updates/us against 1,000 (`runs/sizing.rst`).
 
+- Hold (-41.9 ps at FF), setup (-15.7 ps at SS), 16 clock pins over 60 ps and 5 signal pins over 320 ps on flow
+  5's routed block. The ECO round that repairs them stalled on flow 5 with 1,990 route violations, and on flow 4
+  it stopped on pins without access point (`runs/routing.rst`, `runs/power_grid.rst`).
+- A detailed route takes about three hours and 38 GB here, twice what a block of this size needs elsewhere, so
+  one ECO round costs more than an hour. The cause is not yet found.
