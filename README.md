@@ -86,5 +86,5 @@ Each stands in `signoff/pending` when a sign-off check fails on it, with its fig
 - Hold (-41.9 ps at FF), setup (-15.7 ps at SS), 16 clock pins over 60 ps and 5 signal pins over 320 ps on flow
   5's routed block. The ECO round that repairs them stalled on flow 5 with 1,990 route violations, and on flow 4
   it stopped on pins without access point (`runs/routing.rst`, `runs/power_grid.rst`).
-- A detailed route takes about three hours and 38 GB here, twice what a block of this size needs elsewhere, so
-  one ECO round costs more than an hour. The cause is not yet found.
+- A detailed route takes about three hours and 38 GB (flow 5), and one ECO round more than an hour, since even
+  a pass on a few markers spends minutes over the whole die. The cause is not yet found.
