@@ -175,6 +175,20 @@ on a database that still had the router's 1,990 violations. Port skew passed at 
 against 50). The mutant run of this checkout caught 29 of 30 mutants, since the run that catches mutant 22
 landed after commit 2ed8396.
 
+The repeated run, with the renewed rows and ``--record`` (which wrote ``runs/signoff.csv``), ended::
+
+    SIGNOFF OPEN hba (not signed off): 24 passed; open: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Our own checks on the same checkout and database: the scan shift simulation passed on all nine chains (1,509
+shift clocks in 160 s), the four-state run, the cell count (46,134 against 46,000), the SLVT share (662 of
+62,256 instances, 1.06%) and the statistics proof passed. The stage margins against sign-off's -15.7 ps
+(``scripts/stage_margins.py``)::
+
+    stage        report              margin     WNS    loss margin-loss  result
+    placement    08_detail_place       20.0    17.5    33.2       -13.2  missed (placement)
+    clock tree   09_clock              20.0     1.0    16.7         3.3  met (placement)
+    routing      10_global_route       10.0     8.4    24.1       -14.1  missed (global_routing)
+
 Mutant 22
 ---------
 The mutant run of the full runs above left one mutant alive: ``u_host.merged_write`` stuck at 1
