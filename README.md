@@ -6,11 +6,11 @@ distinct destinations and a beacon detector for each of 1,024 hosts in its eight
 space, and sends host reports to the scoring engine. Software sets it up over APB. The block is signed off in
 ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM macros.
 
-The design is not signed off yet. Both full sign-off runs so far (`runs/signoff.rst`, flow 3) ended SIGNOFF FAIL;
-what is open stands in `signoff/pending` with its figure. The figures below are flow 3's. Flow 4 has the
-redesigned power grid (`runs/power_grid.rst`) and routed clean, but its ECO round never finished. Flow 5, built
-by `make` from a clean checkout of commit 2ed8396 with that grid and the current RTL, routed clean and read
--15.7 ps setup and -43.0 ps hold on our extraction before its ECO round (`runs/routing.rst`).
+The design is not signed off yet. The latest sign-off run judged flow 5, built by `make` from a clean checkout
+of commit 2ed8396, on its detailed-routed database before an ECO round, and ended SIGNOFF OPEN: 24 checks
+pass, among them drop, DRC, LVS, routing and RTL equivalence, and slack, clock slew, signal slew and throughput
+stay open in `signoff/pending` with their figures (`runs/signoff.rst`, third run). The ECO round that should
+repair hold stalled on flow 5's route (`runs/routing.rst`). The figures below are flow 5's unless marked.
 
 ## Targets and results
 
