@@ -216,3 +216,13 @@ are later than before is undone. The same stage then moved one leaf and ended at
 
     clock tree: clkbuf_leaf_14_clk_regs (port registers at 492.7 ps, mean 460.3 ps) moved from clknet_1_1_0_clk_regs to clknet_0_clk_regs
     clock tree: port registers at SS from 452.1 to 474.4 ps against the mean of all registers, 461.4 ps
+
+``scripts/clock_report.tcl`` on flow 5's routed database with sign-off's parasitics (``make clock-report``)::
+
+    clk   ss  registers 11050  insertion min  397.6 mean  446.3 max  516.2  skew 118.7  p2-p98  50.4  port registers  775, farthest  24.7 from the mean
+    clk   tt  registers 11050  insertion min  304.5 mean  343.3 max  409.4  skew 104.9  p2-p98  42.6  port registers  775, farthest  23.7 from the mean
+    clk   ff  registers 11050  insertion min  251.4 mean  284.7 max  349.2  skew  97.8  p2-p98  39.1  port registers  775, farthest  23.4 from the mean
+    pclk  ss  registers    87  insertion min  134.3 mean  143.8 max  145.5  skew  11.2  p2-p98  11.2  port registers   82, farthest   9.5 from the mean
+
+The farthest port registers are now 24.7 ps from the mean at SS (40.5 ps on flow 3's routed block), inside the
+30 ps we aim for. The SRAM clock pins lie within 18 ps of their 20 nearest registers at every corner.
