@@ -225,4 +225,5 @@ are later than before is undone. The same stage then moved one leaf and ended at
     pclk  ss  registers    87  insertion min  134.3 mean  143.8 max  145.5  skew  11.2  p2-p98  11.2  port registers   82, farthest   9.5 from the mean
 
 The farthest port registers are now 24.7 ps from the mean at SS (40.5 ps on flow 3's routed block), inside the
-30 ps we aim for. The SRAM clock pins lie within 18 ps of their 20 nearest registers at every corner.
+30 ps we aim for. The SRAM clock pins lie within 27.3 ps of the mean of all registers at every corner, but up to
+47.8 ps from the mean of their 20 nearest registers.
