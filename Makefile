@@ -130,9 +130,21 @@ $(FLOW_BUILD)/11_detail_route.spef: $(FLOW_BUILD)/11_detail_route.odb
 	@test -s $@
 
 # The ECO round works on the routed database, with our own extraction, or sign-off's parasitics from ECO_SPEF_DIR.
+# An ECO stage whose route stops on a pin without access point exits with code 3, having listed the pin in
+# its .retry_pins, and starts again from its input database (flow/hba/eco.tcl says why). Each attempt's
+# log is kept.
+define eco_stage
+rm -f $(FLOW_BUILD)/$(1).retry_pins $(FLOW_BUILD)/$(1).attempt*.log; \
+for attempt in 1 2 3 4 5 6 7 8 9; do \
+  INPUT_DB=$(FLOW_BUILD)/$(2).odb SDC=$(FUNC_SDC) SPEF_DIR=$(3) OUTPUT_DB=$@ \
+  $(MEASURE) $(OPENROAD) flow/hba/eco.tcl > $(FLOW_BUILD)/$(1).attempt$$attempt.log 2>&1; rc=$$?; \
+  tail -n 40 $(FLOW_BUILD)/$(1).attempt$$attempt.log; cp $(FLOW_BUILD)/$(1).attempt$$attempt.log $(FLOW_BUILD)/$(1).log; \
+  [ $$rc -eq 3 ] || exit $$rc; \
+done; exit 1
+endef
+
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_eco.inputs
-	INPUT_DB=$(FLOW_BUILD)/11_detail_route.odb SDC=$(FUNC_SDC) SPEF_DIR=$(ECO_SPEF_DIR) OUTPUT_DB=$@ \
-	$(MEASURE) $(OPENROAD) flow/hba/eco.tcl 2>&1 | tee $(FLOW_BUILD)/12_eco.log
+	$(call eco_stage,12_eco,11_detail_route,$(ECO_SPEF_DIR))
 
 # A second round on the first's extraction. The first round times the nets it makes on the incremental
 # global route, and extraction left 45 hold and 6 setup endpoints short of it (flow 3).
@@ -140,8 +152,7 @@ $(FLOW_BUILD)/12_eco.spef: $(FLOW_BUILD)/12_eco.odb
 	@test -s $@
 
 $(FLOW_BUILD)/12_eco2.odb: $(FLOW_BUILD)/12_eco2.inputs
-	INPUT_DB=$(FLOW_BUILD)/12_eco.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
-	$(MEASURE) $(OPENROAD) flow/hba/eco.tcl 2>&1 | tee $(FLOW_BUILD)/12_eco2.log
+	$(call eco_stage,12_eco2,12_eco,)
 
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/13_final.inputs
 	INPUT_DB=$(FLOW_BUILD)/$(ROUTED).odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \

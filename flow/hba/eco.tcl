@@ -7,7 +7,7 @@ set ::flow_scan_free 1
 set ::clock_tree_built 1
 flow::read_constraints
 set block [ord::get_db_block]
-set name [file rootname [file tail $::env(OUTPUT_DB)]]
+set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 
 # Sign-off's parasitics when a sign-off run left them, else our own extraction of the same wires.
 set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
@@ -25,7 +25,7 @@ if {[llength $spefs] == 2 * [llength $flow::corners]} {
 } else {
     error "eco: no parasitics, neither sign-off's in '$spef_dir' nor the routed stage's"
 }
-flow::report_stage ${name}_before extraction
+flow::report_stage ${stage}_before extraction
 
 # repair_timing keeps the SPEF on the nets it leaves alone and times those it changes by the incremental
 # global route (it sets the parasitics source to the detailed route itself on a routed design). Setting that
@@ -57,7 +57,7 @@ if {$eco(clock_slew_ps) ne ""} {
         dict set leaves [[$driver getInst] getName] [$driver getInst]
     }
     set dbu [$block getDbUnitsPerMicron]
-    dict for {name inst} $leaves {
+    dict for {leaf inst} $leaves {
         set net [[$inst findITerm Y] getNet]
         set sinks {}
         foreach iterm [$net getITerms] {
@@ -89,7 +89,7 @@ if {$eco(clock_slew_ps) ne ""} {
                 if {$step > $gap} { set gap $step; set cut $i }
             }
         }
-        set copy [odb::dbInst_create $block [$inst getMaster] ${name}_eco]
+        set copy [odb::dbInst_create $block [$inst getMaster] ${leaf}_eco]
         set copy_net [odb::dbNet_create $block [$net getName]_eco]
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect [[$inst findITerm A] getNet]
@@ -108,9 +108,9 @@ if {$eco(clock_slew_ps) ne ""} {
             $buffer setPlacementStatus PLACED
         }
         if {!$by_kind} {
-            puts [format "eco: clock leaf %s split, %d and %d sinks, at a gap of %.1f um" $name $cut [expr {[llength $sorted] - $cut}] [expr {double($gap) / $dbu}]]
+            puts [format "eco: clock leaf %s split, %d and %d sinks, at a gap of %.1f um" $leaf $cut [expr {[llength $sorted] - $cut}] [expr {double($gap) / $dbu}]]
         } else {
-            puts [format "eco: clock buffer %s keeps %d buffers, its copy takes %d registers" $name $cut [expr {[llength $sorted] - $cut}]]
+            puts [format "eco: clock buffer %s keeps %d buffers, its copy takes %d registers" $leaf $cut [expr {[llength $sorted] - $cut}]]
         }
         incr split
     }
@@ -119,6 +119,14 @@ puts "eco: $split clock leaves split"
 
 repair_design -slew_margin $eco(slew_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)
+# The kit bars the delay cells (its *xp* pattern), so hold repair took BUFx2 at about 10 ps a cell at the fast
+# corner, and 1,409 of them for misses up to 43 ps (flow 5). They are freed for hold repair alone, after the
+# setup and slew repairs, so that no other repair picks them.
+# They delay a weak output's load steeply at the slow corner: one on an input port's path to a clock gate's
+# enable took 161.6 ps there and left setup at -37.5 ps (flow 6), while hold repair had judged it by the
+# endpoint's pin load. The second round, which mends the first's few leftovers, keeps to BUFx2.
+set round [expr {[string match 12_eco* [file tail $::env(INPUT_DB)]] ? 2 : 1}]
+foreach cell [expr {$round == 1 ? $eco(hold_cells) : $eco(second_hold_cells)}] { unset_dont_use [get_lib_cells */$cell] }
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin 0 -max_buffer_percent $eco(hold_buffer_percent)
 flow::limit_fast_vt
 
@@ -146,9 +154,18 @@ foreach inst [$block getInsts] {
 dict for {net_name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-# pins that an earlier round found without an access point: their nets are routed again as well
-foreach pin_name $eco(reroute_pins) {
+# pins that an earlier round, or an earlier attempt of this stage, found without an access point: their
+# nets are routed again as well
+set retry_file $flow::build/$stage.retry_pins
+set retry_pins {}
+if {[file exists $retry_file]} {
+    set channel [open $retry_file]
+    set retry_pins [split [string trim [read $channel]] \n]
+    close $channel
+}
+foreach pin_name [lsort -unique [concat $eco(reroute_pins) $retry_pins]] {
     set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin_name]] }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no pin $pin_name" }
     set net [$iterm getNet]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -157,28 +174,28 @@ foreach pin_name $eco(reroute_pins) {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 # The router can stop on a pin that its neighbours' kept wires leave without an access point (DRT-1231),
-# on a net that the round did not touch (flow 3: u_sketch.u_window.g_entry[4].word[20]/SE). That net's wires
-# are taken up too, and the route starts again, a few times at most.
-for {set attempt 1} {1} {incr attempt} {
-    # The error's text is the message's number alone, and the stage log is not flushed yet when the route
-    # stops (flow 4), so the router's own lines are kept to find the pin.
-    set route_log ""
-    set command [list detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1]
-    if {![catch {tee -variable route_log $command} message]} break
-    set text "$message\n$route_log"
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt >= $eco(route_attempts) || ![llength $pins]} {
-        error "eco: detailed route failed: $message"
+# on a net that the round did not touch (flow 3: u_sketch.u_window.g_entry[4].word[20]/SE). A route that
+# stops leaves the wires of its finished workers in the database: flow 5 retried in the same session and
+# began its fourth attempt with 1,990 violations that twenty passes did not clear. So the stop ends the
+# stage with exit code 3 after writing the pins to $retry_file, and the build starts the stage again from
+# its input database, with those pins' nets taken up as well.
+# The error's text is the message's number alone, and the stage log is not flushed yet when the route
+# stops (flow 4), so the router's own lines are kept to find the pin.
+set route_log ""
+set command [list detailed_route -output_drc $flow::build/$stage.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1]
+if {[catch {tee -variable route_log $command} message]} {
+    set found {}
+    foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$route_log"] {
+        if {$pin_name ni $retry_pins} { lappend found $pin_name }
     }
-    # every pin that the stop names: one stop named two, and a retry on the last alone met the first again (flow 5)
-    foreach {line pin_name} $pins {
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin_name]] }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: detailed route failed on $pin_name: $message" }
-        set net [$iterm getNet]
-        puts "eco: no access point on $pin_name; net [$net getName] routed again"
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {![llength $found] || [llength $retry_pins] >= $eco(route_attempts)} { error "eco: detailed route failed: $message" }
+    set channel [open $retry_file a]
+    foreach pin_name $found {
+        puts $channel $pin_name
+        puts "eco: no access point on $pin_name; the stage starts again with its net routed again"
     }
+    close $channel
+    exit 3
 }
 set fillers [concat $kit::fillers [lmap cell $kit::fillers { string map [list $kit::base_suffix $kit::fast_suffix] $cell }]]
 filler_placement $fillers
@@ -187,6 +204,6 @@ flow::save
 
 # STA takes the extraction only from a SPEF file that it reads.
 extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
-write_spef $flow::build/$name.spef
-read_spef $flow::build/$name.spef
-flow::report_stage $name extraction
+write_spef $flow::build/$stage.spef
+read_spef $flow::build/$stage.spef
+flow::report_stage $stage extraction

@@ -114,7 +114,11 @@ set eco(hold_margin) 5
 set eco(slew_margin) 15
 set eco(hold_buffer_percent) 5
 set eco(end_iteration) 20
-set eco(route_attempts) 4
+# pins that earlier attempts of a stage may have found without an access point before the stage gives up
+set eco(route_attempts) 8
+# delay cells that hold repair may use, in the first round and in the second
+set eco(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set eco(second_hold_cells) {}
 # pins that the router found without an access point in an earlier round (flows 3, 4 and 5)
 set eco(reroute_pins) {{u_sketch.u_window.g_entry\[4\].word\[20\]$_DFF_P_/SE} {u_host.c3_op\[71\]$_DFF_P_/D} {u_host.c3_op\[81\]$_DFF_P_/D} {u_beacon.u_window.g_entry\[2\].key\[1\]$_DFF_P_/D} {u_report.u_fifo.g_entry\[5\].word\[72\]$_DFF_P_/SI} {u_report.u_fifo.g_entry\[0\].word\[42\]$_DFF_P_/SE} {u_sketch.c5_word\[137\]$_DFF_P_/SE} {u_sketch.c4_word\[31\]$_DFF_P_/SI}}
 # slow-corner clock-pin slew over which a clock leaf is split in the ECO round; empty: none
