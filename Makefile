@@ -38,7 +38,7 @@ export KIT FLOW_BUILD
 # Each stage runs when the content of its inputs changes: its scripts, the previous stage's
 # output and the lines of the block settings that it reads.
 STAGES := kit 01_synth 02_floorplan 03_scan_swap 04_pdn 05_global_place 06_scan_stitch 07_resize 08_detail_place \
-          09_clock 10_global_route 11_detail_route 12_eco 12_eco2 13_final
+          09_clock 10_global_route 11_detail_route 12_eco 12_eco2 12_vt_swap 13_final
 
 INPUTS_kit := flow/lib/kit.tcl $(PLATFORM_DIR)/config.mk
 SETTINGS_kit := kit_settings
@@ -153,6 +153,16 @@ $(FLOW_BUILD)/12_eco.spef: $(FLOW_BUILD)/12_eco.odb
 
 $(FLOW_BUILD)/12_eco2.odb: $(FLOW_BUILD)/12_eco2.inputs
 	$(call eco_stage,12_eco2,12_eco,)
+
+# threshold swaps on the failing setup paths; no wire changes, so the second round's extraction stays valid
+INPUTS_12_vt_swap := flow/hba/vt_swap.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco2.odb $(FLOW_BUILD)/12_eco2.spef $(FUNC_SDC)
+SETTINGS_12_vt_swap := design vt_swap
+$(FLOW_BUILD)/12_eco2.spef: $(FLOW_BUILD)/12_eco2.odb
+	@test -s $@
+
+$(FLOW_BUILD)/12_vt_swap.odb: $(FLOW_BUILD)/12_vt_swap.inputs
+	INPUT_DB=$(FLOW_BUILD)/12_eco2.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
+	$(MEASURE) $(OPENROAD) flow/hba/vt_swap.tcl 2>&1 | tee $(FLOW_BUILD)/12_vt_swap.log
 
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/13_final.inputs
 	INPUT_DB=$(FLOW_BUILD)/$(ROUTED).odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \

@@ -269,3 +269,59 @@ stage saved that database. Its extraction read -28.7 ps setup (TNS -46.9 ps) and
 so the round did repair hold, but its route is not usable. Sign-off therefore judged flow 5's routed database
 before the round (``signoff.rst``). Why the route stalls is not yet known; the DRC report of the round is in
 the build folder and has not been read.
+
+Flow 5's stalled round, read afterwards: the clock-split loop of ``eco.tcl`` reused the variable that named the
+stage, so the round wrote its DRC report, extraction and stage report under the name of the last clock buffer it
+split (``clkbuf_leaf_13_u_host.u_build.report_clk.drc.rpt`` and so on); that is why no ``12_eco.spef`` was found.
+The report holds the 1,990 markers: 840 shorts, 660 end-of-line keep-outs, 352 metal spacings, 91 end-of-line
+spacings, 35 cut spacings, 11 cut shorts and one corner spacing. 1,944 name two nets. Against the cells that
+the round added or changed (found by comparing the instances of ``11_detail_route.odb`` and ``12_eco.odb``:
+1,466 new, 37 resized, 7 moved), 1,569 markers pair a net that the round routed again with one that it kept,
+29 pair two rerouted nets and 161 two kept ones; half of the markers lie within 1.2 um of a new cell and 90%
+within 6.1 um.
+
+Flow 6: ECO rounds on flow 5's routed database
+----------------------------------------------
+Flow 6 is flow 5's build folder up to the detailed route, taken over unchanged: in a checkout of commit 3251693
+synthesis ran again (``design.json`` had changed for a bench run) and wrote a netlist identical to flow 5's
+(same MD5), and the inputs of every later stage up to ``11_detail_route`` were unchanged, so make ran none of
+them. Only the ECO rounds ran anew, with the ``eco.tcl`` of commit 8885ed5:
+
+- a route that stops on a pin without access point ends the stage (exit code 3, the pin in the stage's
+  ``.retry_pins``), and make starts the stage again from its input database, so that no stopped route's wires
+  stay in the database;
+- the first round's hold repair may use the HB delay cells, which the kit bars; the second round keeps to BUFx2;
+- the stage name is no longer overwritten.
+
+The lines that choose the second round's cells (``eco(second_hold_cells)``) were added after the first round had
+run. They do not act in the first round, so its database was marked current (``touch``) rather than built
+again for the new MD5 of ``eco.tcl``; a build from an empty folder runs it with them.
+
+The first round (``12_eco``, 4,529 s, 38.9 GB at its peak) split six clock leaves (among them both report_clk
+leaves of flow 5's clock-slew miss), repaired slew on 37 nets (50 buffers) and setup on 3 endpoints, and found
+798 hold endpoints. ``repair_timing -hold`` reports 126 insertions, but these are chains: the round added 1,013
+HB4xp67 cells, and 1,070 cells in all. Hold repair estimated -6.8 ps at its end (an SRAM's ``wd_in``). It routed
+2,200 nets again and did not stop on any pin; the route ended clean after 7 passes (5,792, 1,009, 867, 46, 8, 8,
+0), where flow 5's first pass had also met about 2,000 markers at 30% of the die and then stalled. Whether the
+fewer new cells or the clean start made the difference is not separated. Passes 1 and 2 took about 20 minutes
+each over the whole die. Its extraction::
+
+    stage 12_eco
+    setup WNS -37.5 ps, TNS -71.5 ps (extraction parasitics)
+    hold WNS -15.1 ps, TNS -81.5 ps
+
+The setup miss is an HB4xp67 that hold repair put on ``rpt_ready``'s path to the enable of
+``u_report.g_output[1].u_gate.u_icg``: it drives 6.7 fF and took 161.6 ps at SS, while hold repair weighs a
+buffer's delay at the endpoint pin's load. Hence the second round's BUFx2.
+
+The second round (``12_eco2``, 4,239 s, 38.1 GB) split one more clock leaf, repaired setup by resizing 8 cells
+and one pin swap (estimated +8.4 ps), found 147 hold endpoints and inserted 185 BUFx2 (estimated +5.0 ps, the
+margin). It routed 396 nets again and ended clean after 7 passes (1,156, 355, 349, 8, 1, 1, 0)::
+
+    stage 12_eco2
+    setup WNS -1.0 ps, TNS -1.0 ps (extraction parasitics)
+    hold WNS 2.2 ps, TNS 0.0 ps
+    Design area 39680 um^2 59% utilization.
+
+The one setup endpoint is ``u_ingress.op`` from ``u_ingress.u_buffer.head_select[2]``, the path that flow 5
+already missed by 15.7 ps.

@@ -261,3 +261,21 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0 routing; drc passes
      - 39,289 (59%), cells and SRAMs
      - signoff.rst
+   * - flow 6 (flow 5 to detailed route)
+     - first ECO round (1,070 new cells, 1,013 of them HB4xp67), 7 passes
+     - -37.5
+     - -71.5
+     - -15.1
+     -
+     - 0
+     -
+     - routing.rst
+   * - flow 6
+     - second ECO round (185 BUFx2), 7 passes
+     - -1.0
+     - -1.0
+     - +2.2
+     -
+     - 0
+     - 39,680 (59%), cells and SRAMs
+     - routing.rst

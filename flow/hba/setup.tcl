@@ -123,3 +123,9 @@ set eco(second_hold_cells) {}
 set eco(reroute_pins) {{u_sketch.u_window.g_entry\[4\].word\[20\]$_DFF_P_/SE} {u_host.c3_op\[71\]$_DFF_P_/D} {u_host.c3_op\[81\]$_DFF_P_/D} {u_beacon.u_window.g_entry\[2\].key\[1\]$_DFF_P_/D} {u_report.u_fifo.g_entry\[5\].word\[72\]$_DFF_P_/SI} {u_report.u_fifo.g_entry\[0\].word\[42\]$_DFF_P_/SE} {u_sketch.c5_word\[137\]$_DFF_P_/SE} {u_sketch.c4_word\[31\]$_DFF_P_/SI}}
 # slow-corner clock-pin slew over which a clock leaf is split in the ECO round; empty: none
 set eco(clock_slew_ps) 60
+
+# last setup repair on the routed database, by threshold swap alone: margin in ps, rounds, and the paths
+# taken in each round
+set vt_swap(setup_margin_ps) 3
+set vt_swap(rounds) 10
+set vt_swap(paths) 20
