@@ -28,7 +28,7 @@ YOSYS := yosys
 KLAYOUT := klayout
 PYTHON_EXE ?= python3
 # The routed database that finishing takes.
-ROUTED ?= 12_eco2
+ROUTED ?= 12_vt_swap
 ECO_SPEF_DIR ?=
 OPENROAD := openroad -no_init -no_splash -exit
 MEASURE := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'

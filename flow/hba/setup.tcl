@@ -127,5 +127,5 @@ set eco(clock_slew_ps) 60
 # last setup repair on the routed database, by threshold swap alone: margin in ps, rounds, and the paths
 # taken in each round
 set vt_swap(setup_margin_ps) 3
-set vt_swap(rounds) 10
+set vt_swap(rounds) 20
 set vt_swap(paths) 20

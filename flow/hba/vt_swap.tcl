@@ -1,6 +1,6 @@
 # Last setup repair on the routed database: cells on the failing paths take their fast-threshold twin.
 # A twin has the same footprint and pins, so no wire changes and the extraction of the stage before stays
-# valid; only the GDS is written again. A swap that leaves hold worse than before, or negative, is undone.
+# valid; only the GDS is written again. A round that leaves hold worse than before, or negative, is undone.
 
 source flow/hba/setup.tcl
 source flow/lib/flow.tcl
@@ -19,7 +19,7 @@ set margin [sta::time_ui_sta [expr {$vt_swap(setup_margin_ps)}]]
 proc hold_worst {} { sta::worst_slack_cmd min }
 set swapped {}
 for {set round 1} {$round <= $vt_swap(rounds)} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count $vt_swap(paths) -slack_max $margin]
+    set paths [find_timing_paths -path_delay max -group_path_count $vt_swap(paths) -slack_max $vt_swap(setup_margin_ps)]
     if {![llength $paths]} break
     set batch {}
     foreach path $paths {
@@ -49,6 +49,7 @@ for {set round 1} {$round <= $vt_swap(rounds)} {incr round} {
     puts [format "vt_swap: round %d, %d cells to %s, setup WNS %.1f ps, hold WNS %.1f ps" $round [dict size $batch] \
               $kit::fast_vt [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui $hold_after]]
 }
+
 puts "vt_swap: [llength [lsort -unique $swapped]] cells swapped: [lsort -unique $swapped]"
 flow::limit_fast_vt
 flow::save
