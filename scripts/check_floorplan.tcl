@@ -122,11 +122,25 @@ foreach bterm [$block getBTerms] {
 lassign $kit::signal_layers lowest highest
 set top [[$tech findLayer $check(top_signal_layer)] getRoutingLevel]
 if {[[$tech findLayer $highest] getRoutingLevel] > $top} { fail "the flow routes signals up to $highest" }
+# The layers of a routed wire, from its path and via records (dbWire has no shape list in this binding).
+proc wire_layers {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layers {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == 12} break
+        if {$op in {0 1 2 3}} { dict set layers [[$decoder getLayer] getName] 1 }
+        if {$op == 6} { dict set layers [[[$decoder getVia] getTopLayer] getName] 1 }
+        if {$op == 7} { dict set layers [[[$decoder getTechVia] getTopLayer] getName] 1 }
+    }
+    return [dict keys $layers]
+}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach layer [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
+        foreach layer [wire_layers $wire] {
             if {[[$tech findLayer $layer] getRoutingLevel] > $top} { fail "net [$net getName] is routed on $layer" }
         }
     }
@@ -140,7 +154,8 @@ proc driver_through_buffers {net} {
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq ""} { return [list port [lindex [$net getBTerms] 0]] }
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} { return [list cell $inst] }
+        # buffers, and the HB delay cells that hold repair puts on scan paths (flow 6)
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return [list cell $inst] }
         set net [[$inst findITerm A] getNet]
     }
     return {}
