@@ -188,6 +188,56 @@ shift clocks in 160 s), the four-state run, the cell count (46,134 against 46,00
     placement    08_detail_place       20.0    17.5    33.2       -13.2  missed (placement)
     clock tree   09_clock              20.0     1.0    16.7         3.3  met (placement)
     routing      10_global_route       10.0     8.4    24.1       -14.1  missed (global_routing)
+Fourth full run: flow 6, after two ECO rounds and threshold swaps
+----------------------------------------------------------------
+Flow 6 is flow 5's build up to the detailed route, then the two ECO rounds and the threshold-swap stage of
+``routing.rst``, finished by ``make signoff`` in a checkout of commit f34f8ad (``ROUTED = 12_vt_swap``). A first
+run, on the second ECO round before the swap stage (commit 8885ed5 with the round-2 lines), ended SIGNOFF FAIL:
+electrical and clocks passed, so their pending rows failed as stale, and slack was open on setup -0.958 ps at
+SS (``u_ingress.u_buffer.head_select[2]`` to ``u_ingress.op[25]``, one endpoint) and hold -0.184 ps at FF. The
+swap stage then took 16 cells of that path to SLVT (+8.6 ps on our extraction), the two stale rows were removed
+and the slack row renewed, and the run was repeated with ``--record`` (which wrote ``runs/signoff.csv``)::
+
+    SIGNOFF OPEN hba (not signed off): 26 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures::
+
+    slack | setup/func/SS | pass | 0.008613 ns, u_host.c4_op[20] to u_host.c5_host_out[65]
+    slack | hold/func/SS | pass | 0.019863 ns, scan_in[2] to u_control.u_ctrl.value[0]/SI
+    slack | hold/func/TT | pass | 0.010542 ns, u_host.c6_fields[37] to u_host.c6_fields[173]/SI
+    slack | hold/func/FF | fail | -0.000184 ns, upd_data[195] to u_ingress.u_buffer.g_entry[2].word[156]; 3 of 25056 endpoints miss, by 0.000406 ns in all
+    clocks | slew/func/TT | pass | 57.282 ps (at most 60), u_host.c6_valid/CLK; 0 of 11137 pins over
+    clocks | port_skew/func/SS/clk | pass | 0.027433 ns (at most 0.05), u_ingress.u_buffer.g_entry[2].word[123]/CLK; 0 of 774 port registers over
+    electrical | slew/func/TT | pass | 0 pins over; worst _49384_/B 0.2913 ns (at most 0.32)
+    ir | drop/VDD | pass | 1.4361 % (at most 3), 10.1 mV at clkbuf_leaf_5_clk
+    ir | drop/VSS | pass | 1.7071 % (at most 3), 12 mV at clkbuf_level_u_host_g_bank_2__u_lo_u_macro_3
+    drc | deck | pass | ran 258 rules
+    routing | opens | pass | 0 of 66220 signal nets open
+    lvs | opens | pass | 0 of 66222 nets open
+    power | total | pass | 148.2 mW on the run test=workload, mode func, corner TT
+    goals | bench_updates_per_us | fail | 999.3 (at least 1000)
+
+The ECO rounds split the report_clk leaves that broke the clock-slew limit, and the second round's extraction
+is within 0.1 ps of sign-off's on the setup path it left (-1.0 against -0.958 ps). Hold is not: on the three
+upd_data paths into input-buffer entry 2 our extraction read +5.4 ps at FF where sign-off reads -0.18 ps, so
+the flow's margin of 5 ps did not cover them. The capture clock of those registers passes five level buffers
+below the entry's clock gate; taking the first two to SLVT gained 1.5 ps on our extraction, and all five should
+cover the miss, but that change has not been run through sign-off and is not on main. The mutant check of this
+checkout caught 30 of 30 and 20 of 20.
+
+Our own checks on the same database: scan shift passed on all nine chains (1,509 shift clocks in 246 s), the
+four-state run, the cell count (46,134) and the SLVT share (758 of 63,512 instances, 1.19%) passed, and the
+statistics proof passed. The floorplan check stopped on its routing-layer part (``dbWire`` has no shape list
+in this binding), which it had never reached on a routed database; with the layers read through the wire
+decoder, and the HB delay cells of the first ECO round passed like buffers on scan paths, it passed on the
+same database (commit after f34f8ad), and it failed with the layer limit set to M6 (nets on M7). Stage margins
+against sign-off's +8.6 ps::
+
+    stage        report              margin     WNS    loss margin-loss  result
+    placement    08_detail_place       20.0    17.5     8.9        11.1  met (placement)
+    clock tree   09_clock              20.0     1.0    -7.6        27.6  missed (placement)
+    routing      10_global_route       10.0     8.4    -0.2        10.2  met (global_routing)
+
 
 Mutant 22
 ---------

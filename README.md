@@ -6,33 +6,33 @@ distinct destinations and a beacon detector for each of 1,024 hosts in its eight
 space, and sends host reports to the scoring engine. Software sets it up over APB. The block is signed off in
 ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM macros.
 
-The design is not signed off yet. The latest sign-off run judged flow 5, built by `make` from a clean checkout
-of commit 2ed8396, on its detailed-routed database before an ECO round, and ended SIGNOFF OPEN: 24 checks
-pass, among them drop, DRC, LVS, routing and RTL equivalence, and slack, clock slew, signal slew and throughput
-stay open in `signoff/pending` with their figures (`runs/signoff.rst`, third run). The ECO round that should
-repair hold stalled on flow 5's route (`runs/routing.rst`). The figures below are flow 5's unless marked.
+The design is not signed off yet. The latest sign-off run judged flow 6: flow 5's build (`make` from a clean
+checkout of commit 2ed8396) up to its detailed route, then two ECO rounds and a threshold-swap stage run by
+`make signoff` at commit f34f8ad. It ended SIGNOFF OPEN: 26 checks pass, among them drop, DRC, LVS, routing, clocks,
+electrical and RTL equivalence, and two stay open in `signoff/pending` with their figures: hold at FF (-0.2 ps on
+three endpoints) and throughput (`runs/signoff.rst`, fourth run). The figures below are flow 6's unless marked.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | -15.7 ps (3 endpoints) at sign-off on flow 5's routed database, before an ECO round; not signed off | `runs/signoff.rst`, third run |
-| hold at SS, TT and FF | no violation | -41.9 ps at FF (251 endpoints), -33.6 at TT, -23.2 at SS, same run; hold is repaired in the ECO round, which stalled on flow 5 | `runs/signoff.rst`, `runs/routing.rst` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +8.6 ps at sign-off, flow 6 | `runs/signoff.rst`, fourth run |
+| hold at SS, TT and FF | no violation | +19.9 ps at SS, +10.5 ps at TT; -0.18 ps at FF on 3 endpoints (upd_data[195] to input-buffer entry 2), open; flow 6 | `runs/signoff.rst`, `runs/routing.rst` |
 | standard cells | about 46,000 | 46,134 synthesized (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
 | throughput on the sustained workload | 1,000 updates/us | 999.3, open | sign-off's bench figure |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
-| utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.0% routed (flow 5) | floorplan stage, `runs/signoff.rst` |
-| SLVT share | at most 32% | 1.1% (662 of 62,256 cells), flow 5 routed | finishing stage report |
-| port registers' clock arrival | within sign-off's window of the mean | 24.7 ps from the mean at SS against 50, flow 5 | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| clock-pin slew at TT | at most 60 ps (ASAP7) | 216.6 ps on 16 pins of one report_clk leaf, flow 5 before its ECO round | `runs/signoff.rst` |
-| routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, 0 opens (flow 5) | `runs/routing.rst`, `runs/signoff.rst` |
-| static IR drop | 3% per rail | 1.44% VDD, 1.71% VSS at 148.1 mW (flow 5) | `runs/signoff.rst`, `runs/power_grid.rst` |
-| DRC | no class beyond a stock block's | passes (258 rules), flow 5 | `runs/signoff.rst` |
-| testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 30 of 30 and 20 of 20 mutants caught (bench, coverage and mutant checks at commit c9aa6ee); passes on both netlists (flow 3) | `runs/signoff.rst` |
+| utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.2% routed (flow 6) | floorplan stage, `make check-floorplan` |
+| SLVT share | at most 32% | 1.19% (758 of 63,512 cells), flow 6 | `make check-vt` |
+| port registers' clock arrival | within sign-off's window of the mean | 27.4 ps from the mean at SS against 50, flow 6 | `runs/signoff.rst` |
+| clock-pin slew at TT | at most 60 ps (ASAP7) | 57.3 ps worst (u_host.c6_valid), 0 of 11,137 pins over, flow 6 | `runs/signoff.rst` |
+| routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, 0 opens (flow 6) | `runs/routing.rst`, `runs/signoff.rst` |
+| static IR drop | 3% per rail | 1.44% VDD, 1.71% VSS at 148.2 mW (flow 6) | `runs/signoff.rst`, `runs/power_grid.rst` |
+| DRC | no class beyond a stock block's | passes (258 rules), flow 6 | `runs/signoff.rst` |
+| testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 30 of 30 and 20 of 20 mutants caught (bench, coverage and mutant checks of flow 6's sign-off, commit f34f8ad); gate-level simulation passes (same run) | `runs/signoff.rst` |
 
 ## Layout
 
-Flow 5's routed block (`build/flow/13_final.gds`, `make layout-picture`), front-end layers hidden: the SRAM
+Flow 6's routed block (`build/flow/13_final.gds`, `make layout-picture`), front-end layers hidden: the SRAM
 rows north and south with the grid and the routing over them, logic in the band between them and in the
 channels between the SRAMs.
 
@@ -83,8 +83,11 @@ Each stands in `signoff/pending` when a sign-off check fails on it, with its fig
 
 - Throughput on the sustained workload is 999.3 updates/us against 1,000 (`runs/sizing.rst`).
 
-- Hold (-41.9 ps at FF), setup (-15.7 ps at SS), 16 clock pins over 60 ps and 5 signal pins over 320 ps on flow
-  5's routed block. The ECO round that repairs them stalled on flow 5 with 1,990 route violations, and on flow 4
-  it stopped on pins without access point (`runs/routing.rst`, `runs/power_grid.rst`).
+- Hold at FF misses by 0.18 ps on three upd_data paths into input-buffer entry 2, where our extraction reads
+  +5.4 ps. Taking that entry's five clock level buffers to SLVT should mend it (two gave +1.5 ps on our
+  extraction); it has not been run through sign-off.
+- Flow 6's first ECO round was marked current rather than rebuilt after lines that act only in the second round
+  were added to `eco.tcl`, and flow 6 took flow 5's stages up to the detailed route; a build from an empty folder
+  at the current commit has not been run end to end.
 - A detailed route takes about three hours and 38 GB (flow 5), and one ECO round more than an hour, since even
   a pass on a few markers spends minutes over the whole die. The cause is not yet found.
