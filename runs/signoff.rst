@@ -230,7 +230,7 @@ four-state run, the cell count (46,134) and the SLVT share (758 of 63,512 instan
 statistics proof passed. The floorplan check stopped on its routing-layer part (``dbWire`` has no shape list
 in this binding), which it had never reached on a routed database; with the layers read through the wire
 decoder, and the HB delay cells of the first ECO round passed like buffers on scan paths, it passed on the
-same database (commit after f34f8ad), and it failed with the layer limit set to M6 (nets on M7). Stage margins
+same database (commit d1fec02), and it failed with the layer limit set to M6 (nets on M7). Stage margins
 against sign-off's +8.6 ps::
 
     stage        report              margin     WNS    loss margin-loss  result
