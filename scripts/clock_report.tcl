@@ -25,7 +25,7 @@ if {$spef_dir ne ""} {
 } elseif {$routed} {
     extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
     write_spef [file rootname $::env(OUTPUT)].spef
-    read_spef [file rootname $::env(OUTPUT)].spef
+    foreach corner $flow::corners { read_spef -corner $corner [file rootname $::env(OUTPUT)].spef }
     set parasitics "own extraction of the routed wires"
 } else {
     estimate_parasitics -placement

@@ -10,6 +10,9 @@ set block [ord::get_db_block]
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 
 # Sign-off's parasitics when a sign-off run left them, else our own extraction of the same wires.
+# Our extraction is read once for each corner. Read once without a corner, the corners share one
+# parasitic analysis point, reduced with the slow corner's drivers, and the fast corner's hold read
+# 5 to 6 ps better than sign-off's (flow 6: +5.4 ps here, -0.18 ps at sign-off on the same paths).
 set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
 set spefs {}
 foreach corner $flow::corners {
@@ -20,7 +23,7 @@ if {[llength $spefs] == 2 * [llength $flow::corners]} {
     foreach {corner spef} $spefs { read_spef -corner $corner $spef }
     puts "eco: sign-off parasitics from $spef_dir"
 } elseif {[file exists [file rootname $::env(INPUT_DB)].spef]} {
-    read_spef [file rootname $::env(INPUT_DB)].spef
+    foreach corner $flow::corners { read_spef -corner $corner [file rootname $::env(INPUT_DB)].spef }
     puts "eco: the routed stage's own extraction [file rootname $::env(INPUT_DB)].spef"
 } else {
     error "eco: no parasitics, neither sign-off's in '$spef_dir' nor the routed stage's"
@@ -205,5 +208,5 @@ flow::save
 # STA takes the extraction only from a SPEF file that it reads.
 extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
 write_spef $flow::build/$stage.spef
-read_spef $flow::build/$stage.spef
+foreach corner $flow::corners { read_spef -corner $corner $flow::build/$stage.spef }
 flow::report_stage $stage extraction

@@ -18,6 +18,6 @@ write_verilog -remove_cells [concat $fillers $kit::tap_cell] $output.v
 # Our own extraction, with the kit's rules, for the stage report; sign-off extracts afresh.
 extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
 write_spef $output.spef
-read_spef $output.spef
+foreach corner $flow::corners { read_spef -corner $corner $output.spef }
 flow::report_stage $name extraction
 report_check_types -max_slew -max_capacitance -max_fanout -violators

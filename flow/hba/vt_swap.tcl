@@ -11,7 +11,7 @@ flow::read_constraints
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 set spef [file rootname $::env(INPUT_DB)].spef
 if {![file exists $spef]} { error "vt_swap: no extraction $spef" }
-read_spef $spef
+foreach corner $flow::corners { read_spef -corner $corner $spef }
 flow::report_stage ${stage}_before extraction
 
 set db [ord::get_db]
