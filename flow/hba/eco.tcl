@@ -10,9 +10,10 @@ set block [ord::get_db_block]
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 
 # Sign-off's parasitics when a sign-off run left them, else our own extraction of the same wires.
-# Our extraction is read once for each corner. Read once without a corner, the corners share one
-# parasitic analysis point, reduced with the slow corner's drivers, and the fast corner's hold read
-# 5 to 6 ps better than sign-off's (flow 6: +5.4 ps here, -0.18 ps at sign-off on the same paths).
+# Our extraction is read once for each corner, as sign-off reads its own. Read once without a corner, the
+# corners share one parasitic analysis point, and the fast corner's hold read about 5.6 ps better than
+# sign-off's on the same paths (flow 6: +5.4 ps here, -0.18 ps at sign-off); that the shared point's
+# reduction follows the first corner's drivers is our reading of the cause, not a measurement.
 set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
 set spefs {}
 foreach corner $flow::corners {
