@@ -194,6 +194,22 @@ rc-correlation:
 	$(PYTHON) scripts/rc_correlation.py --estimate $(FLOW_BUILD)/rc_estimate.tsv --extract $(FLOW_BUILD)/rc_extract.tsv \
 	    --kit $(KIT) --run "$(notdir $(RC_ESTIMATE_DB)) against $(notdir $(RC_DB))" | tee $(FLOW_BUILD)/rc_correlation.rpt
 
+# One SPEF read once without a corner and once for each corner, on one database, each in a session of its own
+# (flow/hba/eco.tcl says why). A database without wires is timed on its placement estimate, written as SPEF.
+SPEF_COMPARE_DB ?= $(FLOW_BUILD)/11_detail_route.odb
+SPEF_COMPARE ?= $(FLOW_BUILD)/11_detail_route.spef
+SPEF_COMPARE_PINS ?=
+.PHONY: spef-read-compare spef-read-compare-estimate
+spef-read-compare:
+	for read in once corners; do \
+	    INPUT_DB=$(SPEF_COMPARE_DB) SDC=$(FUNC_SDC) SPEF=$(SPEF_COMPARE) READ=$$read PINS="$(SPEF_COMPARE_PINS)" \
+	    $(OPENROAD) scripts/spef_read_compare.tcl > $(FLOW_BUILD)/spef_read_$$read.log 2>&1 || exit 1; done
+	grep -h '^spef_read_compare' $(FLOW_BUILD)/spef_read_once.log $(FLOW_BUILD)/spef_read_corners.log \
+	    | tee $(FLOW_BUILD)/spef_read_compare.rpt
+spef-read-compare-estimate:
+	INPUT_DB=$(SPEF_COMPARE_DB) SDC=$(FUNC_SDC) ESTIMATE=$(FLOW_BUILD)/estimate.spef $(OPENROAD) scripts/spef_read_compare.tcl
+	$(MAKE) spef-read-compare SPEF_COMPARE_DB=$(SPEF_COMPARE_DB) SPEF_COMPARE=$(FLOW_BUILD)/estimate_ss.spef
+
 # small layout picture for the run records
 LAYOUT_PICTURE ?= runs/layout.png
 .PHONY: layout-picture
