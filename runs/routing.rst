@@ -325,3 +325,23 @@ margin). It routed 396 nets again and ended clean after 7 passes (1,156, 355, 34
 
 The one setup endpoint is ``u_ingress.op`` from ``u_ingress.u_buffer.head_select[2]``, the path that flow 5
 already missed by 15.7 ps.
+
+Hold at the fast corner: one SPEF read for two corners
+------------------------------------------------------
+Flow 6's sign-off missed hold at FF by 0.18 ps on three ``upd_data[195]`` paths where our extraction had read
++5.4 ps. The ECO rounds, the threshold swap and finishing read our extraction with one ``read_spef`` and no
+corner, in a session with the slow and the fast corner loaded. ``make spef-read-compare-estimate`` times one
+database on one SPEF, read once without a corner and once for each corner, in a session each. On the release
+build's clock-tree database (flow 7, ``09_clock.odb``), with its placement estimate written as SPEF::
+
+    spef_read_compare once corner ss: setup WNS -6.63 ps, hold WNS 23.97 ps
+    spef_read_compare once corner ff: setup WNS 138.34 ps, hold WNS -3.49 ps
+    spef_read_compare corners corner ss: setup WNS -6.63 ps, hold WNS 23.97 ps
+    spef_read_compare corners corner ff: setup WNS 130.90 ps, hold WNS 1.06 ps
+
+The slow corner is the same either way; the fast corner moves by 4.5 ps in hold and 7.4 ps in setup, and only
+the reading for each corner agrees with the stage's own estimate (hold +1.1 ps in ``09_clock.rpt``). The ECO
+rounds (on our extraction), the threshold swap, finishing and the clock report now read the extraction once for
+each corner, as they already did with sign-off's parasitics. The detailed route's stage report still reads its
+extraction once: changing that script would run the three-hour route again, so its fast-corner figures
+carry the same error, and the ECO round reads the file afresh.
