@@ -129,3 +129,8 @@ set eco(clock_slew_ps) 60
 set vt_swap(setup_margin_ps) 3
 set vt_swap(rounds) 20
 set vt_swap(paths) 20
+# hold phase: clock buffers above hold endpoints short of the margin (ps), at most this many rounds, and the
+# farthest that a port register may then lie from its clock's mean arrival (ps)
+set vt_swap(hold_margin_ps) 3
+set vt_swap(hold_rounds) 30
+set vt_swap(port_window_ps) 27
