@@ -340,7 +340,17 @@ build's clock-tree database (flow 7, ``09_clock.odb``), with its placement estim
     spef_read_compare corners corner ff: setup WNS 130.90 ps, hold WNS 1.06 ps
 
 The slow corner is the same either way; the fast corner moves by 4.5 ps in hold and 7.4 ps in setup, and only
-the reading for each corner agrees with the stage's own estimate (hold +1.1 ps in ``09_clock.rpt``). The ECO
+the reading for each corner agrees with the stage's own estimate (hold +1.1 ps in ``09_clock.rpt``). On flow 7's
+detailed route with its extraction (``make spef-read-compare``, ``11_detail_route.odb``)::
+
+    spef_read_compare once corner ss: setup WNS -1.28 ps, hold WNS -21.33 ps
+    spef_read_compare once corner ff: setup WNS 139.71 ps, hold WNS -39.36 ps
+    spef_read_compare corners corner ss: setup WNS -1.28 ps, hold WNS -21.33 ps
+    spef_read_compare corners corner ff: setup WNS 131.91 ps, hold WNS -39.56 ps
+
+There the worst fast-corner hold moves by only 0.2 ps, but the first ECO round's own report, which reads the
+same file once for each corner, gives hold TNS -3,147.7 ps against the stage report's -2,786.1 ps read once:
+the error is per endpoint and has either sign. The ECO
 rounds (on our extraction), the threshold swap, finishing and the clock report now read the extraction once for
 each corner, as they already did with sign-off's parasitics. The detailed route's stage report still reads its
 extraction once: changing that script would run the three-hour route again, so its fast-corner figures

@@ -279,3 +279,30 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 39,680 (59%), cells and SRAMs
      - routing.rst
+   * - flow 7 (release build, empty folder, commit 9fa9057 to the detailed route)
+     - clock tree
+     - +1.0
+     - 0
+     - +1.1
+     -
+     -
+     - 39,522 (59%), cells and SRAMs
+     - routing.rst
+   * - flow 7
+     - global route, after its setup repair
+     - +0.4
+     - 0
+     - -44.7
+     - 0
+     -
+     - 39,552 (59%), cells and SRAMs
+     - routing.rst
+   * - flow 7
+     - detailed route, 9 passes, 8,790 s
+     - -1.3
+     - -3.0
+     - -39.4
+     -
+     - 0
+     - 39,552 (59%), cells and SRAMs
+     - routing.rst
