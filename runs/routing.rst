@@ -355,3 +355,35 @@ rounds (on our extraction), the threshold swap, finishing and the clock report n
 each corner, as they already did with sign-off's parasitics. The detailed route's stage report still reads its
 extraction once: changing that script would run the three-hour route again, so its fast-corner figures
 carry the same error, and the ECO round reads the file afresh.
+
+Flow 7, the release build
+-------------------------
+Flow 7 is ``make flow-eco`` in a clean checkout of commit 9fa9057, in a build folder that started empty; the
+checkout then took the later commits of this record (the SPEF read for each corner, the threshold swap's hold
+phase, the second ECO round's pass-through) before the ECO stages began, and no input of an earlier stage
+changed. Stage times on 8 threads (``build/flow/*.log``): synthesis 51 s, floorplan to detailed placement
+6 minutes, clock tree 674 s, global route 1,241 s, detailed route 8,790 s at 38.7 GB.
+
+Synthesis, placement and the clock tree gave the figures of flow 5 (clock tree +1.0 ps setup, +1.1 ps hold),
+but the global route did not: 1,068,618 um of wire against flow 5's 1,066,169, and +0.4 ps setup and -44.7 ps
+hold after its repair against +8.4 and -66.4, with no input of the stage changed. The global route and its
+repair run on four threads; whether they repeat exactly from run to run is not yet known. The global route
+left no overflow (23.6% of the capacity used).
+
+The detailed route ended clean after 9 passes (38,871, 8,579, 7,283, 590, 66, 13, 6, 6, 0), against flow 5's
+27. Passes 0 and 1 took 31 and 42 minutes. Its extraction::
+
+    stage 11_detail_route
+    setup WNS -1.3 ps, TNS -3.0 ps (extraction parasitics)
+    hold WNS -39.4 ps, TNS -2786.1 ps
+
+The first ECO round, reading the extraction for each corner, found 637 hold endpoints (-36.5 ps, TNS
+-3,195.2 ps) and left -4.5 ps at its end on ``u_ingress.u_buffer.g_entry[2].word[124]`` from ``upd_data[163]``
+(RSZ-0064). That path has +93.9 ps of setup at SS, so delay on it would not cost setup; its capture clock at FF
+arrives 62.8 ps after the port budget's reference pin, through input-buffer entry 2's five level buffers and a
+leaf buffer (``clkbuf_4_7__f_u_ingress.u_buffer.g_entry[2].entry_clk``) whose stage takes 50.0 ps at FF and
+50.7 ps at SS, so mostly wire. Its route stopped twice on pins without access point that it had not touched:
+after 699 s on ``u_host.c4_word[114]/SE`` and ``u_sketch.u_window.g_entry[1].word[99]/SI``, and after 3,858 s,
+in its third pass (4,141 and 825 violations in the first two), on ``u_control.u_epoch_cfg.value[8]/SI``. Each
+stop started the stage again from the routed database with those nets taken up as well, as ``eco.tcl``
+provides; the second stop cost an hour.
