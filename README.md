@@ -83,11 +83,14 @@ Each stands in `signoff/pending` when a sign-off check fails on it, with its fig
 
 - Throughput on the sustained workload is 999.3 updates/us against 1,000 (`runs/sizing.rst`).
 
-- Hold at FF misses by 0.18 ps on three upd_data paths into input-buffer entry 2, where our extraction reads
-  +5.4 ps. Taking that entry's five clock level buffers to SLVT should mend it (two gave +1.5 ps on our
-  extraction); it has not been run through sign-off.
-- Flow 6's first ECO round was marked current rather than rebuilt after lines that act only in the second round
-  were added to `eco.tcl`, and flow 6 took flow 5's stages up to the detailed route; a build from an empty folder
-  at the current commit has not been run end to end.
+- Hold at FF misses by 0.18 ps on three upd_data paths into input-buffer entry 2 (flow 6), where our extraction
+  read +5.4 ps. The flow read its extraction once for two corners, which times the fast corner wrongly; it now
+  reads it for each corner (`runs/routing.rst`). Flow 7's first ECO round, so read, left the same paths at
+  -4.5 ps; the threshold swap's new hold phase takes the clock buffers above such endpoints to SLVT. Neither
+  has been through sign-off yet.
+- Flow 7, the build from an empty folder, is under way (`runs/routing.rst`); its global route did not repeat
+  flow 5's, though no input of it changed.
+- A route in an ECO round can stop on a pin without access point that the round did not touch; the stage then
+  starts again, and a stop late in the route costs up to an hour (flow 7).
 - A detailed route takes about three hours and 38 GB (flow 5), and one ECO round more than an hour, since even
   a pass on a few markers spends minutes over the whole die. The cause is not yet found.
