@@ -387,3 +387,11 @@ after 699 s on ``u_host.c4_word[114]/SE`` and ``u_sketch.u_window.g_entry[1].wor
 in its third pass (4,141 and 825 violations in the first two), on ``u_control.u_epoch_cfg.value[8]/SI``. Each
 stop started the stage again from the routed database with those nets taken up as well, as ``eco.tcl``
 provides; the second stop cost an hour.
+
+The stopping pins were not beside the round's changes. A copy of ``eco.tcl`` cut after the wires are taken
+up, run again on flow 7's routed database (it made the same repair: 793 new, resized or moved cells, 1,560
+nets), measured each stopping pin's cell against the nearest changed cell: ``u_control.u_epoch_cfg.value[8]``
+0.27 um (the next row), the other four 3.8 to 7.4 um, and none of the five nets had been taken up. Routing
+again the nets of the cells beside the changes would therefore not have prevented four of the five stops;
+that change was written, not run, and withdrawn. The stops come in the router's later passes, where a worker
+that rips up a kept net finds no access point for its pin among the new wires around it; why, is open.
