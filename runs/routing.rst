@@ -395,3 +395,17 @@ nets), measured each stopping pin's cell against the nearest changed cell: ``u_c
 again the nets of the cells beside the changes would therefore not have prevented four of the five stops;
 that change was written, not run, and withdrawn. The stops come in the router's later passes, where a worker
 that rips up a kept net finds no access point for its pin among the new wires around it; why, is open.
+
+The fourth start of the first round routed clean: 8 passes (4,142, 826, 730, 26, 13, 12, 12, 0), 5,802 s and
+38.7 GB, about an hour of it in the first three passes. Its extraction (``build/flow/12_eco.rpt``, read for
+each corner)::
+
+    stage 12_eco
+    setup WNS -3.2 ps, TNS -9.3 ps (extraction parasitics)
+    hold WNS -18.0 ps, TNS -48.9 ps
+    Design area 39634 um^2 59% utilization.
+
+The worst hold endpoint is ``u_control.settings[10]`` from ``u_control.u_beacon_gap.value[10]`` at FF (its
+capture clock passes two delay buffers and a settings clock gate, its launch clock one); the next are the
+input-buffer entry 2 paths again (-6.6 and -5.8 ps at ``word[127]`` and ``word[146]``). The second round had
+started when this record was written; it, the threshold swap, finishing and sign-off have not run for flow 7.

@@ -306,3 +306,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 39,552 (59%), cells and SRAMs
      - routing.rst
+   * - flow 7
+     - first ECO round, fourth start (three stopped on pins without access point), 8 passes
+     - -3.2
+     - -9.3
+     - -18.0
+     -
+     - 0
+     - 39,634 (59%), cells and SRAMs
+     - routing.rst
