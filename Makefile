@@ -132,9 +132,12 @@ $(FLOW_BUILD)/11_detail_route.spef: $(FLOW_BUILD)/11_detail_route.odb
 # The ECO round works on the routed database, with our own extraction, or sign-off's parasitics from ECO_SPEF_DIR.
 # An ECO stage whose route stops on a pin without access point exits with code 3, having listed the pin in
 # its .retry_pins, and starts again from its input database (flow/hba/eco.tcl says why). Each attempt's
-# log is kept.
+# log is kept. A round starts with the pins that the round before it stopped on, since a pin keeps its
+# missing access point until its net is routed again (flow 7: the second round stopped at its first pass
+# on u_host.c4_word[114]/SE, the first round's first stop).
 define eco_stage
 rm -f $(FLOW_BUILD)/$(1).retry_pins $(FLOW_BUILD)/$(1).attempt*.log; \
+if [ -f $(FLOW_BUILD)/$(2).retry_pins ]; then cp $(FLOW_BUILD)/$(2).retry_pins $(FLOW_BUILD)/$(1).retry_pins; fi; \
 for attempt in 1 2 3 4 5 6 7 8 9; do \
   INPUT_DB=$(FLOW_BUILD)/$(2).odb SDC=$(FUNC_SDC) SPEF_DIR=$(3) OUTPUT_DB=$@ \
   $(MEASURE) $(OPENROAD) flow/hba/eco.tcl > $(FLOW_BUILD)/$(1).attempt$$attempt.log 2>&1; rc=$$?; \
