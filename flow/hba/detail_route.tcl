@@ -22,5 +22,5 @@ puts "detailed route: $markers violations"
 flow::save
 extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
 write_spef $flow::build/$name.spef
-read_spef $flow::build/$name.spef
+foreach corner $flow::corners { read_spef -corner $corner $flow::build/$name.spef }
 flow::report_stage $name extraction
