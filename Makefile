@@ -195,7 +195,7 @@ rc-correlation:
 	    $(OPENROAD) scripts/rc_correlation.tcl > $(FLOW_BUILD)/rc_extract.log 2>&1 & \
 	wait %1 || exit 1; wait %2 || exit 1
 	$(PYTHON) scripts/rc_correlation.py --estimate $(FLOW_BUILD)/rc_estimate.tsv --extract $(FLOW_BUILD)/rc_extract.tsv \
-	    --kit $(KIT) --run "$(notdir $(RC_ESTIMATE_DB)) against $(notdir $(RC_DB))" | tee $(FLOW_BUILD)/rc_correlation.rpt
+	    --run "$(notdir $(RC_ESTIMATE_DB)) against $(notdir $(RC_DB))" | tee $(FLOW_BUILD)/rc_correlation.rpt
 
 # One SPEF read once without a corner and once for each corner, on one database, each in a session of its own
 # (flow/hba/eco.tcl says why). A database without wires is timed on its placement estimate, written as SPEF.

@@ -2,6 +2,7 @@
 # MODE=estimate on the global-route database (its guides give the estimate; on a detailed-routed database
 # they no longer reach the pins, EST-0026, and every estimate came out zero), and MODE=extract on the
 # detailed-routed database with its SPEF, which also gives each net's length per layer and its vias.
+# The estimate keeps only the reduced model of each net, so its R column reads zero.
 
 source flow/hba/setup.tcl
 source flow/lib/flow.tcl
@@ -60,10 +61,19 @@ if {$mode eq "estimate"} {
 set values [record $nets]
 
 # one row per net: R (ohm), C (F), then for the extraction each layer's length (um) and each cut layer's via
-# count; one row per load pin with its wire delay (s)
+# count; one row per load pin with its wire delay (s); one row per layer with the R (kohm/um, vias kohm) and
+# C (fF/um) that the estimate was given
 set layers [lmap layer [$tech getLayers] { if {[$layer getRoutingLevel] || [$layer getType] eq "CUT"} { set layer } else continue }]
 set channel [open $::env(OUTPUT) w]
 puts $channel [join [concat {kind name r c} [lmap layer $layers { $layer getName }]] \t]
+foreach layer $layers {
+    set resistance [est::layer_resistance $layer $scene]
+    if {[$layer getRoutingLevel]} {
+        puts $channel [join [list layer [$layer getName] [expr {$resistance * 1e-9}] [expr {[est::layer_capacitance $layer $scene] * 1e9}]] \t]
+    } else {
+        puts $channel [join [list layer [$layer getName] [expr {$resistance * 1e-3}] 0.0] \t]
+    }
+}
 foreach net $nets {
     set name [get_full_name $net]
     lassign [dict get $values $name] r c loads
