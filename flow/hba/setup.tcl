@@ -14,6 +14,24 @@ set kit_settings(fast_vt_cap) 0.32
 set kit_settings(extra_dont_use) {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*}
 set kit_settings(macros) {fakeram_256x128 fakeram7_64x256}
 
+# parasitics
+# Layer R (kohm/um) and C (fF/um) and via R (kohm) fitted by make rc-correlation to our extraction of flow 7's
+# detailed route; they replace the kit's setRC values for these layers. Note that they lower the global
+# route's estimate of wire delay, which was already short of extraction (routing record, RC correlation of
+# flow 7).
+set parasitics(M2) {resistance 2.974e-02 capacitance 0.2261}
+set parasitics(M3) {resistance 3.129e-02 capacitance 0.1457}
+set parasitics(M4) {resistance 1.802e-02 capacitance 0.2228}
+set parasitics(M5) {resistance 1.899e-02 capacitance 0.1741}
+set parasitics(M6) {resistance 1.186e-02 capacitance 0.1718}
+set parasitics(M7) {resistance 1.250e-02 capacitance 0.1879}
+set parasitics(V1) {resistance 1.748e-02}
+set parasitics(V2) {resistance 1.773e-02}
+set parasitics(V3) {resistance 1.771e-02}
+set parasitics(V4) {resistance 1.219e-02}
+set parasitics(V5) {resistance 1.220e-02}
+set parasitics(V6) {resistance 8.631e-03}
+
 # synthesis
 set synth(clock_period_ps) 1000
 set synth(margin_ps) 250

@@ -24,6 +24,17 @@ proc flow::load_kit {} {
 
 proc flow::set_parasitics {} {
     foreach command $kit::layer_rc { {*}$command }
+
+    # block values, where given, replace the kit's
+    foreach layer [lsort [array names ::parasitics]] {
+        set values $::parasitics($layer)
+        if {[string match V* $layer]} {
+            set_layer_rc -via $layer -resistance [dict get $values resistance]
+        } else {
+            set_layer_rc -layer $layer -resistance [dict get $values resistance] -capacitance [dict get $values capacitance]
+        }
+    }
+
     set_wire_rc -clock -layer M5
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal [join $kit::signal_layers -] -clock [join $kit::clock_layers -]
