@@ -409,3 +409,82 @@ The worst hold endpoint is ``u_control.settings[10]`` from ``u_control.u_beacon_
 capture clock passes two delay buffers and a settings clock gate, its launch clock one); the next are the
 input-buffer entry 2 paths again (-6.6 and -5.8 ps at ``word[127]`` and ``word[146]``). The second round had
 started when this record was written; it, the threshold swap, finishing and sign-off have not run for flow 7.
+
+RC correlation of flow 7
+------------------------
+We ran the two sessions of ``make rc-correlation`` by hand on the release build's databases of flow 7, the
+estimate on ``10_global_route.odb`` and the extraction on ``11_detail_route.odb`` with the routed stage's
+SPEF, each on four threads (about a minute and 1.8 GB each). With the kit's values the figures are those of
+flow 3 within a point::
+
+    layer    length um     R used      R fit   R diff    C used     C fit   C diff
+    M2           96789 4.6231e-02 2.9738e-02   +55.5%    0.1845    0.2261   -18.4%
+    M3          239697 3.6325e-02 3.1287e-02   +16.1%    0.1540    0.1457    +5.7%
+    M4          152475 2.0308e-02 1.8021e-02   +12.7%    0.1894    0.2228   -15.0%
+    M5          199776 1.9301e-02 1.8990e-02    +1.6%    0.1716    0.1741    -1.4%
+    M6          139981 1.1862e-02 1.1864e-02    -0.0%    0.1761    0.1718    +2.6%
+    M7           63608 1.2531e-02 1.2500e-02    +0.2%    0.1470    0.1879   -21.7%
+    V1          183104 1.7200e-02 1.7481e-02    -1.6%
+    V2          402703 1.7200e-02 1.7726e-02    -3.0%
+    ...
+    V6            4208 8.2000e-03 8.6309e-03    -5.0%
+
+    wire delay, global-route estimate against extraction, 62742 loads on 10985 nets over 20 um
+      median error 18.5%, 95th percentile 48.6%, median signed -14.5%
+
+The fitted resistance is the extraction rules' own (M2 0.0297125 kohm/um in ``rcx_patterns.rules``), and the
+R fit leaves 0.1% at the median net. Capacitance depends on a net's neighbours, so its fit leaves 11.7% at
+the median net. The kit's vias are 1.6 to 5.0% below the fit.
+
+The fitted values are now block settings (``parasitics`` in ``flow/hba/setup.tcl``), which
+``flow::set_parasitics`` applies after the kit's. The estimate session writes the values that the tool was
+given, read back after ``flow::set_parasitics``, and ``rc_correlation.py`` compares the fit with those. It
+refuses a table without them, and flow 7's first estimate table, written before the change, failed with
+``rc correlation: no R or C given to the estimate for M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6``. We then ran the
+estimate session again with the block values, on the same global-route database, and compared it with the
+same extraction table:
+
+=============================== ============ ============
+Flow 7, nets over 20 um          kit values   block values
+=============================== ============ ============
+Largest layer difference         55.5%        0.0%
+Wire delay error, median         18.5%        27.0%
+Wire delay error, 95th pct.      48.6%        51.5%
+Wire delay error, median signed  -14.5%       -25.6%
+=============================== ============ ============
+
+The layer values now meet the specification, and the wire delay is further from it. The kit's high M2 to M4
+resistance had hidden part of a shortfall that does not come from the layer values. On the 6,982 two-pin nets
+over 20 um, the global route with the fitted values gives R within 0.5% and C within 0.8% of extraction at the
+median (its length is 0.6% over the route's), yet the estimated delay is 16.6% short. We computed Elmore delays
+from both networks, the estimate written by ``estimate_parasitics -global_routing -spef_file``. The
+estimate's agree with a distributed line, R times half the wire capacitance plus the pin capacitance (ratio
+1.00 at the median). Our extraction's are 16% above it, because it gives each wire segment's capacitance to one
+node of the segment, mostly the one toward the load. Along the path to the load, the capacitance sits at 0.54
+to 0.75 of the resistance from the driver, where a uniform line has 0.5. The fewer segments a net has, the
+more this adds (on 3,000 of these nets): 1.42 for one to four segments, 1.28 for five to eight, 1.19 for nine
+to 16 and 1.07 above. Merging of series resistors is not the cause, since an extraction with ``-max_res 0``
+(996,169 segments against 774,194) moved the median signed error only from -25.6 to -25.4%.
+
+The 95th percentile is scatter from load to load. One factor on every estimated delay (computed on the same
+tables) brings the median signed error to +0.5% at 1.35, but the median error stays at 14.7% and the 95th
+percentile rises to 63.4%. Only 21.8% of the loads are within 15% with the block values (39.7% with the kit's),
+where the specification needs 95%. The worst 5% (3,138 loads, 2,151 of them estimated short) hold 1,026 scan
+enable pins, a third of them against a sixth of all loads, and 496 loads with less than 1 ps of extracted
+delay. The worst is ``u_ingress.op[47]$_DFF_P_/SE`` on ``net15746`` (51 loads, 49 um routed on M2 to M5),
+16.6 ps estimated and 1.1 ps extracted, since the route reaches that pin through 67 ohm and the global route's
+tree, with the kit's values, through 445 ohm. Across the worst tenth of loads (kit values) the path resistance
+to the pin differs by a factor over 1.5 in 45% of the cases, against 4% for the rest. The layers do not
+separate them, since the global route's layers differ from the route's on more than a fifth of the length for
+48% of the worst tenth and 46% of the rest. The global route has 46% of the route's V2 cuts and 29% of its V3
+cuts, and vias carry 31% of the extracted resistance of nets over 20 um. The clock setting
+(``set_wire_rc -clock -layer M5``) plays no part here, because the global route's estimate takes the layer
+values for every net and only signal nets are compared.
+
+Per-layer values alone cannot meet the delay targets. The estimate would need the extraction's segment
+model (a factor of 1.07 to 1.42 per net by its segment count) and the route's tree near the pins, which the
+global route does not give. Until then the block values leave the global route's wire delays 25.6% short at
+the median, against 14.5% with the kit's, and the stage margins (the specification's second flow result) must
+cover that from the next build on. The placement estimate (``set_wire_rc -signal``) keeps the kit's
+3.23e-02 kohm/um and 0.1733 fF/um, where the fit weighted by flow 7's routed length gives 2.171e-02 and
+0.1811. Neither a flow with the block values nor sign-off's own extraction has been compared yet.
