@@ -45,31 +45,31 @@ SETTINGS_kit := kit_settings
 INPUTS_01_synth = flow/hba/synth.tcl $(KIT) $(DESIGN) $(RTL_FILES)
 SETTINGS_01_synth := design synth
 INPUTS_02_floorplan := flow/hba/floorplan.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/01_synth.v $(FUNC_SDC)
-SETTINGS_02_floorplan := design floorplan
+SETTINGS_02_floorplan := design floorplan parasitics
 INPUTS_03_scan_swap := flow/hba/scan.tcl flow/lib/scan.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/02_floorplan.odb
-SETTINGS_03_scan_swap := design scan
+SETTINGS_03_scan_swap := design scan parasitics
 INPUTS_04_pdn := flow/hba/pdn.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/03_scan_swap.odb
-SETTINGS_04_pdn := design floorplan pdn
+SETTINGS_04_pdn := design floorplan pdn parasitics
 INPUTS_05_global_place := flow/hba/place.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/04_pdn.odb $(FUNC_SDC)
-SETTINGS_05_global_place := design place
+SETTINGS_05_global_place := design place parasitics
 INPUTS_06_scan_stitch := flow/hba/scan.tcl flow/lib/scan.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/05_global_place.odb
-SETTINGS_06_scan_stitch := design scan
+SETTINGS_06_scan_stitch := design scan parasitics
 INPUTS_07_resize := flow/hba/place.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/06_scan_stitch.odb $(FUNC_SDC)
-SETTINGS_07_resize := design place
+SETTINGS_07_resize := design place parasitics
 INPUTS_08_detail_place := flow/hba/place.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/07_resize.odb $(FUNC_SDC)
-SETTINGS_08_detail_place := design place
+SETTINGS_08_detail_place := design place parasitics
 INPUTS_09_clock := flow/hba/clock.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/08_detail_place.odb $(FUNC_SDC)
-SETTINGS_09_clock := design cts stage_threads
+SETTINGS_09_clock := design cts stage_threads parasitics
 INPUTS_10_global_route := flow/hba/global_route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/09_clock.odb $(FUNC_SDC)
-SETTINGS_10_global_route := design route stage_threads
+SETTINGS_10_global_route := design route stage_threads parasitics
 INPUTS_11_detail_route := flow/hba/detail_route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/10_global_route.odb $(FUNC_SDC)
-SETTINGS_11_detail_route := design route
+SETTINGS_11_detail_route := design route parasitics
 INPUTS_12_eco := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/11_detail_route.odb $(FLOW_BUILD)/11_detail_route.spef $(FUNC_SDC)
-SETTINGS_12_eco := design route eco
+SETTINGS_12_eco := design route eco parasitics
 INPUTS_12_eco2 := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef $(FUNC_SDC)
-SETTINGS_12_eco2 := design route eco
+SETTINGS_12_eco2 := design route eco parasitics
 INPUTS_13_final = flow/hba/final.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/$(ROUTED).odb $(FUNC_SDC)
-SETTINGS_13_final := design final
+SETTINGS_13_final := design final parasitics
 
 $(FLOW_BUILD)/%.inputs: $$(INPUTS_$$*) $(FLOW_SETUP) FORCE
 	@mkdir -p $(@D)
@@ -159,7 +159,7 @@ $(FLOW_BUILD)/12_eco2.odb: $(FLOW_BUILD)/12_eco2.inputs
 
 # threshold swaps on the failing setup paths; no wire changes, so the second round's extraction stays valid
 INPUTS_12_vt_swap := flow/hba/vt_swap.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco2.odb $(FLOW_BUILD)/12_eco2.spef $(FUNC_SDC)
-SETTINGS_12_vt_swap := design vt_swap
+SETTINGS_12_vt_swap := design vt_swap parasitics
 $(FLOW_BUILD)/12_eco2.spef: $(FLOW_BUILD)/12_eco2.odb
 	@test -s $@
 
