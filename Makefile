@@ -38,7 +38,7 @@ export KIT FLOW_BUILD
 # Each stage runs when the content of its inputs changes: its scripts, the previous stage's
 # output and the lines of the block settings that it reads.
 STAGES := kit 01_synth 02_floorplan 03_scan_swap 04_pdn 05_global_place 06_scan_stitch 07_resize 08_detail_place \
-          09_clock 10_global_route 11_detail_route 12_eco 12_eco2 12_vt_swap 13_final
+          09_clock 10_global_route 11_detail_route 12_eco 12_eco2 12_slew 12_vt_swap 13_final
 
 INPUTS_kit := flow/lib/kit.tcl $(PLATFORM_DIR)/config.mk
 SETTINGS_kit := kit_settings
@@ -68,6 +68,8 @@ INPUTS_12_eco := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/11_detail_rou
 SETTINGS_12_eco := design route eco
 INPUTS_12_eco2 := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef $(FUNC_SDC)
 SETTINGS_12_eco2 := design route eco
+INPUTS_12_slew := flow/hba/slew_eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco2.odb $(FLOW_BUILD)/12_eco2.spef $(FUNC_SDC)
+SETTINGS_12_slew := design route eco
 INPUTS_13_final = flow/hba/final.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/$(ROUTED).odb $(FUNC_SDC)
 SETTINGS_13_final := design final
 
@@ -140,7 +142,7 @@ rm -f $(FLOW_BUILD)/$(1).retry_pins $(FLOW_BUILD)/$(1).attempt*.log; \
 if [ -f $(FLOW_BUILD)/$(2).retry_pins ]; then cp $(FLOW_BUILD)/$(2).retry_pins $(FLOW_BUILD)/$(1).retry_pins; fi; \
 for attempt in 1 2 3 4 5 6 7 8 9; do \
   INPUT_DB=$(FLOW_BUILD)/$(2).odb SDC=$(FUNC_SDC) SPEF_DIR=$(3) OUTPUT_DB=$@ \
-  $(MEASURE) $(OPENROAD) flow/hba/eco.tcl > $(FLOW_BUILD)/$(1).attempt$$attempt.log 2>&1; rc=$$?; \
+  $(MEASURE) $(OPENROAD) $(or $(4),flow/hba/eco.tcl) > $(FLOW_BUILD)/$(1).attempt$$attempt.log 2>&1; rc=$$?; \
   tail -n 40 $(FLOW_BUILD)/$(1).attempt$$attempt.log; cp $(FLOW_BUILD)/$(1).attempt$$attempt.log $(FLOW_BUILD)/$(1).log; \
   [ $$rc -eq 3 ] || exit $$rc; \
 done; exit 1
@@ -157,14 +159,22 @@ $(FLOW_BUILD)/12_eco.spef: $(FLOW_BUILD)/12_eco.odb
 $(FLOW_BUILD)/12_eco2.odb: $(FLOW_BUILD)/12_eco2.inputs
 	$(call eco_stage,12_eco2,12_eco,)
 
-# threshold swaps on the failing setup paths; no wire changes, so the second round's extraction stays valid
-INPUTS_12_vt_swap := flow/hba/vt_swap.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco2.odb $(FLOW_BUILD)/12_eco2.spef $(FUNC_SDC)
+# Slew repair on the extraction: drivers of pins over their limit take a larger cell of their family, and
+# their nets are routed again. It routes, so it retries as the ECO rounds do.
+$(FLOW_BUILD)/12_slew.odb: $(FLOW_BUILD)/12_slew.inputs
+	$(call eco_stage,12_slew,12_eco2,,flow/hba/slew_eco.tcl)
+
+$(FLOW_BUILD)/12_slew.spef: $(FLOW_BUILD)/12_slew.odb
+	@test -s $@
+
+# threshold swaps on the failing setup paths; no wire changes, so the slew stage's extraction stays valid
+INPUTS_12_vt_swap := flow/hba/vt_swap.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_slew.odb $(FLOW_BUILD)/12_slew.spef $(FUNC_SDC)
 SETTINGS_12_vt_swap := design vt_swap
 $(FLOW_BUILD)/12_eco2.spef: $(FLOW_BUILD)/12_eco2.odb
 	@test -s $@
 
 $(FLOW_BUILD)/12_vt_swap.odb: $(FLOW_BUILD)/12_vt_swap.inputs
-	INPUT_DB=$(FLOW_BUILD)/12_eco2.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
+	INPUT_DB=$(FLOW_BUILD)/12_slew.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
 	$(MEASURE) $(OPENROAD) flow/hba/vt_swap.tcl 2>&1 | tee $(FLOW_BUILD)/12_vt_swap.log
 
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/13_final.inputs

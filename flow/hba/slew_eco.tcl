@@ -1,0 +1,190 @@
+# Slew repair on the routed database: drivers of pins over their slew limit take a stronger cell
+#
+# repair_design in the ECO rounds times unrouted changes by wire-load models (EST-0027) and so left three
+# pins over their 320 ps limit at SS, which our extraction and sign-off both read (flow 7). Here the misses
+# are read on the extraction, and each driver takes the smallest larger cell of its family, at its own
+# threshold first, that brings every pin of its net within eco(slew_margin) percent of the limit. Only those
+# cells move, and only their nets are routed again. A stage with no miss writes its input through.
+
+source flow/hba/setup.tcl
+source flow/lib/flow.tcl
+flow::start
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+flow::read_constraints
+set db [ord::get_db]
+set block [ord::get_db_block]
+set stage [file rootname [file tail $::env(OUTPUT_DB)]]
+set spef [file rootname $::env(INPUT_DB)].spef
+if {![file exists $spef]} { error "slew: no extraction $spef" }
+foreach corner $flow::corners { read_spef -corner $corner $spef }
+flow::report_stage ${stage}_before extraction
+
+# misses as the report lists them: pin, limit, slew, slack
+set text ""
+tee -variable text { report_check_types -max_slew -violators -no_line_splits }
+set misses {}
+foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+(\S+)\s+\S+\s+-\S+\s+\(VIOLATED\)} $text] {
+    dict set misses $pin $limit
+}
+set counted [sta::max_slew_violation_count]
+if {$counted != [dict size $misses]} { error "slew: $counted misses counted, [dict size $misses] read from the report" }
+puts "slew: $counted pins over their limit: [dict keys $misses]"
+if {!$counted} {
+    puts "slew: nothing to mend; the stage writes its input through"
+    flow::save
+    file copy -force $spef $flow::build/$stage.spef
+    flow::report_stage $stage extraction
+    exit 0
+}
+
+# driving cells of the nets that hold the misses
+set drivers {}
+dict for {name limit} $misses {
+    set sta_net [get_nets -of_objects [get_pins $name]]
+    set net [sta::sta_to_db_net $sta_net]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "slew: no driving cell on the net of $name" }
+    set inst [$driver getInst]
+    set bound [expr {$limit * (1.0 - $eco(slew_margin) / 100.0)}]
+    if {[dict exists $drivers [$inst getName]]} { set bound [expr {min($bound, [lindex [dict get $drivers [$inst getName]] 2])}] }
+    dict set drivers [$inst getName] [list $inst $net $bound $sta_net]
+}
+
+proc worst_slew {sta_net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $sta_net] { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    return $worst
+}
+
+# A family is the cell's name with its drive (x1, xp5, x6f) taken out. A barred pattern that the cell itself
+# matches does not bar its family, so that a scan flop (SDF*, barred for synthesis) can take a larger one.
+proc larger_cells {master} {
+    global db
+    set name [$master getName]
+    set own ""
+    foreach suffix [list $kit::base_suffix $kit::fast_suffix] {
+        if {[string match *$suffix $name]} { set own $suffix }
+    }
+    if {$own eq "" || ![regexp {^(.+?)x(p?\d+[a-z]*)$} [string range $name 0 end-[string length $own]] -> stem drive]} { return {} }
+    set found {}
+    foreach lib [$db getLibs] {
+        foreach candidate [$lib getMasters] {
+            set other [$candidate getName]
+            foreach suffix [list $kit::base_suffix $kit::fast_suffix] {
+                if {![string match *$suffix $other]} continue
+                set core [string range $other 0 end-[string length $suffix]]
+                if {![regexp {^(.+?)x(p?\d+[a-z]*)$} $core -> other_stem other_drive] || $other_stem ne $stem} continue
+                if {[$candidate getWidth] <= [$master getWidth]} continue
+                set barred 0
+                foreach pattern $kit::dont_use {
+                    if {[string match $pattern $other] && ![string match $pattern $name]} { set barred 1 }
+                }
+                if {!$barred} { lappend found [list [expr {$suffix eq $own ? 0 : 1}] [$candidate getWidth] $candidate] }
+            }
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $found]] { lindex $entry 2 }]
+}
+
+# cells as they stand, then the incremental global route, both before any change
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
+remove_fillers
+global_route -start_incremental
+
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+set hold_floor [expr {min($hold_before, [sta::time_ui_sta $eco(hold_margin)])}]
+set setup_floor [expr {min($setup_before, 0.0)}]
+set resized {}
+dict for {name entry} $drivers {
+    lassign $entry inst net bound sta_net
+    set old [$inst getMaster]
+    set slew_before [worst_slew $sta_net]
+    set kept ""
+    foreach candidate [larger_cells $old] {
+        $inst swapMaster $candidate
+        set slew [worst_slew $sta_net]
+        if {$slew <= $bound && [sta::worst_slack_cmd min] >= $hold_floor && [sta::worst_slack_cmd max] >= $setup_floor} {
+            set kept $candidate
+            break
+        }
+        $inst swapMaster $old
+    }
+    if {$kept eq ""} { error "slew: no cell of [$old getName]'s family brings [$net getName] within $bound ps" }
+    lappend resized $name
+    puts [format "slew: %s %s -> %s, worst slew on %s %.1f -> %.1f ps" $name [$old getName] [$kept getName] \
+              [$net getName] $slew_before [worst_slew $sta_net]]
+}
+puts [format "slew: setup WNS %.2f -> %.2f ps, hold WNS %.2f -> %.2f ps" [sta::time_sta_ui $setup_before] \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+flow::limit_fast_vt
+
+# only the resized cells move
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+
+# nets of changed cells, and of pins without access point in an earlier stage or attempt
+set touched {}
+foreach inst [$block getInsts] {
+    set key [$inst getName]
+    if {[dict exists $before $key] && [dict get $before $key] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+set retry_file $flow::build/$stage.retry_pins
+set retry_pins {}
+if {[file exists $retry_file]} {
+    set channel [open $retry_file]
+    set retry_pins [split [string trim [read $channel]] \n]
+    close $channel
+}
+foreach pin_name [lsort -unique [concat $eco(reroute_pins) $retry_pins]] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin_name]] }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "slew: no pin $pin_name" }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+}
+dict for {net_name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "slew: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# A stop on a pin without access point ends the stage with exit code 3, as in the ECO rounds (eco.tcl).
+set route_log ""
+set command [list detailed_route -output_drc $flow::build/$stage.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1]
+if {[catch {tee -variable route_log $command} message]} {
+    set found {}
+    foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$route_log"] {
+        if {$pin_name ni $retry_pins} { lappend found $pin_name }
+    }
+    if {![llength $found] || [llength $retry_pins] >= $eco(route_attempts)} { error "slew: detailed route failed: $message" }
+    set channel [open $retry_file a]
+    foreach pin_name $found {
+        puts $channel $pin_name
+        puts "slew: no access point on $pin_name; the stage starts again with its net routed again"
+    }
+    close $channel
+    exit 3
+}
+set fillers [concat $kit::fillers [lmap cell $kit::fillers { string map [list $kit::base_suffix $kit::fast_suffix] $cell }]]
+filler_placement $fillers
+check_placement -verbose
+flow::save
+
+extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
+write_spef $flow::build/$stage.spef
+foreach corner $flow::corners { read_spef -corner $corner $flow::build/$stage.spef }
+flow::report_stage $stage extraction
+report_check_types -max_slew -violators
