@@ -367,7 +367,9 @@ changed. Stage times on 8 threads (``build/flow/*.log``): synthesis 51 s, floorp
 Synthesis, placement and the clock tree gave the figures of flow 5 (clock tree +1.0 ps setup, +1.1 ps hold),
 but the global route did not: 1,068,618 um of wire against flow 5's 1,066,169, and +0.4 ps setup and -44.7 ps
 hold after its repair against +8.4 and -66.4, with no input of the stage changed. The global route and its
-repair run on four threads; whether they repeat exactly from run to run is not yet known. The global route
+repair run on four threads. Run again by hand on flow 7's own clock-tree database (1,374 s, 3.1 GB), the stage
+wrote a database byte for byte the same as the first (MD5 e7dd57df), so the stage repeats, and the difference
+from flow 5 came from its input; flow 5's clock-tree database is no longer kept to compare. The global route
 left no overflow (23.6% of the capacity used).
 
 The detailed route ended clean after 9 passes (38,871, 8,579, 7,283, 590, 66, 13, 6, 6, 0), against flow 5's
@@ -408,7 +410,65 @@ each corner)::
 The worst hold endpoint is ``u_control.settings[10]`` from ``u_control.u_beacon_gap.value[10]`` at FF (its
 capture clock passes two delay buffers and a settings clock gate, its launch clock one); the next are the
 input-buffer entry 2 paths again (-6.6 and -5.8 ps at ``word[127]`` and ``word[146]``). The second round had
-started when this record was written; it, the threshold swap, finishing and sign-off have not run for flow 7.
+started when this record was written. Its end follows below.
+
+The second round's first start stopped in its first pass on ``u_host.c4_word[114]/SE``, the first round's
+first stop, although that net had been routed again and routed clean in the first round. A pin therefore keeps
+its missing access point into the next round, and each of the first round's five stops could cost the second
+an attempt of up to an hour. We stopped that start after 12 minutes, and a round now begins with the pins that
+the round before it stopped on (``Makefile``, ``eco_stage``). The second start, with the five pins' nets taken
+up as well, ran through: 102 hold buffers, 218 nets routed again, 7 passes (865, 366, 344, 12, 8, 8, 0),
+5,409 s and 39.2 GB, the first two passes 28 and 23 minutes::
+
+    stage 12_eco2
+    setup WNS 0.7 ps, TNS 0.0 ps (extraction parasitics)
+    hold WNS 3.7 ps, TNS 0.0 ps
+    Design area 39641 um^2 59% utilization.
+
+The threshold swap took 20 cells of the worst setup paths to SLVT (setup +12.5 ps, hold unchanged at +3.7 ps),
+and its hold phase had nothing to do, since hold was above its 3 ps margin. Finishing wrote the database and
+GDS, and ``make signoff`` judged them (``signoff.rst``, fifth run). Hold passed at every corner, and the only
+new miss was slew at SS on one net::
+
+    load_slew16778/A                      320.00  367.27  -47.27 (VIOLATED)
+    wire16777/A                           320.00  366.70  -46.70 (VIOLATED)
+    u_host.u_build.report_data[149]$_DFF_P_/QN  320.00  345.16  -25.16 (VIOLATED)
+
+Our extraction reads the same figures. The scan flop ``u_host.u_build.report_data[149]`` (SDFHx1) drives
+26.6 fF through its QN, the inputs of two BUFx6f that ``repair_design`` had put on the net and about 35 um of
+wire. The second round found these three misses at its start, and its ``repair_design`` reported them repaired
+with no cell changed: on a routed database it times a net by wire-load models (EST-0027), and by those the net
+passes. Footprint-preserving swaps do not reach the limit (the flop at SLVT 323 ps, the two buffers at SLVT as
+well 324 ps), while SDFHx2 gives 226 ps.
+
+A slew stage (``flow/hba/slew_eco.tcl``, ``12_slew``) now follows the ECO rounds. It reads the misses on the
+extraction, gives each driver the smallest larger cell of its family that brings every pin of the net within
+``eco(slew_margin)`` (15%) of the limit with setup and hold no worse, lets only those cells move and routes their
+nets again, with the retry on pins without access point of the ECO rounds. The kit bars SDF* cells for
+synthesis, so a barred pattern that the driver itself matches does not bar its family. Its first run stopped in
+detailed placement (DPL-0036) because a variable of the slew loop overwrote the list of unchanged cells, so that
+every cell was free to move; corrected, it moved one cell and routed 18 nets again (the net of the flop and
+the five pins that the second round had started with). Even so the route took 6 passes (403, 211, 202, 10, 10,
+0) and 4,320 s at 38.6 GB, of which the first two passes took 26 and 23 minutes over the whole die::
+
+    slew: u_host.u_build.report_data\[149\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx2_ASAP7_75t_L, worst slew on _08066_ 367.3 -> 226.2 ps
+    stage 12_slew
+    setup WNS 0.5 ps, TNS 0.0 ps (extraction parasitics)
+    hold WNS 3.6 ps, TNS 0.0 ps
+
+The threshold swap then gave +12.5 ps setup again, and sign-off passed every check but the throughput goal
+(``signoff.rst``, fifth run).
+
+Flow 8, with the block parasitics
+---------------------------------
+Flow 8 is ``make flow-eco`` in a clean checkout of commit 0888868, in an empty build folder: the block's fitted
+layer values (RC correlation of flow 7, above), the detailed route's per-corner report and the slew stage. Its
+global route (770 s) left no overflow and 1,056,873 um of wire, and after its repair read -2.5 ps setup and
+-160.0 ps hold. The worst hold endpoints are report registers of the host stage, such as
+``u_host.u_build.report_data[87]``, whose capture clock leaf ``clkbuf_leaf_0_u_host.u_build.report_clk`` takes
+140.3 ps and its wire to the register another 67.5 ps at FF. These are the report_clk leaves that the ECO rounds
+split in flows 5 to 7; with the fitted capacitance they read far slower before routing. The detailed route was
+running when this record was written, so whether the block values help or hurt after routing is not known yet.
 
 RC correlation of flow 7
 ------------------------

@@ -315,3 +315,39 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 39,634 (59%), cells and SRAMs
      - routing.rst
+   * - flow 7
+     - second ECO round, second start, 7 passes
+     - +0.7
+     - 0
+     - +3.7
+     -
+     - 0
+     - 39,641 (59%), cells and SRAMs
+     - routing.rst
+   * - flow 7
+     - slew stage (one flop to SDFHx2, 18 nets routed again, 6 passes), threshold swap, finishing
+     - +12.5
+     - 0
+     - +3.6
+     -
+     - 0
+     - 39,641 (59%), cells and SRAMs
+     - routing.rst
+   * - flow 7
+     - sign-off, SIGNOFF OPEN (throughput goal)
+     - +12.5 (SS)
+     - 0
+     - +4.1 (FF)
+     -
+     - 0 (258 rules)
+     - 39,641 (59%), cells and SRAMs
+     - signoff.rst
+   * - flow 8
+     - global route, block parasitics, after its setup repair
+     - -2.5
+     - -3.5
+     - -160.0
+     - 0
+     -
+     - 39,596 (59%), cells and SRAMs
+     - routing.rst

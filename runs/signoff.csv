@@ -6,16 +6,16 @@ hba,bench_sweep_updates_per_us,936.3
 hba,bench_updates_per_us,999.3
 hba,bench_workload_end_ns,21114
 hba,bench_workload_start_ns,1100
-hba,cell_area_um2,9768.37
+hba,cell_area_um2,9729.73
 hba,core_area_um2,67017.1
 hba,die_area_um2,69334.5
 hba,excepted_endpoints,350
 hba,exceptions,16
-hba,hold_slack_ns,-0.000184
+hba,hold_slack_ns,0.004113
 hba,max_delays_ns,11
 hba,period_ns,1
-hba,power_mw,148.22
-hba,setup_slack_ns,0.008613
+hba,power_mw,148.25
+hba,setup_slack_ns,0.012459
 hba,synth_cells,46134
 hba,timed_endpoints,50860
-hba,wire_length_um,937067
+hba,wire_length_um,937227

@@ -239,6 +239,61 @@ against sign-off's +8.6 ps::
     routing      10_global_route       10.0     8.4    -0.2        10.2  met (global_routing)
 
 
+Fifth full run: flow 7, the build from an empty folder
+-----------------------------------------------------
+Flow 7 was built by ``make`` in a clean checkout, in a build folder that started empty (``routing.rst``), and
+finished by ``make signoff SIGNOFF_ARGS=--record`` on branch commit 3f100f6, whose parent 8d181bc is on main and
+which main took in by merge. The checkout held no block parasitics and no per-corner extraction in the detailed
+route's report, so no stage before the ECO rounds ran again. A first run, without the slew stage, ended::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 3 pins over; worst load_slew16778/A 0.3673 ns (at most 0.32), wire16777/A 0.3667 ns (at most 0.32)
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row hba:slack: remove the row
+    SIGNOFF FAIL hba (not signed off): 24 passed; failed: slack, electrical; open: goals
+
+Every timing item had passed, at every corner and in both modes, so the hold row was removed, and the slew stage
+of ``routing.rst`` resized the flop that drives the net. The second run::
+
+    SIGNOFF OPEN hba (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (``report.json``)::
+
+    slack | setup/func/SS | pass | 0.012459 ns (at least 0), u_host.c4_op[20]$_DFF_P_/QN to u_host.c5_host_out[65]$_DFFE_PP_/D
+    slack | hold/func/SS | pass | 0.021753 ns (at least 0), u_host.c3_op[6]$_DFF_P_/QN to u_host.c4_op[6]$_DFF_P_/D
+    slack | hold/func/TT | pass | 0.011842 ns (at least 0), u_ingress.u_buffer.g_entry[2].word[113]$_DFF_P_/QN to u_ingress.u_buffer.g_entry[2].word[81]$_DFF_P_/SI
+    slack | hold/func/FF | pass | 0.004113 ns (at least 0), u_ingress.u_buffer.g_entry[2].word[113]$_DFF_P_/QN to u_ingress.u_buffer.g_entry[2].word[81]$_DFF_P_/SI
+    electrical | slew/func/SS | pass | 0 pins over; worst _59885_/A2 0.302 ns (at most 0.32)
+    clocks | slew/func/TT | pass | 57.19 ps (at most 60), u_host.c6_valid$_SDFF_PP0_/CLK; 0 of 11137 pins over
+    clocks | port_skew/func/SS/clk | pass | 0.025207 ns (at most 0.05), u_ingress.u_buffer.write_select[1]$_SDFFE_PP0P_/CLK at 0.4376, mean 0.4628; 0 of 774 port registers over
+    ir | drop/VDD | pass | 1.4351 % (at most 3), 10 mV at clkbuf_leaf_5_clk (74.952, 206.55)
+    ir | drop/VSS | pass | 1.706 % (at most 3), 11.9 mV at clkbuf_level_u_host_g_bank_2__u_lo_u_macro_3 (20.52, 85.32)
+    drc | deck | pass | ran 258 rules
+    routing | opens | pass | 0 of 65826 signal nets open
+    power | total | pass | 148.2 mW on the run test=workload, mode func, corner TT
+    mutants | all | pass | 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    goals | bench_updates_per_us | fail | 999.3 (at least 1000)
+
+Hold at FF, open in flow 6 at -0.18 ps, now passes at +4.1 ps; our extraction of the same database, read for each
+corner, gave +3.6 ps. Only the throughput goal stays open, with its row in ``signoff/pending``.
+
+Our own checks on the same database passed: scan shift on all nine chains (1,509 shift clocks in 203 s), the
+four-state run, the cell count (46,134), the SLVT share (734 of 63,118 instances, 1.16%), the statistics proof,
+the floorplan check, the clock report and the hand-off views. ``make signoff`` still ended with exit code 1,
+because the stage margins, which are not one of sign-off's checks, missed on two stages and had no row in
+``signoff/pending``. They now have one, and the margin script runs under the pending gate like the other own
+checks. Stage margins against sign-off's +12.5 ps::
+
+    stage        report              margin     WNS    loss margin-loss  result
+    synthesis    05_global_place      250.0  -117.3  -129.8       379.8  missed (placement)
+    placement    08_detail_place       20.0    17.5     5.0        15.0  met (placement)
+    clock tree   09_clock              20.0     1.0   -11.5        31.5  missed (placement)
+    routing      10_global_route       10.0     0.4   -12.1        22.1  met (global_routing)
+
+The clock-tree stage reads 11.5 ps worse than sign-off, so its 20 ps margin exceeds the loss by 6.5 ps more than
+the specification allows. The synthesis row is far outside, because global placement without the placement
+repair reads -117.3 ps; whether that row measures what the specification means by the synthesis margin is open.
+
 Mutant 22
 ---------
 The mutant run of the full runs above left one mutant alive: ``u_host.merged_write`` stuck at 1

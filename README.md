@@ -6,33 +6,36 @@ distinct destinations and a beacon detector for each of 1,024 hosts in its eight
 space, and sends host reports to the scoring engine. Software sets it up over APB. The block is signed off in
 ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM macros.
 
-The design is not signed off yet. The latest sign-off run judged flow 6: flow 5's build (`make` from a clean
-checkout of commit 2ed8396) up to its detailed route, then two ECO rounds and a threshold-swap stage run by
-`make signoff` at commit f34f8ad. It ended SIGNOFF OPEN: 26 checks pass, among them drop, DRC, LVS, routing, clocks,
-electrical and RTL equivalence, and two stay open in `signoff/pending` with their figures: hold at FF (-0.2 ps on
-three endpoints) and throughput (`runs/signoff.rst`, fourth run). The figures below are flow 6's unless marked.
+The design is not signed off yet. The latest sign-off run judged flow 7, built by `make` from a clean checkout in
+an empty build folder and finished by `make signoff` on commit 3f100f6, which main took in by merge. It ended
+SIGNOFF OPEN: 26 checks pass, among them slack at every corner in both modes, drop, DRC, LVS, routing, clocks,
+electrical and RTL equivalence, and the one open item is the throughput goal (999.3 against 1,000 updates/us,
+`runs/signoff.rst`, fifth run). The stage margins, one of the specification's two flow results, miss on two
+stages and stand in `signoff/pending` too. The figures below are flow 7's unless marked.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | +8.6 ps at sign-off, flow 6 | `runs/signoff.rst`, fourth run |
-| hold at SS, TT and FF | no violation | +19.9 ps at SS, +10.5 ps at TT; -0.18 ps at FF on 3 endpoints (upd_data[195] to input-buffer entry 2), open; flow 6 | `runs/signoff.rst`, `runs/routing.rst` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +12.5 ps at sign-off, flow 7 | `runs/signoff.rst`, fifth run |
+| hold at SS, TT and FF | no violation | +21.8 ps at SS, +11.8 ps at TT, +4.1 ps at FF, flow 7 | `runs/signoff.rst`, fifth run |
 | standard cells | about 46,000 | 46,134 synthesized (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
 | throughput on the sustained workload | 1,000 updates/us | 999.3, open | sign-off's bench figure |
+| stage margins | each covers its stage's loss, by at most 25 ps | placement and routing met; clock tree 31.5 ps over its loss, synthesis row 379.8 ps; open (flow 7) | `runs/signoff.rst`, fifth run |
+| RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers 0.0% with the block values (55.5% with the kit's); delay 27.0% median, 51.5% 95th; open | `runs/routing.rst`, RC correlation of flow 7 |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
-| utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.2% routed (flow 6) | floorplan stage, `make check-floorplan` |
-| SLVT share | at most 32% | 1.19% (758 of 63,512 cells), flow 6 | `make check-vt` |
-| port registers' clock arrival | within sign-off's window of the mean | 27.4 ps from the mean at SS against 50, flow 6 | `runs/signoff.rst` |
-| clock-pin slew at TT | at most 60 ps (ASAP7) | 57.3 ps worst (u_host.c6_valid), 0 of 11,137 pins over, flow 6 | `runs/signoff.rst` |
-| routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, 0 opens (flow 6) | `runs/routing.rst`, `runs/signoff.rst` |
-| static IR drop | 3% per rail | 1.44% VDD, 1.71% VSS at 148.2 mW (flow 6) | `runs/signoff.rst`, `runs/power_grid.rst` |
-| DRC | no class beyond a stock block's | passes (258 rules), flow 6 | `runs/signoff.rst` |
-| testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 30 of 30 and 20 of 20 mutants caught (bench, coverage and mutant checks of flow 6's sign-off, commit f34f8ad); gate-level simulation passes (same run) | `runs/signoff.rst` |
+| utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.2% routed (flow 7) | floorplan stage, `make check-floorplan` |
+| SLVT share | at most 32% | 1.16% (734 of 63,118 cells), flow 7 | `make check-vt` |
+| port registers' clock arrival | within sign-off's window of the mean | 25.2 ps from the mean at SS against 50, flow 7 | `runs/signoff.rst` |
+| clock-pin slew at TT | at most 60 ps (ASAP7) | 57.2 ps worst (u_host.c6_valid), 0 of 11,137 pins over, flow 7 | `runs/signoff.rst` |
+| routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, 0 opens (flow 7) | `runs/routing.rst`, `runs/signoff.rst` |
+| static IR drop | 3% per rail | 1.44% VDD, 1.71% VSS at 148.2 mW (flow 7) | `runs/signoff.rst`, `runs/power_grid.rst` |
+| DRC | no class beyond a stock block's | passes (258 rules), flow 7 | `runs/signoff.rst` |
+| testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 30 of 30 and 20 of 20 mutants caught (flow 7's sign-off, commit 3f100f6); gate-level simulation passes (same run) | `runs/signoff.rst` |
 
 ## Layout
 
-Flow 6's routed block (`build/flow/13_final.gds`, `make layout-picture`), front-end layers hidden: the SRAM
+Flow 7's routed block (`build/flow/13_final.gds`, `make layout-picture`), front-end layers hidden: the SRAM
 rows north and south with the grid and the routing over them, logic in the band between them and in the
 channels between the SRAMs.
 
@@ -79,18 +82,22 @@ lines and branches is part of `make ci`.
 
 ## Open items
 
-Each stands in `signoff/pending` when a sign-off check fails on it, with its figure.
+Each stands in `signoff/pending` when a check fails on it, with its figure.
 
-- Throughput on the sustained workload is 999.3 updates/us against 1,000 (`runs/sizing.rst`).
-
-- Hold at FF misses by 0.18 ps on three upd_data paths into input-buffer entry 2 (flow 6), where our extraction
-  read +5.4 ps. The flow read its extraction once for two corners, which times the fast corner wrongly; it now
-  reads it for each corner (`runs/routing.rst`). Flow 7's first ECO round, so read, left the same paths at
-  -4.5 ps; the threshold swap's new hold phase takes the clock buffers above such endpoints to SLVT. Neither
-  has been through sign-off yet.
-- Flow 7, the build from an empty folder, is under way (`runs/routing.rst`); its global route did not repeat
-  flow 5's, though no input of it changed.
+- Throughput on the sustained workload is 999.3 updates/us against 1,000 (`runs/sizing.rst`). Single-port banks
+  cannot drain a window while one bank takes most reads for a stretch, and no legal depth removes the holds.
+- Stage margins: the clock-tree stage's margin exceeds its loss by 31.5 ps (25 allowed), and the synthesis row
+  by 379.8 ps (flow 7). Whether the synthesis row, read at global placement before repair, measures the
+  specification's synthesis margin is open.
+- RC correlation: the block's fitted layer values meet the per-layer 5%, but the global route's wire delay is
+  27.0% off extraction at the median and 51.5% at the 95th percentile, against 5% and 15%. Our extraction puts
+  each segment's capacitance on one node, which per-layer values cannot follow (`runs/routing.rst`). Flow 8,
+  the first build with the block values, was at its detailed route when this was written; its global route read
+  -160 ps hold on report_clk leaves.
+- Flow 7's hold at FF (+4.1 ps at sign-off) came after the extraction was read for each corner; its margin over
+  our extraction was 0.5 ps (+3.6 ours), where flow 6 differed by 5.6 ps.
 - A route in an ECO round can stop on a pin without access point that the round did not touch; the stage then
-  starts again, and a stop late in the route costs up to an hour (flow 7).
-- A detailed route takes about three hours and 38 GB (flow 5), and one ECO round more than an hour, since even
-  a pass on a few markers spends minutes over the whole die. The cause is not yet found.
+  starts again, and a stop late in the route costs up to an hour (flow 7). A round now begins with the pins
+  that the round before it stopped on.
+- A detailed route takes about two and a half hours and 38 GB, and one ECO round or the slew stage more than an
+  hour even for 18 nets, since every pass initializes its tiles over the whole die.
