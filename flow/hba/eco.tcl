@@ -31,32 +31,30 @@ if {[llength $spefs] == 2 * [llength $flow::corners]} {
 }
 flow::report_stage ${stage}_before extraction
 
-# A later round with nothing to mend writes its input through: setup no worse than eco(pass_setup_ps), which
-# the threshold swap after the rounds can recover, hold at every corner at least eco(pass_hold_ps), no slew
-# or capacitance miss, and no clock pin over eco(clock_slew_ps). Its route would otherwise re-run the
-# router's passes over the whole die for an hour.
+# A round with nothing to mend writes its input through: setup no worse than eco(pass_setup_ps), which the
+# threshold swap after the rounds can recover, hold at every corner at least eco(pass_hold_ps), no slew or
+# capacitance miss, and no clock pin over eco(clock_slew_ps). Its route would otherwise re-run the router's
+# passes over the whole die for an hour.
 set round [expr {[string match 12_eco* [file tail $::env(INPUT_DB)]] ? 2 : 1}]
-if {$round == 2} {
-    set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    # (sta::max_fanout_violation_count crashes openroad here, in CheckFanouts::check; fanout is left to sign-off)
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    set fast_clock_pins 0
-    if {$eco(clock_slew_ps) ne ""} {
-        foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */$cts(macro_clock_pin)]] {
-            if {[get_property $pin slew_max] > $eco(clock_slew_ps)} { incr fast_clock_pins }
-        }
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# (sta::max_fanout_violation_count crashes openroad here, in CheckFanouts::check; fanout is left to sign-off)
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set fast_clock_pins 0
+if {$eco(clock_slew_ps) ne ""} {
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */$cts(macro_clock_pin)]] {
+        if {[get_property $pin slew_max] > $eco(clock_slew_ps)} { incr fast_clock_pins }
     }
-    puts [format "eco: round 2 finds setup WNS %.2f ps, hold WNS %.2f ps, %d slew and capacitance misses, %d clock pins over %s ps" \
-              $setup_wns $hold_wns $electrical $fast_clock_pins $eco(clock_slew_ps)]
-    if {$setup_wns >= $eco(pass_setup_ps) && $hold_wns >= $eco(pass_hold_ps) && $electrical == 0 && $fast_clock_pins == 0} {
-        puts "eco: nothing to mend; the round writes its input through"
-        flow::save
-        file copy -force [file rootname $::env(INPUT_DB)].spef $flow::build/$stage.spef
-        foreach corner $flow::corners { read_spef -corner $corner $flow::build/$stage.spef }
-        flow::report_stage $stage extraction
-        exit 0
-    }
+}
+puts [format "eco: round %d finds setup WNS %.2f ps, hold WNS %.2f ps, %d slew and capacitance misses, %d clock pins over %s ps" \
+          $round $setup_wns $hold_wns $electrical $fast_clock_pins $eco(clock_slew_ps)]
+if {$setup_wns >= $eco(pass_setup_ps) && $hold_wns >= $eco(pass_hold_ps) && $electrical == 0 && $fast_clock_pins == 0} {
+    puts "eco: nothing to mend; the round writes its input through"
+    flow::save
+    file copy -force [file rootname $::env(INPUT_DB)].spef $flow::build/$stage.spef
+    foreach corner $flow::corners { read_spef -corner $corner $flow::build/$stage.spef }
+    flow::report_stage $stage extraction
+    exit 0
 }
 
 # repair_timing keeps the SPEF on the nets it leaves alone and times those it changes by the incremental

@@ -141,7 +141,7 @@ set eco(second_hold_cells) {}
 set eco(reroute_pins) {{u_sketch.u_window.g_entry\[4\].word\[20\]$_DFF_P_/SE} {u_host.c3_op\[71\]$_DFF_P_/D} {u_host.c3_op\[81\]$_DFF_P_/D} {u_beacon.u_window.g_entry\[2\].key\[1\]$_DFF_P_/D} {u_report.u_fifo.g_entry\[5\].word\[72\]$_DFF_P_/SI} {u_report.u_fifo.g_entry\[0\].word\[42\]$_DFF_P_/SE} {u_sketch.c5_word\[137\]$_DFF_P_/SE} {u_sketch.c4_word\[31\]$_DFF_P_/SI}}
 # slow-corner clock-pin slew over which a clock leaf is split in the ECO round; empty: none
 set eco(clock_slew_ps) 60
-# the second round writes its input through when setup is at least this (ps; the threshold swap's reach) and
+# a round writes its input through when setup is at least this (ps; the threshold swap's reach) and
 # hold at least this (ps), with no slew or capacitance miss and no clock pin over eco(clock_slew_ps)
 set eco(pass_setup_ps) -5
 set eco(pass_hold_ps) 1
