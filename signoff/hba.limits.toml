@@ -67,3 +67,9 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_updates_per_us"
 min = 1000
+
+# outline fixed at RTL freeze: core 327.456 x 204.660 um (1.6:1, 54% of the frozen netlist's
+# cells and macros) inside a 2.16 um margin, so the die is 331.776 x 208.980 um
+[[goal]]
+figure = "die_area_um2"
+max = 69335
