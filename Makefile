@@ -63,13 +63,13 @@ SETTINGS_09_clock := design cts stage_threads parasitics
 INPUTS_10_global_route := flow/hba/global_route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/09_clock.odb $(FUNC_SDC)
 SETTINGS_10_global_route := design route stage_threads parasitics
 INPUTS_11_detail_route := flow/hba/detail_route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/10_global_route.odb $(FUNC_SDC)
-SETTINGS_11_detail_route := design route parasitics
+SETTINGS_11_detail_route := design route stage_threads parasitics
 INPUTS_12_eco := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/11_detail_route.odb $(FLOW_BUILD)/11_detail_route.spef $(FUNC_SDC)
-SETTINGS_12_eco := design route eco parasitics
+SETTINGS_12_eco := design route stage_threads eco parasitics
 INPUTS_12_eco2 := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef $(FUNC_SDC)
-SETTINGS_12_eco2 := design route eco parasitics
+SETTINGS_12_eco2 := design route stage_threads eco parasitics
 INPUTS_12_slew := flow/hba/slew_eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco2.odb $(FLOW_BUILD)/12_eco2.spef $(FUNC_SDC)
-SETTINGS_12_slew := design route eco parasitics
+SETTINGS_12_slew := design route stage_threads eco parasitics
 INPUTS_13_final = flow/hba/final.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/$(ROUTED).odb $(FUNC_SDC)
 SETTINGS_13_final := design final parasitics
 

@@ -468,7 +468,38 @@ global route (770 s) left no overflow and 1,056,873 um of wire, and after its re
 ``u_host.u_build.report_data[87]``, whose capture clock leaf ``clkbuf_leaf_0_u_host.u_build.report_clk`` takes
 140.3 ps and its wire to the register another 67.5 ps at FF. These are the report_clk leaves that the ECO rounds
 split in flows 5 to 7; with the fitted capacitance they read far slower before routing. The detailed route was
-running when this record was written, so whether the block values help or hurt after routing is not known yet.
+running when its session ended, and the run was not resumed, since the stages before it change next (clock tree
+and hold repair before the detailed route), so whether the block values help or hurt after routing was not
+measured on flow 8.
+
+Detailed-route threads and memory
+---------------------------------
+The detailed route holds about 38 GB, which keeps it alone on the machine. Two short probes started it again on
+flow 7's ``10_global_route.odb`` (commit 3f100f6) with other thread counts and were stopped early:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Pin access
+     - Memory a tenth into the first pass
+   * - flow 7's detailed route
+     - 8
+     - 3:08 (24:48 CPU)
+     - 12.1 GB at 1:26
+   * - probe with ``MALLOC_ARENA_MAX=2``
+     - 14
+     - not finished after 12 minutes (102 CPU minutes)
+     - not reached
+   * - probe, default allocator
+     - 10
+     - 4:54 (27:20 CPU), beside other runs
+     - 12.5 GB at 2:12, beside other runs
+
+Fewer allocator arenas serialize the threads and are no use. Memory grows with the routed share of the die
+rather than with the thread count, so the stage now runs on 12 threads (``stage_threads(detail_route)``) when it
+runs alone, and the ECO routes too. The time on 12 threads is measured by the next full run.
 
 RC correlation of flow 7
 ------------------------

@@ -3,6 +3,7 @@
 source flow/hba/setup.tcl
 source flow/lib/flow.tcl
 flow::start
+set_thread_count $stage_threads(detail_route)
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 flow::read_constraints
