@@ -307,15 +307,17 @@ SIGNOFF_ONLY ?= timing,layout,decks,logic
 SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
 # Every step runs even when one before it fails, and the target fails at the end if any did.
+# The views come first, since sign-off's rebuilt check compares the committed models with them.
 signoff:
 	$(MAKE) flow
 	failed=0; \
+	$(MAKE) views || failed=1; \
 	signoff run signoff/hba.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log || failed=1; \
 	$(MAKE) own-checks VT_INPUT=$(FLOW_BUILD)/13_final.odb || failed=1; \
 	$(MAKE) check-floorplan FLOW_CHECKED_DB=$(FLOW_BUILD)/13_final.odb || failed=1; \
 	$(MAKE) scan-sim || failed=1; \
 	$(MAKE) clock-report CLOCK_SPEF_DIR=$(SIGNOFF_SPEF_DIR) || failed=1; \
-	$(MAKE) views VIEWS_SPEF_DIR=$(SIGNOFF_SPEF_DIR) || failed=1; \
+	$(GATE) views_compare -- $(MAKE) views-compare || failed=1; \
 	$(GATE) stage_margins -- $(PYTHON) scripts/stage_margins.py --signoff $(SIGNOFF_OUT)/report.json | tee $(FLOW_BUILD)/stage_margins.rpt || failed=1; \
 	exit $$failed
 

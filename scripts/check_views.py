@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Own check of the block's hand-off views: abstract, netlist, and the Liberty and parasitics of each corner."""
+"""Own check of the block's hand-off views: layout, abstract, netlist, constraints, and the Liberty and parasitics of each corner."""
 
 import argparse
 import bisect
+import fnmatch
 import itertools
 import re
 import sys
@@ -196,20 +197,77 @@ def read_lef(path, cell):
     macro = re.search(rf"^\s*MACRO\s+{re.escape(cell)}\s*$(.*?)^\s*END\s+{re.escape(cell)}\s*$", text, re.S | re.M)
     if not macro:
         raise ViewError(f"{path.name}: no MACRO {cell}")
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", macro.group(1), re.M)
+    if not size:
+        raise ViewError(f"{path.name}: no SIZE")
     pins = {}
     supplies = {}
     for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(1), re.S | re.M):
         name, body = match.groups()
         use = re.search(r"\bUSE\s+(\w+)", body)
         direction = re.search(r"\bDIRECTION\s+(\w+)", body)
-        shapes = len(re.findall(r"\b(RECT|POLYGON)\b", body))
+        shapes = layer_rectangles(body)
         if use and use.group(1) in ("POWER", "GROUND"):
-            supplies[name] = use.group(1)
+            supplies[name] = (use.group(1), shapes)
             continue
         pins[name] = (direction.group(1).lower() if direction else "", shapes)
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", macro.group(1), re.S | re.M)
-    obstructions = len(re.findall(r"\bRECT\b", obstruction.group(1))) if obstruction else 0
-    return pins, supplies, obstructions
+    obstructions = layer_rectangles(obstruction.group(1)) if obstruction else []
+    return (float(size.group(1)), float(size.group(2))), pins, supplies, obstructions
+
+
+def layer_rectangles(body):
+    """(layer, (x0, y0, x1, y1)) for each RECT, and (layer, None) for each POLYGON."""
+    shapes = []
+    layer = None
+    for match in re.finditer(r"\bLAYER\s+(\S+)\s*;|\bRECT\s+([^;]+);|\bPOLYGON\b", body):
+        if match.group(1):
+            layer = match.group(1)
+        elif match.group(2):
+            shapes.append((layer, tuple(float(word) for word in match.group(2).split()[-4:])))
+        else:
+            shapes.append((layer, None))
+    return shapes
+
+
+def pin_edge(rectangle, size):
+    x0, y0, x1, y1 = rectangle
+    width, height = size
+    edges = []
+    if x0 <= 0:
+        edges.append("west")
+    if x1 >= width:
+        edges.append("east")
+    if y0 <= 0:
+        edges.append("south")
+    if y1 >= height:
+        edges.append("north")
+    return edges[0] if len(edges) == 1 else "corner" if edges else "inside"
+
+
+def read_gds_names(path):
+    """Structure names of a GDSII stream, after checking that it opens with HEADER and closes with ENDLIB."""
+    names = []
+    with path.open("rb") as stream:
+        data = stream.read()
+    position = 0
+    first = last = None
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        kind = data[position + 2]
+        if length < 4:
+            break
+        if first is None:
+            first = kind
+        if kind == 0x06:
+            names.append(data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace"))
+        last = kind
+        position += length
+        if kind == 0x04:
+            break
+    if first != 0x00 or last != 0x04:
+        raise ViewError(f"{path.name}: not a complete GDSII stream")
+    return names
 
 
 def read_netlist(path, cell):
@@ -278,7 +336,7 @@ def compare_pins(report, what, expected, found, supplies=()):
     return report.result(not (missing or extra or directions), text)
 
 
-def check(folder, cell, corners, load, example):
+def check(folder, cell, corners, load, example, pin_sides, blocked_layers, supply_layer, modes, clock_ports):
     report = Report()
     lef_pins = None
     supplies = {}
@@ -286,16 +344,55 @@ def check(folder, cell, corners, load, example):
 
     lef_path = folder / f"{cell}.lef"
     try:
-        pins, supplies, obstructions = read_lef(lef_path, cell)
+        size, pins, supplies, obstructions = read_lef(lef_path, cell)
         lef_pins = {name: direction for name, (direction, shapes) in pins.items()}
-        bare = sorted(name for name, (direction, shapes) in pins.items() if shapes == 0)
+        bare = sorted(name for name, (direction, shapes) in pins.items() if not shapes)
         report.result(bool(pins) and not bare,
                       f"{lef_path.name}: {len(pins)} signal pins" + (f", without shapes {listing(bare)}" if bare else ""))
-        report.result(set(supplies.values()) == {"POWER", "GROUND"},
-                      f"{lef_path.name}: supply pins " + ", ".join(f"{name} ({use.lower()})" for name, use in sorted(supplies.items())))
-        report.result(obstructions > 0, f"{lef_path.name}: {obstructions} obstruction rectangles")
-    except (OSError, ViewError) as error:
+
+        # pins on the edges of the floorplan
+        wrong = []
+        for name, (direction, shapes) in sorted(pins.items()):
+            wanted = next((side for pattern, side in pin_sides if fnmatch.fnmatchcase(name, pattern)), None)
+            found = sorted({pin_edge(rectangle, size) if rectangle else "inside" for layer, rectangle in shapes})
+            if wanted is None or found != [wanted]:
+                wrong.append(f"{name} on the {' and '.join(found)} edge, not the {wanted or 'unlisted'}")
+        report.result(bool(pin_sides) and not wrong, f"{lef_path.name}: {len(wrong)} pins off their edge"
+                      + (", " + listing(wrong) if wrong else f" of {len(pins)}"))
+
+        # supply pins on the supply layer alone
+        uses = {use for use, shapes in supplies.values()}
+        layers = sorted({layer for use, shapes in supplies.values() for layer, rectangle in shapes})
+        report.result(uses == {"POWER", "GROUND"} and layers == [supply_layer],
+                      f"{lef_path.name}: supply pins " + ", ".join(f"{name} ({use.lower()})" for name, (use, shapes) in sorted(supplies.items()))
+                      + f" on {', '.join(layers) or 'no layer'}")
+
+        # whole-outline obstructions under the supply layer, none on it
+        covered = {layer for layer, rectangle in obstructions
+                   if rectangle and rectangle[0] <= 0 and rectangle[1] <= 0 and rectangle[2] >= size[0] and rectangle[3] >= size[1]}
+        missing = [layer for layer in blocked_layers if layer not in covered]
+        blocking = sorted({layer for layer, rectangle in obstructions if layer == supply_layer})
+        report.result(not missing and not blocking,
+                      f"{lef_path.name}: obstructions on {', '.join(sorted({layer for layer, rectangle in obstructions}))}"
+                      + (f", {', '.join(missing)} not blocked whole" if missing else "")
+                      + (f", {supply_layer} holds the supply pins" if blocking else ""))
+    except (OSError, ViewError, ValueError) as error:
         report.result(False, f"{lef_path.name}: {error}")
+
+    gds_path = folder / f"{cell}.gds"
+    try:
+        names = read_gds_names(gds_path)
+        report.result(cell in names, f"{gds_path.name}: {len(names)} structures" + ("" if cell in names else f", none named {cell}"))
+    except (OSError, ViewError) as error:
+        report.result(False, f"{gds_path.name}: {error}")
+
+    for mode in modes:
+        sdc_path = folder / f"{cell}_{mode}.sdc"
+        try:
+            clocks = re.findall(r"^\s*create_clock\b.*\[get_ports\s+(\w+)\]", sdc_path.read_text(), re.M)
+            report.result(sorted(clocks) == sorted(clock_ports), f"{sdc_path.name}: clocks on {', '.join(clocks) or 'no port'}")
+        except OSError as error:
+            report.result(False, f"{sdc_path.name}: {error}")
 
     netlist_path = folder / f"{cell}.v"
     try:
@@ -317,7 +414,7 @@ def check(folder, cell, corners, load, example):
             pins = liberty_pins(cells[0])
             # write_timing_model lists the supplies as plain pins, so only their names are compared.
             if lef_pins is not None:
-                compare_pins(report, f"{liberty_path.name} against the abstract", {**lef_pins, **supplies},
+                compare_pins(report, f"{liberty_path.name} against the abstract", {**lef_pins, **{name: "inout" for name in supplies}},
                              {name: pin.value("direction") for name, pin in pins.items()}, supplies)
             libraries[corner] = (liberty_arcs(pins), clock_to_output(pins, load))
         except (OSError, ViewError, ValueError, IndexError) as error:
@@ -372,14 +469,24 @@ def check(folder, cell, corners, load, example):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", type=Path, help="folder that holds CELL.lef, CELL.v, CELL_CORNER.lib and CELL_CORNER.spef")
+    parser.add_argument("folder", type=Path, help="folder that holds the views, CELL.lef, CELL.v, CELL.gds, CELL_MODE.sdc, CELL_CORNER.lib and CELL_CORNER.spef")
     parser.add_argument("--cell", default="hba")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"], help="ports that each mode's constraints clock")
+    parser.add_argument("--pin-sides", default="", help="pattern and edge pairs, the first match counting, as 'upd_* west rpt_* east'")
+    parser.add_argument("--blocked-layers", nargs="+", default=[f"M{index}" for index in range(1, 8)])
+    parser.add_argument("--supply-layer", default="M9")
     parser.add_argument("--load", type=float, default=4.0, help="output load in fF at which clock-to-output is compared")
     parser.add_argument("--example", default="rpt_data[0]", help="output whose clock-to-output is printed")
     args = parser.parse_args()
 
-    failures = check(args.folder, args.cell, args.corners, args.load, args.example)
+    words = args.pin_sides.split()
+    if len(words) % 2:
+        parser.error("--pin-sides needs pairs of pattern and edge")
+    pin_sides = list(zip(words[::2], words[1::2]))
+    failures = check(args.folder, args.cell, args.corners, args.load, args.example, pin_sides,
+                     args.blocked_layers, args.supply_layer, args.modes, args.clocks)
     print(f"views in {args.folder}: " + (f"{failures} failed" if failures else "all passed"))
     return 1 if failures else 0
 
