@@ -118,3 +118,8 @@ scheme = "qualified"
 from = ["u_control.response_read_data", "u_control.response_error"]
 gated_by = ["u_apb.u_acknowledge_sync.stage2"]
 reason = "held in clk flops while the acknowledge is in flight, taken under the synchronized acknowledge toggle"
+
+# the block's timing models, as committed and as make views writes them
+[[rebuilt]]
+committed = "views/hba_*.lib"
+built = "build/views/hba_*.lib"
