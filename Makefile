@@ -230,6 +230,14 @@ layout-picture: $(FLOW_BUILD)/13_final.gds
 	$(KLAYOUT) -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$(LAYOUT_PICTURE) -rd width=960 -rd hide_below=19 \
 	    -r scripts/layout_picture.py
 
+# run time and peak memory of each stage, from the logs of one build
+STAGE_LOGS ?= $(FLOW_BUILD)
+STAGE_RUN ?= this build
+.PHONY: stage-times
+stage-times:
+	$(PYTHON) scripts/stage_times.py --build $(STAGE_LOGS) --run "$(STAGE_RUN)" > runs/stage_times.rst.new
+	mv runs/stage_times.rst.new runs/stage_times.rst
+
 # placement picture of the detailed-placed database, for the records before routing
 PLACEMENT_PICTURE ?= runs/placement.png
 .PHONY: placement-picture
