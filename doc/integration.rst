@@ -6,51 +6,51 @@ with its own ``CTRL.SLICE`` setting. The flow tracker sends every update to the 
 and a slice drops and counts an update meant for another (the misrouted statistic), so a wiring or setting error
 shows up in the statistics rather than in wrong host state.
 
-Views
------
-
-The hand-off is built by ``make views`` from the repository into ``build/views/`` and is never committed. The
-Liberty and SPEF files are written one corner a session, because with several corners loaded the fast model
-took the slow corner's clock-to-output. ``scripts/check_views.py`` holds the set together: the netlist's and each
-model's pins equal the abstract's, and every register output's clock-to-output falls from ss to tt to ff.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - Use
-   * - GDS
-     - ``hba.gds``
-     - the routed block, the SRAMs as the kit's abstracts
-   * - LEF
-     - ``hba.lef``
-     - abstract for placement at the top, pins and obstructions on M1 to M9
-   * - Liberty
-     - ``hba_ss.lib``, ``hba_tt.lib``, ``hba_ff.lib``
-     - timing model at each corner, with propagated clocks and without the SDC's port driver
-   * - Verilog netlist
-     - ``hba.v``
-     - the routed netlist with scan, without fill and taps
-   * - SPEF
-     - ``hba_ss.spef``, ``hba_tt.spef``, ``hba_ff.spef``
-     - sign-off's extraction of the routed block
-   * - SDC
-     - ``hba_func.sdc``, ``hba_shift.sdc``
-     - the block's constraints by mode
-
-The timing models carry no on-chip-variation derate, and the SRAMs have only a typical view, so their arcs are
-the same at every corner. Figures that rest on the SRAMs' timing are estimates. The SDC files take their port
-budgets from ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, which the top must source too.
+The figures below come from flow 7, the block's sign-off of record (build of commit 3f100f6), and from the views
+that ``make views`` wrote from it. The SRAMs have a typical view only, so the block's internal timing is an
+estimate. No port path passes through an SRAM, and the port figures do not rest on the SRAMs' timing.
 
 Placement and pins
 ------------------
 
-The block is a rectangle 1.6 times as wide as it is tall. The flow-update port is on the west edge and the
-report port on the east edge, so slices sit between the tracker and the scoring engine with their data flowing
-west to east. APB, ``pclk`` and ``presetn`` are on the north edge, and ``clk``, ``rst_n`` and the scan ports on the
-south edge, with ``clk`` at the centre. Signals use M1 to M7 inside the block. M8 and M9 carry only the block's
-power mesh, and its supply pins are on M9.
+The block is a rectangle 1.6 times as wide as it is tall (331.776 by 208.980 um). The flow-update port is on the
+west edge and the report port on the east edge, so slices sit between the tracker and the scoring engine with
+their data flowing west to east. APB, ``pclk`` and ``presetn`` are on the north edge, and ``clk``, ``rst_n`` and
+the scan ports on the south edge, with ``clk`` at the centre. Signal pins are on M4, M5 and M6. Signals use M1 to
+M7 inside the block. M8 and M9 carry only the block's power mesh, and its supply pins are on M9.
+
+The port registers sit next to their pins. The input buffer of the flow-update port, with the ``upd_ready`` flop,
+forms a column at the west edge, and the report output register a column at the east edge. The APB interface
+sits in the gap of the north macro row, under the APB pins.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz) clocks everything but the APB slave, and ``pclk`` (100 MHz, asynchronous to ``clk``) clocks the
+APB interface and its half of the crossing. No clock leaves the block, and the block has no generated clock. Each
+clock has one tree inside the block, so the top delivers each at its pin and balances its own registers to the
+block's mean register arrival (next section).
+
+``rst_n`` and ``presetn`` are asynchronous at the pins, and each enters its domain through a two-flop synchronizer.
+``rst_n`` must be held low for at least 2 ``clk`` cycles and ``presetn`` for at least 3 ``pclk`` cycles. ``pclk``
+must be at least four times slower than ``clk`` for the APB reset to clear both halves of the crossing in order,
+which the chip's 100 MHz and 1 GHz meet. The interface specification (Resets) gives each reset cycle by cycle. In
+short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Cleared
+     - Kept
+   * - ``rst_n``
+     - the pipeline, the windows, the report queue (an offered report is withdrawn), the statistics and the sweep,
+       then the host table by a walk of 256 cycles, during which ``upd_ready`` stays low and every APB access gets
+       ``apb_pslverr`` = 1
+     - the configuration registers, so the slice runs with its settings once the walk ends
+   * - ``presetn``
+     - the APB interface, the crossing and the read-write registers, so ENABLE clears and ``upd_ready`` falls
+     - host state, statistics and the report queue, and the updates already accepted finish
 
 Timing at the boundary
 ----------------------
@@ -79,13 +79,170 @@ Each input is driven as if by ``BUFx4_ASAP7_75t_L`` and each output drives 4 fF.
      - 5.0 ns
 
 The tracker drives ``upd_data`` unregistered from its match logic across the packet buffer, so the top must hold
-its wire from the tracker to the west edge within that 650 ps. ``upd_ready`` and ``rpt_valid`` come from flops
-inside the block, and ``upd_data`` and ``rpt_ready`` go straight into flops.
+its wire from the tracker to the west edge within that 650 ps. ``upd_ready``, ``rpt_valid`` and ``rpt_data`` come
+from flops inside the block, and ``upd_data`` and ``rpt_ready`` go straight into flops. Every APB output comes from
+a flop and every APB input goes into one.
 
-``rst_n`` and ``presetn`` are asynchronous. ``rst_n`` must be held low for at least 2 ``clk`` cycles and
-``presetn`` for at least 3 ``pclk`` cycles. After ``rst_n`` rises the block walks its host table for 256 cycles
-before it raises ``upd_ready``. ``pclk`` must be at least four times slower than ``clk`` for the APB reset to
-clear both halves of the crossing in order, which the chip's 100 MHz and 1 GHz meet.
+The mean register arrival that the budgets count from, measured from each clock's pin on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, 11,050 registers
+     - 462.8 ps
+     - 358.0 ps
+     - 298.3 ps
+   * - ``pclk``, 87 registers
+     - 143.9 ps
+     - 106.8 ps
+     - 85.8 ps
+
+Sign-off found every ``clk`` port register within 25.2 ps of the mean at SS (774 registers, window 50 ps). For
+example, at SS the tracker must present ``upd_data`` at the west edge by 462.8 + 650 ps after a ``clk`` edge at the
+block's pin, and its own flops must see that edge at the block's mean arrival.
+
+The timing models give the same ports as arcs to the clock pins, with the tree's insertion delay inside them. At
+4 fF on each output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - ``upd_valid``, ``upd_data``
+     - setup, hold to ``clk``
+     - -277 to -215, 289 to 336 ps
+     - -229 to -172, 240 to 273 ps
+     - -200 to -146, 215 to 241 ps
+   * - ``rpt_ready``
+     - setup, hold to ``clk``
+     - -24, 314 ps
+     - -42, 256 ps
+     - -47, 220 ps
+   * - ``upd_ready``
+     - ``clk`` to output
+     - 684 ps
+     - 511 ps
+     - 413 ps
+   * - ``rpt_valid``, ``rpt_data``
+     - ``clk`` to output
+     - 588 to 778 ps
+     - 447 to 575 ps
+     - 365 to 457 ps
+   * - ``apb_*`` inputs
+     - setup, hold to ``pclk``
+     - -28 to 72, 44 to 64 ps
+     - -27 to 47, 37 to 49 ps
+     - -24 to 34, 37 to 46 ps
+   * - ``apb_*`` outputs
+     - ``pclk`` to output
+     - 241 to 286 ps
+     - 174 to 205 ps
+     - 136 to 159 ps
+
+The hold values at the flow-update inputs are large because the tree's insertion delay lies inside them. Hold
+buffers on those inputs meet the 0 ps minimum input delay counted from the mean arrival, so the values are met
+when the top keeps to the budgets above.
+
+Views
+-----
+
+``make views`` builds the hand-off from the repository into ``build/views/``, and ``scripts/check_views.py`` holds
+the set together. The timing models of the routed block are committed under ``views/``, and sign-off's rebuilt
+check fails when they differ from the ones that the build writes. The other views are rebuilt from the release
+build and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner
+     - Use
+   * - GDS
+     - ``hba.gds``
+     -
+     - the routed block, the SRAMs as the kit's abstracts
+   * - LEF
+     - ``hba.lef``
+     -
+     - abstract for placement at the top: signal pins on their edges, M1 to M8 blocked over the whole outline,
+       VDD and VSS pins on M9 and nothing else there
+   * - Liberty
+     - ``hba_ss.lib``
+     - SS, 0.63 V, 100 C
+     - setup at the top
+   * - Liberty
+     - ``hba_tt.lib``
+     - TT
+     - typical timing and power runs
+   * - Liberty
+     - ``hba_ff.lib``
+     - FF
+     - hold at the top
+   * - Verilog netlist
+     - ``hba.v``
+     -
+     - the routed netlist with scan, without fill and taps, for gate simulation and flat timing
+   * - SPEF
+     - ``hba_ss.spef``, ``hba_tt.spef``, ``hba_ff.spef``
+     - each
+     - the extraction of the routed block with the kit's rules. ASAP7 has one rule set, so the three files are
+       the same, and the corner lies in the cells' Liberty.
+   * - SDC
+     - ``hba_func.sdc``, ``hba_shift.sdc``
+     -
+     - the block's constraints by mode
+
+Each model is written in a session with its corner's libraries alone, because with several corners loaded the
+fast model took the slow corner's clock-to-output. It is written from the functional constraints without the
+port drivers and loads, which the top sets for itself, and without the reset ports' bound, so ``rst_n`` and
+``presetn`` carry a plain setup arc to their clock. The models carry no on-chip-variation derate and no clock
+uncertainty, which the top applies. The SDC files take their port budgets from ``at_mean_arrival`` in
+``/opt/signoff/sdc.tcl``, which the top must source too.
+
+``make views-compare`` times each model against STA of the routed block at the same corner, with the functional
+drivers and loads and no derate, and compares the worst slack at every port. A positive difference means that the
+model promises the top more slack than the block has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - setup at the inputs
+     - +5.5 ps
+     - +3.4 ps
+     - +2.2 ps
+   * - hold at the inputs
+     - -5.2 ps
+     - -3.4 ps
+     - -2.3 ps
+   * - clock to output, late
+     - +0.6 ps
+     - +0.5 ps
+     - +0.6 ps
+   * - clock to output, early
+     - +36.1 ps
+     - +25.3 ps
+     - +19.5 ps
+
+The input checks are scalar in the model, so they leave out the slew of the driver at the pin, and the largest
+difference is at ``upd_data[195]``. The early clock-to-output is the real weakness. ``write_timing_model`` writes
+only the latest arrival at each output, and the top reads it for hold as well, while the block's earliest
+arrival comes up to 19.5 ps sooner at FF (11.7 ps at ``upd_ready``, 14.2 ps on ``rpt_*``, 6.0 ps on ``apb_*``,
+19.5 ps on ``scan_out``). A receiver of these outputs must keep that much hold margin, or the top must time
+those paths flat, with ``hba.v`` and its SPEF. Against a tolerance of 5 ps the comparison fails, and the failure
+stands in the project's list of open items.
 
 Power
 -----
@@ -95,15 +252,56 @@ measured with one feed point per bump of the chip's bump array over the block, e
 The mesh assumes that array's position: VSS bumps at multiples of 50 um from the block's origin in x and y, and
 VDD bumps 25 um further in both. The block's M9 supply pins are straps 2 um wide at 7.143 um per rail, so that an
 M8 and M9 crossing of each rail lies under every bump. A top that places the block off this grid feeds it between
-crossings, and the block's drop rises: in the grid's design runs, 1.6 um straps read 2.5% with the bumps off the
-crossings and 1.9% with them on (runs/power_grid.rst).
-The drop in the chip's own grid above M9 comes on top of the block's, so the top's budget must leave the block's
-share.
+crossings, and the block's drop rises. In the grid's design runs, 1.6 um straps read 2.5% with the bumps off the
+crossings and 1.9% with them on (power grid record).
 
-Scan
-----
+On flow 7, at 148.2 mW in the sustained workload at TT, the block dropped 1.44% on VDD and 1.71% on VSS. The drop
+in the chip's grid from the bumps to the block's M9 pins comes on top, so the block takes 1.44 and 1.71 points of
+the 3% and leaves the chip at most 1.56 points on VDD and 1.29 on VSS at these bumps.
 
-There are nine chains. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``, from ``scan_in[i]`` to
-``scan_out[i]``. Every scan flop has only an inverted output, so each stage inverts, and the chain order is
-written by the flow for the pattern tools. ``scan_en`` high opens every clock gate and puts every scan flop into
-shift. In shift mode both clocks run at 10 ns.
+Scan and test modes
+-------------------
+
+The block has two modes. In ``func`` ``scan_en`` is low. In ``shift`` ``scan_en`` is high, every scan flop takes
+its scan input, every clock gate is open, and both clocks run at 10 ns. The shift constraints give the scan ports
+half of the shift period on each side (5.0 ns in and out) and keep the functional ports' budgets.
+
+There are nine chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0
+     - ``clk``
+     - 1,380
+   * - 1 to 7
+     - ``clk``
+     - 1,381
+   * - 8
+     - ``pclk``
+     - 85
+
+Every scan flop has only an inverted output, so each stage inverts. The flow writes the chain order
+(``build/flow/scan_chains.json``) for the pattern tools. No chain ends on a synchronizer's first stage, which stays
+a plain flop.
+
+What the slice does not check at its ports
+------------------------------------------
+
+- The timing models cover the functional mode only. Shift timing at the scan ports, whose setup the functional
+  constraints cut, must be taken from the shift constraints on the netlist.
+- The models hold one clock-to-output per output, the latest, so hold downstream of the block's outputs is
+  optimistic by the figures above.
+- Slew and capacitance at the block's pins are not bounded by the models. The block was checked with a
+  ``BUFx4_ASAP7_75t_L`` driver on every input and 4 fF on every output, and a weaker driver or a heavier load moves
+  its port timing.
+- The kit's LEF has no antenna rules, so the abstract carries no antenna values, and nets of the top that end on
+  the block's pins are not checked for antennas.
+- Crosstalk between the top's wires and the block's is not analysed. The abstract blocks M1 to M8 over the block,
+  so no wire of the top crosses it below M9.
+- The minimum reset pulses (2 ``clk`` and 3 ``pclk`` cycles) are not checked at the ports. The reset ports are
+  bounded only from the pin to the first synchronizer stage (1 ns in the functional mode), since the
+  synchronizers take any arrival.
