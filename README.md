@@ -56,6 +56,7 @@ constraint and floorplan checks, sign-off's early check on the placed database, 
 | `make model` | the Murphi models of the forwarding windows (needs rumur, `scripts/install.sh --model`) |
 | `make model-test` | the reference model's tests |
 | `make own-checks` | four-state run, cell count, SLVT share and the statistics proof |
+| `make views` | the hand-off views of the routed block into `build/views/`, checked; `make views-commit` renews the committed timing models |
 
 The project needs the `signoff` command installed on the machine, which is its sign-off, and the EDA tools that
 it drives (Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, SBY, KLayout) with the ASAP7 platform of
@@ -78,6 +79,8 @@ lines and branches is part of `make ci`.
 - `doc/spec.rst`: the block specification, with the pipeline, forwarding rules, budgets, floorplan and clocking.
 - `doc/interface.rst`: ports, formats and registers, enough to verify from.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
+- `doc/integration.rst`: the integration notes, with the port timing, the views and the supply connection.
+- `flow/README.rst`: the flow library, its stages, kit set-up, parasitics and margins, for the next blocks.
 - `runs/`: the run records.
 
 ## Open items
@@ -101,3 +104,7 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
   that the round before it stopped on.
 - A detailed route takes about two and a half hours and 38 GB, and one ECO round or the slew stage more than an
   hour even for 18 nets, since every pass initializes its tiles over the whole die.
+- The timing models (`views/`) give each output's latest clock-to-output for its earliest too, as
+  `write_timing_model` writes them, so they promise the top up to 19.5 ps more hold slack at FF than the block has
+  (36.1 ps at SS). Input checks are within 5.5 ps and late clock-to-output within 0.6 ps, against a tolerance of
+  5 ps (`make views-compare`, flow 7).
