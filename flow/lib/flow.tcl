@@ -35,6 +35,16 @@ proc flow::set_parasitics {} {
         }
     }
 
+    # set_layer_rc -via also writes the cut layer's resistance into the technology, where extract_parasitics
+    # reads it. The kit's values, which are sign-off's, go back there, so that the block values reach the
+    # estimates alone and our extraction stays sign-off's.
+    set tech [ord::get_db_tech]
+    foreach command $kit::layer_rc {
+        if {[lindex $command 1] eq "-via"} {
+            [$tech findLayer [lindex $command 2]] setResistance [expr {[lindex $command 4] * 1e3}]
+        }
+    }
+
     set_wire_rc -clock -layer M5
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal [join $kit::signal_layers -] -clock [join $kit::clock_layers -]
