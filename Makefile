@@ -193,19 +193,24 @@ $(FLOW_BUILD)/13_final.gds: $(FLOW_BUILD)/13_final.odb
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(basename $@).stream.log
 
 # RC correlation: the global route's estimate (on its own database, whose guides reach the pins) against
-# our extraction of the detailed route of the same netlist, with the SPEF that the routed stage wrote
+# our extraction of the detailed route of the same netlist, with the SPEF that the routed stage wrote.
+# RC_CAPACITANCE=far_end moves each estimated wire's capacitance to its end away from the driver, as our
+# extraction does. Tables, logs and the report go to RC_FOLDER.
 RC_ESTIMATE_DB ?= $(FLOW_BUILD)/10_global_route.odb
 RC_DB ?= $(FLOW_BUILD)/11_detail_route.odb
 RC_SPEF ?= $(FLOW_BUILD)/11_detail_route.spef
+RC_CAPACITANCE ?= pi
+RC_FOLDER ?= $(FLOW_BUILD)
 .PHONY: rc-correlation
 rc-correlation:
-	MODE=estimate INPUT_DB=$(RC_ESTIMATE_DB) SDC=$(FUNC_SDC) OUTPUT=$(FLOW_BUILD)/rc_estimate.tsv \
-	    $(OPENROAD) scripts/rc_correlation.tcl > $(FLOW_BUILD)/rc_estimate.log 2>&1 & \
-	MODE=extract INPUT_DB=$(RC_DB) SPEF=$(RC_SPEF) SDC=$(FUNC_SDC) OUTPUT=$(FLOW_BUILD)/rc_extract.tsv \
-	    $(OPENROAD) scripts/rc_correlation.tcl > $(FLOW_BUILD)/rc_extract.log 2>&1 & \
+	@mkdir -p $(RC_FOLDER)
+	MODE=estimate CAPACITANCE=$(RC_CAPACITANCE) INPUT_DB=$(RC_ESTIMATE_DB) SDC=$(FUNC_SDC) OUTPUT=$(RC_FOLDER)/rc_estimate.tsv \
+	    $(OPENROAD) scripts/rc_correlation.tcl > $(RC_FOLDER)/rc_estimate.log 2>&1 & \
+	MODE=extract INPUT_DB=$(RC_DB) SPEF=$(RC_SPEF) SDC=$(FUNC_SDC) OUTPUT=$(RC_FOLDER)/rc_extract.tsv \
+	    $(OPENROAD) scripts/rc_correlation.tcl > $(RC_FOLDER)/rc_extract.log 2>&1 & \
 	wait %1 || exit 1; wait %2 || exit 1
-	$(PYTHON) scripts/rc_correlation.py --estimate $(FLOW_BUILD)/rc_estimate.tsv --extract $(FLOW_BUILD)/rc_extract.tsv \
-	    --run "$(notdir $(RC_ESTIMATE_DB)) against $(notdir $(RC_DB))" | tee $(FLOW_BUILD)/rc_correlation.rpt
+	$(PYTHON) scripts/rc_correlation.py --estimate $(RC_FOLDER)/rc_estimate.tsv --extract $(RC_FOLDER)/rc_extract.tsv \
+	    --run "$(notdir $(RC_ESTIMATE_DB)) ($(RC_CAPACITANCE)) against $(notdir $(RC_DB))" | tee $(RC_FOLDER)/rc_correlation.rpt
 
 # One SPEF read once without a corner and once for each corner, on one database, each in a session of its own
 # (flow/hba/eco.tcl says why). A database without wires is timed on its placement estimate, written as SPEF.

@@ -102,6 +102,17 @@ def main():
     # wire delay to each load of nets longer than the threshold
     long_nets = {name for name, _, layer_lengths in nets
                  if sum(layer_lengths[layer] for layer in metals) > arguments.min_length}
+
+    routed = [name for name in long_nets if estimated_nets[name][2]]
+    if routed:
+        print(f"global route against detailed route, {len(routed)} nets over {arguments.min_length:.0f} um")
+        print(f"{'layer':6} {'global':>10} {'detailed':>10} {'ratio':>7}")
+        for layer in used + used_cuts:
+            planned = sum(estimated_nets[name][2].get(layer, 0.0) for name in routed)
+            built = sum(extracted_nets[name][2][layer] for name in routed)
+            print(f"{layer:6} {planned:10.0f} {built:10.0f} {planned / built:7.3f}")
+        print("(metal in um, cuts by via count)")
+        print()
     errors = []
     for pin, estimated, extracted, net in loads:
         if net in long_nets and extracted > 0:

@@ -1,8 +1,9 @@
 # Wire R, C and delay of every signal net, for rc_correlation.py, in one of two sessions:
 # MODE=estimate on the global-route database (its guides give the estimate; on a detailed-routed database
 # they no longer reach the pins, EST-0026, and every estimate came out zero), and MODE=extract on the
-# detailed-routed database with its SPEF, which also gives each net's length per layer and its vias.
-# The estimate keeps only the reduced model of each net, so its R column reads zero.
+# detailed-routed database with its SPEF. Each gives the net's length per layer and its vias, from its
+# own route. The estimate keeps only the reduced model of each net, so its R column reads zero unless
+# CAPACITANCE=far_end reads it back as SPEF.
 
 source flow/hba/setup.tcl
 source flow/lib/flow.tcl
@@ -51,17 +52,35 @@ proc record {nets} {
 }
 
 set mode $::env(MODE)
-if {$mode eq "estimate"} {
+set capacitance [expr {[info exists ::env(CAPACITANCE)] ? $::env(CAPACITANCE) : "pi"}]
+if {$mode eq "estimate" && $capacitance eq "pi"} {
     estimate_parasitics -global_routing
+} elseif {$mode eq "estimate" && $capacitance eq "far_end"} {
+    # The estimate puts half of each wire's capacitance at either end. Our extraction, like sign-off's,
+    # puts each segment's at one node, so the written estimate is moved that way and read back.
+    set estimate_spef [file rootname $::env(OUTPUT)].spef
+    estimate_parasitics -global_routing -spef_file $estimate_spef
+    set arguments {}
+    lassign [lmap name $kit::signal_layers { [$tech findLayer $name] getRoutingLevel }] lowest highest
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        set resistance [est::layer_resistance $layer $scene]
+        if {$level >= $lowest && $level <= $highest} {
+            lappend arguments --layer [$layer getName]=[expr {$resistance * 1e-9}],[expr {[est::layer_capacitance $layer $scene] * 1e9}]
+        } elseif {[$layer getType] eq "CUT" && $resistance > 0} {
+            lappend arguments --via [$layer getName]=[expr {$resistance * 1e-3}]
+        }
+    }
+    puts [exec python3 scripts/spef_far_end.py $estimate_spef $estimate_spef.far_end {*}$arguments]
+    read_spef $estimate_spef.far_end
 } elseif {$mode eq "extract"} {
     read_spef $::env(SPEF)
 } else {
-    error "MODE must be estimate or extract, not '$mode'"
+    error "MODE must be estimate or extract and CAPACITANCE pi or far_end, not '$mode' and '$capacitance'"
 }
 set values [record $nets]
 
-# one row per net: R (ohm), C (F), then for the extraction each layer's length (um) and each cut layer's via
-# count; one row per load pin with its wire delay (s); one row per layer with the R (kohm/um, vias kohm) and
+# one row per net: R (ohm), C (F), then each layer's length (um) and each cut layer's via count; one row per load pin with its wire delay (s); one row per layer with the R (kohm/um, vias kohm) and
 # C (fF/um) that the estimate was given
 set layers [lmap layer [$tech getLayers] { if {[$layer getRoutingLevel] || [$layer getType] eq "CUT"} { set layer } else continue }]
 set channel [open $::env(OUTPUT) w]
@@ -80,6 +99,10 @@ foreach net $nets {
     set row [list net $name $r $c]
     if {$mode eq "extract"} {
         set lengths [drt::route_layer_lengths [[sta::sta_to_db_net $net] getWire]]
+    } elseif {[catch {grt::route_layer_lengths [sta::sta_to_db_net $net]} lengths]} {
+        set lengths {}
+    }
+    if {[llength $lengths]} {
         foreach layer $layers {
             set value [lindex $lengths [$layer getNumber]]
             lappend row [expr {[$layer getRoutingLevel] ? double($value) / [$block getDbUnitsPerMicron] : $value}]
