@@ -322,6 +322,7 @@ signoff:
 	$(MAKE) clock-report CLOCK_SPEF_DIR=$(SIGNOFF_SPEF_DIR) || failed=1; \
 	$(MAKE) views VIEWS_SPEF_DIR=$(SIGNOFF_SPEF_DIR) || failed=1; \
 	$(GATE) stage_margins -- $(PYTHON) scripts/stage_margins.py --signoff $(SIGNOFF_OUT)/report.json | tee $(FLOW_BUILD)/stage_margins.rpt || failed=1; \
+	$(GATE) rc_correlation -- $(MAKE) --no-print-directory rc-correlation || failed=1; \
 	exit $$failed
 
 # The flow's own sign-off groups on the routed block, while working; the out folder is the flow's own.

@@ -548,3 +548,142 @@ the median, against 14.5% with the kit's, and the stage margins (the specificati
 cover that from the next build on. The placement estimate (``set_wire_rc -signal``) keeps the kit's
 3.23e-02 kohm/um and 0.1733 fF/um, where the fit weighted by flow 7's routed length gives 2.171e-02 and
 0.1811. Neither a flow with the block values nor sign-off's own extraction has been compared yet.
+
+RC correlation attempts
+-----------------------
+Three attempts followed on flow 7's databases, each judged on one global route and one extraction with
+``make rc-correlation`` (``build/rc/*/rc_correlation.rpt``, block layer values, nets over 20 um). The first step
+was to settle which extraction the estimate must meet. Sign-off extracts with the same command and rules file
+as our flow (``extract_parasitics -ext_model_file rcx_patterns.rules``, merge resistance 50 ohm, coupling
+threshold 0.1 fF) after setting the cut layers to 17.2, 17.2, 17.2, 11.8, 11.8 and 8.2 ohm, which are the
+kit's values. Its SPEF of flow 7's final database equals our ``13_final.spef`` line for line apart from the
+date, and its slow, typical and fast SPEFs are one file. Extraction settings are therefore not ours to choose,
+and every attempt below works on the estimate or the global route.
+
+That check found a fault in the flow. ``set_layer_rc -via`` also writes the cut layer's resistance into the
+technology, and ``extract_parasitics`` reads it there, so from flow 8 on our extraction took the block's
+fitted via values (17.48 ohm for V1 and so on) where sign-off takes 17.2. Extracted that way, flow 7's routed
+database gave 717,186 segments against 709,649, and wire delays 1.5% above sign-off's at the median (2.1% at
+the 95th percentile). ``flow::set_parasitics`` now puts the kit's values back into the technology after the
+block values, which reach the estimates alone, and the same extraction then equals ``11_detail_route.spef``
+byte for byte. Flow 8's detailed route runs with the old procedure, so its extraction carries the fitted cut
+values.
+
+Where the estimate falls short
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Elmore delays computed from both networks, load by load, place the shortfall in the path resistance from the
+driver to the load, not in the capacitance:
+
+================================ =========== ======= ============
+Flow 7, estimate over extraction  5th pct.    median  95th pct.
+================================ =========== ======= ============
+Wire delay                        0.51        0.74    1.20
+Path resistance to the load       0.52        0.74    1.05
+Net capacitance                   0.87        1.04    1.92
+================================ =========== ======= ============
+
+The path resistance falls with the number of loads: 0.99 of extraction at the median on two-pin nets, 0.82
+on nets of four to eight loads and 0.69 on nets of more than 20, which carry 36,920 of the 62,742 loads. On
+such nets the detailed route chains the loads. ``net15571`` drives 80 cells in a column 2 um wide and 17 um
+tall: the global route gives it 63.8 um (M2 29.6, M3 34.2) and the route 38 um (M2 15.0, M3 22.1), but the
+path to the farthest load has 620 ohm in the estimate and 1,470 ohm in the extraction, through 59 resistors.
+The report's new table compares the two routes over the same nets::
+
+    global route against detailed route, 10985 nets over 20 um
+    layer      global   detailed   ratio
+    M2          79603      44453   1.791
+    M3         160405     156936   1.022
+    M4         103099     120337   0.857
+    V1          53249      55268   0.963
+    V2          77043     173473   0.444
+    V3          30452      92595   0.329
+    V4          19219      38549   0.499
+
+Pin access agrees (V1), but the route climbs from M2 to M3 and M4 more than twice as often as the global
+route, and vias carry about a third of the extracted resistance.
+
+Attempt 1: capacitance where the extraction puts it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The estimate gives each global-route segment a pi model, and our extraction gives each segment's capacitance
+to its node away from the driver. ``make rc-correlation RC_CAPACITANCE=far_end`` writes the estimate as SPEF,
+moves every segment's capacitance to its far end (``scripts/spef_far_end.py``) and reads it back. The writer
+leaves out the caps of pin nodes, so the script finds each wire's layer from its node caps and keeps every
+net's total. Written and read back unmoved, with the pin nodes' caps restored, the estimate gave the session's
+own 27.0% and 51.5%.
+
+The move overshoots on two-pin nets, whose global-route segments run whole lengths where the extraction's
+segments are about 0.7 fF each, and leaves the many-load nets where they were:
+
+================================= ============= ==============
+Flow 7, wire delay error           pi (before)   far end
+================================= ============= ==============
+Median                             27.0%         26.2%
+95th percentile                    51.5%         54.9%
+Median signed                      -25.6%        -22.4%
+Two-pin nets, median signed        -16.6%        +9.5%
+Nets over 20 loads, median signed  -28.7%        -28.1%
+================================= ============= ==============
+
+The flow keeps the pi model. The estimate's per-layer values are unchanged, so the layers stay within 0.0%.
+
+Attempt 2: a global route with the route's layer use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The global route puts on M2 what the detailed route runs on M4, and so misses the V2 and V3 cuts. We routed
+flow 7's global-route database again in a session of its own (four threads, ``global_route`` with the stage's
+settings), once as it stands and once with M2's adjustment raised from 0.25 to 0.7, and estimated each against
+the same extraction. The control is needed because the detailed route followed the original guides, and a
+fresh route of the same placement already reads 10 points worse at the 95th percentile::
+
+    control:  [INFO GRT-0018] Total wirelength: 1072829 um     M2  1008403  234249  23.23%  0 / 0 / 0
+    M2 0.7:   [INFO GRT-0018] Total wirelength: 1092635 um     M2   349054  113571  32.54%  0 / 0 / 0
+
+==================================== ========= =========== =========
+Flow 7, nets over 20 um               control   M2 at 0.7   route
+==================================== ========= =========== =========
+M2 (um)                               78,921    40,624      44,453
+M4 (um)                               102,140   110,043     120,337
+M6 and M7 (um)                        195,665   233,845     201,958
+V2 cuts                               75,630    71,998      173,473
+V3 cuts                               28,665    53,264      92,595
+Wire delay error, median              28.5%     31.6%       -
+Wire delay error, 95th percentile     61.5%     66.1%       -
+Wire delay error, median signed       -26.0%    -28.3%      -
+==================================== ========= =========== =========
+
+M2 and V3 came close to the route's, but the displaced wire went up to M6 and M7, whose low resistance made
+the estimate faster still, and V2 did not move. Both routes left no overflow (1,037 s and 2.5 GB, 1,478 s and
+2.7 GB). The stage keeps its adjustments.
+
+Attempt 3: scan enable by location
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The scan swap ties every SE pin to ``scan_en``, and ``repair_design`` later buffers that net by slew and
+fanout alone. In flow 7 252 nets carry SE pins, with a pin box of 19.8 um half-perimeter at the median and
+139 um at the most (``net15900``, 41 SE pins across 106 by 33 um), and 32 of them exceed 40 um. The design is a
+``scan::enable_tree`` proc in ``flow/lib/scan.tcl``, called by the stitch step of ``flow/hba/scan.tcl`` once
+placement is known: it groups the SE pins and the clock gates' test enables within the tree stage's cluster
+diameter (40 um), puts one buffer at each group's centre, and feeds the group buffers from ``scan_en`` in the
+same way. Flow 7's data bound what it can give, since no estimate of the new nets exists without their route:
+
+========================================== ======== =========
+Flow 7, wire delay error                    median   95th pct.
+========================================== ======== =========
+All loads (62,742)                          27.0%    51.5%
+Without SE nets over 20 um half-perimeter   27.4%    51.2%
+Without any SE load (51,702)                27.3%    49.9%
+========================================== ======== =========
+
+SE pins are 1,026 of the worst 3,138 loads against a sixth of all loads, yet with every one of them gone the
+95th percentile still reads 49.9%, because the rest of the distribution is as wide. The change was not made:
+it alters the netlist from the scan stitch on, so judging it needs the stages from ``06_scan_stitch`` through a
+new detailed route (about two and a half hours and 39 GB at its peak, which cannot run beside another routing
+run on this machine) before ``make rc-correlation``.
+
+Outcome
+~~~~~~~
+No attempt meets the wire-delay targets, and none is taken into the flow. The best figures stay those of
+flow 7's own global route with the block values, 27.0% at the median and 51.5% at the 95th percentile, with
+the layers within 0.0%. The cause is the path resistance to the loads of many-load nets, where the detailed
+route chains the loads and climbs through V2 and V3 far more often than the global route. A closer estimate
+would need the route's own topology near the pins, which neither the layer values nor the global router's
+settings give. Not checked: a detailed route of attempt 2's guides (the figures compare a global route with a
+route made from other guides), and any build with the cut resistances restored.

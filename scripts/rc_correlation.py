@@ -113,6 +113,7 @@ def main():
             print(f"{layer:6} {planned:10.0f} {built:10.0f} {planned / built:7.3f}")
         print("(metal in um, cuts by via count)")
         print()
+
     errors = []
     for pin, estimated, extracted, net in loads:
         if net in long_nets and extracted > 0:
@@ -131,7 +132,7 @@ def main():
     met = worst <= 0.05 and median <= 0.05 and tail <= 0.15
     print("specification (layers within 5%, wire delay within 5% at the median and 15% at the 95th percentile): "
           + ("met" if met else "missed"))
-    return 0
+    return 0 if met else 1
 
 
 if __name__ == "__main__":
