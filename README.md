@@ -90,8 +90,10 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
   by 379.8 ps (flow 7). Whether the synthesis row, read at global placement before repair, measures the
   specification's synthesis margin is open.
 - RC correlation: the block's fitted layer values meet the per-layer 5%, but the global route's wire delay is
-  27.0% off extraction at the median and 51.5% at the 95th percentile, against 5% and 15%. Our extraction puts
-  each segment's capacitance on one node, which per-layer values cannot follow (`runs/routing.rst`). Flow 8,
+  27.0% off extraction at the median and 51.5% at the 95th percentile, against 5% and 15%. Three attempts
+  missed: on nets of many loads the detailed route chains the loads and climbs through V2 and V3 far more often
+  than the global route, so the estimate's path resistance to a load is 0.74 of extraction at the median
+  (`runs/routing.rst`, RC correlation attempts). Flow 8,
   the first build with the block values, was at its detailed route when this was written; its global route read
   -160 ps hold on report_clk leaves.
 - Flow 7's hold at FF (+4.1 ps at sign-off) came after the extraction was read for each corner; its margin over
