@@ -551,8 +551,10 @@ cover that from the next build on. The placement estimate (``set_wire_rc -signal
 
 RC correlation attempts
 -----------------------
-Three attempts followed on flow 7's databases, each judged on one global route and one extraction with
-``make rc-correlation`` (``build/rc/*/rc_correlation.rpt``, block layer values, nets over 20 um). The first step
+Three attempts followed on flow 7's databases, each judged on one global route and one extraction with the
+sessions of ``make rc-correlation`` (tables and reports in ``build/rc``, block layer values, nets over 20 um).
+The Elmore and scan-enable figures below come from scripts run by hand on those tables and on the two SPEFs,
+which the repository does not keep. The first step
 was to settle which extraction the estimate must meet. Sign-off extracts with the same command and rules file
 as our flow (``extract_parasitics -ext_model_file rcx_patterns.rules``, merge resistance 50 ohm, coupling
 threshold 0.1 fF) after setting the cut layers to 17.2, 17.2, 17.2, 11.8, 11.8 and 8.2 ohm, which are the
@@ -585,9 +587,9 @@ Net capacitance                   0.87        1.04    1.92
 The path resistance falls with the number of loads: 0.99 of extraction at the median on two-pin nets, 0.82
 on nets of four to eight loads and 0.69 on nets of more than 20, which carry 36,920 of the 62,742 loads. On
 such nets the detailed route chains the loads. ``net15571`` drives 80 cells in a column 2 um wide and 17 um
-tall: the global route gives it 63.8 um (M2 29.6, M3 34.2) and the route 38 um (M2 15.0, M3 22.1), but the
+tall. The global route gives it 63.8 um (M2 29.6, M3 34.2) and the route 38 um (M2 15.0, M3 22.1), but the
 path to the farthest load has 620 ohm in the estimate and 1,470 ohm in the extraction, through 59 resistors.
-The report's new table compares the two routes over the same nets::
+The report's new table compares the two routes over the same nets (``build/rc/flow7_pi``)::
 
     global route against detailed route, 10985 nets over 20 um
     layer      global   detailed   ratio
@@ -630,12 +632,17 @@ Attempt 2: a global route with the route's layer use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 The global route puts on M2 what the detailed route runs on M4, and so misses the V2 and V3 cuts. We routed
 flow 7's global-route database again in a session of its own (four threads, ``global_route`` with the stage's
-settings), once as it stands and once with M2's adjustment raised from 0.25 to 0.7, and estimated each against
-the same extraction. The control is needed because the detailed route followed the original guides, and a
-fresh route of the same placement already reads 10 points worse at the 95th percentile::
+settings), once as it stands and once with M2's adjustment raised from 0.25 to 0.7, and ran the estimate
+session on each against the same extraction table (``build/rc/control`` and ``build/rc/m2``). The control is
+needed because the detailed route followed the original guides, and a fresh route of the same placement
+already reads 10 points worse at the 95th percentile. M2's row and the wire length of each route::
 
-    control:  [INFO GRT-0018] Total wirelength: 1072829 um     M2  1008403  234249  23.23%  0 / 0 / 0
-    M2 0.7:   [INFO GRT-0018] Total wirelength: 1092635 um     M2   349054  113571  32.54%  0 / 0 / 0
+    control
+    M2             1008403        234249           23.23%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1072829 um
+    M2 at 0.7
+    M2              349054        113571           32.54%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1092635 um
 
 ==================================== ========= =========== =========
 Flow 7, nets over 20 um               control   M2 at 0.7   route
@@ -650,19 +657,19 @@ Wire delay error, 95th percentile     61.5%     66.1%       -
 Wire delay error, median signed       -26.0%    -28.3%      -
 ==================================== ========= =========== =========
 
-M2 and V3 came close to the route's, but the displaced wire went up to M6 and M7, whose low resistance made
-the estimate faster still, and V2 did not move. Both routes left no overflow (1,037 s and 2.5 GB, 1,478 s and
+M2 came close to the route's and V3 nearly doubled, but the displaced wire went up to M6 and M7, whose low
+resistance made the estimate faster still, and V2 did not move. Both routes left no overflow (1,037 s and 2.5 GB, 1,478 s and
 2.7 GB). The stage keeps its adjustments.
 
 Attempt 3: scan enable by location
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 The scan swap ties every SE pin to ``scan_en``, and ``repair_design`` later buffers that net by slew and
 fanout alone. In flow 7 252 nets carry SE pins, with a pin box of 19.8 um half-perimeter at the median and
-139 um at the most (``net15900``, 41 SE pins across 106 by 33 um), and 32 of them exceed 40 um. The design is a
-``scan::enable_tree`` proc in ``flow/lib/scan.tcl``, called by the stitch step of ``flow/hba/scan.tcl`` once
-placement is known: it groups the SE pins and the clock gates' test enables within the tree stage's cluster
-diameter (40 um), puts one buffer at each group's centre, and feeds the group buffers from ``scan_en`` in the
-same way. Flow 7's data bound what it can give, since no estimate of the new nets exists without their route:
+139 um at the most (``net15900``, 41 SE pins across 106 by 33 um), and 32 of them exceed 40 um. The design
+would add a ``scan::enable_tree`` proc to ``flow/lib/scan.tcl``, called by the stitch step of
+``flow/hba/scan.tcl`` once placement is known. It would group the SE pins and the clock gates' test enables
+within the tree stage's cluster diameter (40 um), put one buffer at each group's centre, and feed the group
+buffers from ``scan_en`` in the same way. Flow 7's data bound what it can give, since no estimate of the new nets exists without their route:
 
 ========================================== ======== =========
 Flow 7, wire delay error                    median   95th pct.
