@@ -84,6 +84,11 @@ $(KIT): $(FLOW_BUILD)/kit.inputs
 $(FLOW_BUILD)/01_synth.v: $(FLOW_BUILD)/01_synth.inputs
 	DESIGN=$(DESIGN) OUTPUT=$@ $(MEASURE) $(YOSYS) -q -l $(FLOW_BUILD)/01_synth.log -c flow/hba/synth.tcl 2>&1 | tee $(FLOW_BUILD)/01_synth.time
 
+# Synthesis's own timing view, which the stage margins read for the synthesis row
+STA := sta -no_init -no_splash -exit
+$(FLOW_BUILD)/01_synth.rpt: $(FLOW_BUILD)/01_synth.v flow/hba/synth_timing.tcl $(KIT) $(FUNC_SDC)
+	NETLIST=$< SDC=$(FUNC_SDC) OUTPUT=$@ $(MEASURE) $(STA) flow/hba/synth_timing.tcl 2>&1 | tee $(FLOW_BUILD)/01_synth_timing.log
+
 $(FLOW_BUILD)/02_floorplan.odb: $(FLOW_BUILD)/02_floorplan.inputs
 	NETLIST=$(FLOW_BUILD)/01_synth.v SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
 	$(MEASURE) $(OPENROAD) flow/hba/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/02_floorplan.log
@@ -331,9 +336,16 @@ signoff:
 	$(MAKE) scan-sim || failed=1; \
 	$(MAKE) clock-report CLOCK_SPEF_DIR=$(SIGNOFF_SPEF_DIR) || failed=1; \
 	$(GATE) views_compare -- $(MAKE) views-compare || failed=1; \
-	$(GATE) stage_margins -- $(PYTHON) scripts/stage_margins.py --signoff $(SIGNOFF_OUT)/report.json | tee $(FLOW_BUILD)/stage_margins.rpt || failed=1; \
+	$(MAKE) $(FLOW_BUILD)/01_synth.rpt || failed=1; \
+	$(GATE) stage_margins -- $(MAKE) --no-print-directory stage-margins || failed=1; \
 	$(GATE) rc_correlation -- $(MAKE) --no-print-directory rc-correlation || failed=1; \
 	exit $$failed
+
+# each stage's setup margin against its loss to a sign-off run
+.PHONY: stage-margins
+STAGE_MARGINS_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+stage-margins: $(FLOW_BUILD)/01_synth.rpt
+	$(PYTHON) scripts/stage_margins.py --signoff $(STAGE_MARGINS_SIGNOFF) | tee $(FLOW_BUILD)/stage_margins.rpt
 
 # The flow's own sign-off groups on the routed block, while working; the out folder is the flow's own.
 signoff-flow: $(FLOW_BUILD)/13_final.gds

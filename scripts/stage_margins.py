@@ -7,7 +7,7 @@ import re
 import sys
 
 STAGES = [
-    ("synthesis", "synth", "margin_ps", "05_global_place"),
+    ("synthesis", "synth", "margin_ps", "01_synth"),
     ("placement", "place", "setup_margin", "08_detail_place"),
     ("clock tree", "cts", "setup_margin", "09_clock"),
     ("routing", "route", "setup_margin", "10_global_route"),
@@ -29,7 +29,7 @@ def setting(setup_text, group, key):
 def stage_slack(report):
     if not report.exists():
         fail(f"missing stage report {report}")
-    match = re.search(r"^setup WNS (-?[0-9.]+) ps, TNS (-?[0-9.]+) ps \((.*) parasitics\)", report.read_text(), re.M)
+    match = re.search(r"^setup WNS (-?[0-9.]+) ps, TNS (-?[0-9.]+) ps \(([^)]*)\)", report.read_text(), re.M)
     if not match:
         fail(f"no setup line in {report}")
     return float(match.group(1)), match.group(3)
