@@ -294,6 +294,94 @@ The clock-tree stage reads 11.5 ps worse than sign-off, so its 20 ps margin exce
 the specification allows. The synthesis row is far outside, because global placement without the placement
 repair reads -117.3 ps; whether that row measures what the specification means by the synthesis margin is open.
 
+Synthesis row of the stage margins
+----------------------------------
+
+The fifth run's table read the synthesis row at global placement, before the placement repair. That is not the
+view that synthesis works on, because timing-driven global placement keeps the buffers of its own repair passes
+(flow 8's log: ``Inserted 4331 buffers in 911 nets``). Synthesis now writes ``01_synth.rpt`` (flow README, Stage
+margins), and the row reads that. Flow 7's and flow 8's netlists are the same file, synthesized at 250 ps, and a
+synthesis of this checkout at 250 ps gives it again byte for byte. Its report::
+
+    setup WNS -2012.9 ps, TNS -4143517.8 ps (no wire parasitics)
+     518  393.4 4491.2 2149.7 2149.7 ^ u_report.output_valid[2]$_SDFF_PP0_/QN (DFFHQNx1_ASAP7_75t_L)
+                          -2012.9   slack (VIOLATED)
+
+Of the 14,298 constrained endpoints, 6,893 read below -100 ps. ABC's own timing in the synthesis log shows the
+same thing: ``Delay = 1566.90 ps`` after upsizing against its target of 750 ps, on a path from an input with 518
+loads. Reading the constraints with ``scan_en`` free, as the placement stages do, gives the same figure. Flow 8
+has no sign-off run, so both netlists are held to flow 7's (+12.459 ps at SS, ``func``), and the loss is
+-2,025.4 ps. The stage-margin script stops on a missing ``01_synth.rpt`` (``missing stage report``) and on one
+without its setup line (``no setup line``), and ``make`` stops when the report cannot be made (an empty SDC
+gave ``no constrained setup path``).
+
+We first set the margin to the loss itself, -2,025 ps, which leaves the whole 25 ps for a netlist that the longer
+target makes slower. It made the view 840 ps slower. ABC maps the same gates at both targets (``Gates = 34625``,
+``Delay = 2418.21 ps`` before sizing), and its upsizing acts only while the target lies below that delay: at
+250 ps it had upsized 14 cells, among them the ``OR2x6`` and ``INVx8`` on the worst path. With the loss of the
+unsized netlist the margin came to -2,855 ps, and synthesis gave the same netlist byte for byte.
+
+Placement and the clock tree ran in scratch copies of commit 5d1a9ec with ``design(threads)`` and
+``stage_threads(clock)`` at 2. At 250 ps both stage reports were identical to flow 8's, so the thread count did
+not move them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synth(margin_ps)
+     - cells
+     - area (um2)
+     - 01_synth WNS
+     - loss
+     - margin - loss
+     - 08_detail_place WNS
+     - 09_clock WNS, TNS
+   * - 250 (flows 7 and 8)
+     - 46,134
+     - 7,121.1
+     - -2,012.9
+     - -2,025.4
+     - 2,275.4, missed
+     - +16.8
+     - -5.0, -9.7
+   * - -2,025
+     - 46,134
+     - 7,120.4
+     - -2,853.2
+     - -2,865.7
+     - 840.7, missed
+     - not run
+     - not run
+   * - -2,855
+     - 46,134
+     - 7,120.4
+     - -2,853.2
+     - -2,865.7
+     - 10.7, met
+     - +18.7
+     - -28.4, -170.2
+   * - 250, with ABC buffering
+     - 50,644
+     - 7,449.2
+     - -176.0
+     - -188.5
+     - 438.5, missed
+     - not run
+     - not run
+
+Figures are in ps. At -2,855 ps detailed placement ended with 52,956 cells against 53,023, and the clock tree's
+worst paths are the same kind as flow 8's, ``upd_data`` inputs into the input buffer (``upd_data[130]`` to
+``u_ingress.u_buffer.g_entry[0].word[104]``, -28.4 ps), whose slack follows the port registers' clock latency
+rather than the 14 cells. The global route, the detailed route and sign-off were not run at -2,855 ps, so its
+effect on the other three rows and on sign-off is unknown.
+
+The last row adds ABC's ``buffer -p`` after mapping, in a scratch copy only. It buffers the flop outputs that
+synthesis otherwise leaves to placement, and its view then reads -176.0 ps, on a 48-bit statistics counter
+(ABC ends at ``Delay = 1034.87 ps`` against its 750 ps). In both forms synthesis's own view reads below
+sign-off, so the row can only be met by a margin below zero. At -2,855 ps it is met because the margin no
+longer changes the netlist, not because it predicts the slack that later stages lose.
+
+
 Mutant 22
 ---------
 The mutant run of the full runs above left one mutant alive: ``u_host.merged_write`` stuck at 1
