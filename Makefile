@@ -345,7 +345,7 @@ signoff:
 .PHONY: stage-margins
 STAGE_MARGINS_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 stage-margins: $(FLOW_BUILD)/01_synth.rpt
-	$(PYTHON) scripts/stage_margins.py --signoff $(STAGE_MARGINS_SIGNOFF) | tee $(FLOW_BUILD)/stage_margins.rpt
+	$(PYTHON) scripts/stage_margins.py --build $(FLOW_BUILD) --signoff $(STAGE_MARGINS_SIGNOFF) | tee $(FLOW_BUILD)/stage_margins.rpt
 
 # The flow's own sign-off groups on the routed block, while working; the out folder is the flow's own.
 signoff-flow: $(FLOW_BUILD)/13_final.gds
