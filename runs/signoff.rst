@@ -317,9 +317,10 @@ gave ``no constrained setup path``).
 
 We first set the margin to the loss itself, -2,025 ps, which leaves the whole 25 ps for a netlist that the longer
 target makes slower. It made the view 840 ps slower. ABC maps the same gates at both targets (``Gates = 34625``,
-``Delay = 2418.21 ps`` before sizing), and its upsizing acts only while the target lies below that delay: at
-250 ps it had upsized 14 cells, among them the ``OR2x6`` and ``INVx8`` on the worst path. With the loss of the
-unsized netlist the margin came to -2,855 ps, and synthesis gave the same netlist byte for byte.
+``Delay = 2418.21 ps`` before sizing), and its sizing acts only while the target lies below that delay: at
+250 ps it had resized 14 cells, 13 of them up, among them the ``OR2x6`` and ``INVx8`` on the worst path. With
+the loss of the unsized netlist the margin came to -2,855 ps, and synthesis gave the same netlist byte for
+byte.
 
 Placement and the clock tree ran in scratch copies of commit 5d1a9ec with ``design(threads)`` and
 ``stage_threads(clock)`` at 2. At 250 ps both stage reports were identical to flow 8's, so the thread count did
@@ -336,7 +337,7 @@ not move them.
      - margin - loss
      - 08_detail_place WNS
      - 09_clock WNS, TNS
-   * - 250 (flows 7 and 8)
+   * - 250 (flow 8)
      - 46,134
      - 7,121.1
      - -2,012.9
@@ -371,9 +372,9 @@ not move them.
 
 Figures are in ps. At -2,855 ps detailed placement ended with 52,956 cells against 53,023, and the clock tree's
 worst paths are the same kind as flow 8's, ``upd_data`` inputs into the input buffer (``upd_data[130]`` to
-``u_ingress.u_buffer.g_entry[0].word[104]``, -28.4 ps), whose slack follows the port registers' clock latency
-rather than the 14 cells. The global route, the detailed route and sign-off were not run at -2,855 ps, so its
-effect on the other three rows and on sign-off is unknown.
+``u_ingress.u_buffer.g_entry[0].word[104]``, -28.4 ps). None of the 14 cells lies on them, and we have not
+traced how the changed netlist reaches them through placement and the tree. The global route, the detailed
+route and sign-off were not run at -2,855 ps, so its effect on the routing row and on sign-off is unknown.
 
 The last row adds ABC's ``buffer -p`` after mapping, in a scratch copy only. It buffers the flop outputs that
 synthesis otherwise leaves to placement, and its view then reads -176.0 ps, on a 48-bit statistics counter
