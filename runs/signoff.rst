@@ -382,6 +382,11 @@ synthesis otherwise leaves to placement, and its view then reads -176.0 ps, on a
 sign-off, so the row can only be met by a margin below zero. At -2,855 ps it is met because the margin no
 longer changes the netlist, not because it predicts the slack that later stages lose.
 
+The three settings (the loss itself, the loss of the unsized netlist, and ABC buffering) are the synthesis row's
+attempts. None is adopted: -2,855 ps meets the row only by turning ABC's sizing off and left the clock tree
+23 ps worse, and buffering in ABC added 4,510 cells and still reads below sign-off. The margin stays at 250 ps,
+which keeps ABC sizing the worst paths, and the synthesis row stays open in ``signoff/pending`` with this cause.
+
 
 Mutant 22
 ---------
