@@ -624,3 +624,256 @@ class Slice:
                     beacon.streak = 1
         if beacon.streak >= settings.streak_threshold:
             beacon.crossed = True
+
+
+# Throughput: the read point and the forwarding windows, cycle by cycle
+#
+# The transaction model above has no cycles, so it says nothing about holds. The functions below follow the
+# read point at C2 and one stage's window from C2 to window entry at the end of C5, for throughput questions
+# only: which cycles the front end holds for a full window, and which reads are skipped. They have the rules of
+# the specification's "Forwarding windows" and "Rules the models fix": every update at C2 reads its bank unless
+# an update at C3 or C4 has its index, a write enters the window at the end of C5, every bank that is not read
+# drains its oldest entry, and the front end holds for one cycle when the window is full, a write enters and
+# every entry waits on the bank that C2 is about to read. The three windows see the same writes on updates, so
+# one window stands for all three. Report and sweep holds are not modelled (the sustained workload has none).
+
+BANKS = 4
+PIPELINE_AFTER_READ = 3  # C3, C4 and C5: a write enters the window three cycles after its read at C2
+
+
+class WindowRun:
+    """Result of window_holds: the update number at C2 in each hold cycle, and the number of skipped reads."""
+
+    def __init__(self, holds, skipped, cycles):
+        self.holds = holds
+        self.skipped = skipped
+        self.cycles = cycles
+
+    def __repr__(self):
+        return f"WindowRun({len(self.holds)} holds, {self.skipped} skipped reads, {self.cycles} cycles)"
+
+
+def window_holds(indices, depth, window_skip=False):
+    """Hold cycles and skipped reads for a stream of updates offered to C2 back to back, given by their table
+    indices.
+
+    window_skip adds the skip of the throughput attempt: an update at C2 also skips its reads when the window
+    holds its index's youngest entry and that entry could not drain in the cycle before (it entered at the end
+    of that cycle, or was not the oldest entry of its bank at its start), so that the decision can be registered
+    a cycle ahead, as the present skip is. In the cycle of the skip, that entry is pinned: its bank drains the
+    oldest of its other entries, and the merge takes the whole word from the pinned entry.
+    """
+    entries = []  # [index, age, eligible], eligible: could not drain in the cycle before
+    age = 0
+    holds = []
+    skipped = 0
+    stages = [None] * PIPELINE_AFTER_READ  # indices at C3, C4 and C5, None for a bubble
+    position = 0
+    cycle = 0
+    while position < len(indices) or any(stage is not None for stage in stages):
+        at_c2 = indices[position] if position < len(indices) else None
+        c3, c4, c5 = stages
+        oldest = {}
+        for entry in entries:
+            bank = entry[0] % BANKS
+            if bank not in oldest or entry[1] < oldest[bank][1]:
+                oldest[bank] = entry
+        skip = False
+        pinned = None
+        if at_c2 is not None:
+            skip = at_c2 in (c3, c4)
+            if not skip and window_skip:
+                mine = [entry for entry in entries if entry[0] == at_c2]
+                if mine:
+                    youngest = max(mine, key=lambda entry: entry[1])
+                    if youngest[2]:
+                        skip = True
+                        pinned = youngest
+        read = at_c2 is not None and not skip
+        read_bank = at_c2 % BANKS if read else None
+        write = c5 is not None
+        hold = (len(entries) == depth and write and read
+                and all(entry[0] % BANKS == read_bank for entry in entries))
+        if hold:
+            holds.append(position)
+        elif skip:
+            skipped += 1
+        leaving = []
+        for bank in range(BANKS):
+            if bank == read_bank and not hold:
+                continue
+            candidates = [entry for entry in entries if entry[0] % BANKS == bank and entry is not pinned]
+            if candidates:
+                leaving.append(min(candidates, key=lambda entry: entry[1]))
+        entries = [entry for entry in entries if not any(entry is gone for gone in leaving)]
+        for entry in entries:
+            entry[2] = not any(entry is first for first in oldest.values())
+        if write:
+            age += 1
+            entries.append([c5, age, True])
+        if len(entries) > depth:
+            raise AssertionError(f"cycle {cycle}: the window refuses a write")
+        if hold:
+            stages = [None, c3, c4]
+        else:
+            stages = [at_c2, c3, c4]
+            position += 1
+        cycle += 1
+    return WindowRun(holds, skipped, cycle)
+
+
+def fewest_holds(indices, depth):
+    """The fewest hold cycles that any schedule of holds and drains reaches on a stream, with the design's rules
+    for reads (every update at C2 reads its bank unless an update at C3 or C4 has its index, no read in a hold
+    cycle) and for the window (each write takes one entry from the end of C5 until it drains, at most depth
+    entries, each bank reads or writes once a cycle). The front end may hold in any cycle, knowing the whole
+    stream.
+
+    Entries of one bank are alike for capacity, and draining never costs anything under these rules, so the
+    state is the valid bits of C3 to C5 and the number of entries of each bank, and every bank that is not read
+    drains. Dynamic programming over the update at C2, with the hold cycles of one update taken in turn.
+    """
+    total = len(indices)
+
+    def stage_indices(position, valid):
+        found = []
+        number = min(position, total) - 1
+        for bit in valid:
+            if bit and number >= 0:
+                found.append(indices[number])
+                number -= 1
+            else:
+                found.append(None)
+        return found
+
+    def step(counts, c5, read_bank):
+        after = [count - 1 if count and bank != read_bank else count for bank, count in enumerate(counts)]
+        if c5 is not None:
+            after[c5 % BANKS] += 1
+        return tuple(after) if sum(after) <= depth else None
+
+    layer = {((0, 0, 0), (0,) * BANKS): 0}
+    for position in range(total + PIPELINE_AFTER_READ):
+        waiting = dict(layer)
+        while waiting and position < total:
+            held = {}
+            for (valid, counts), cost in waiting.items():
+                after = step(counts, stage_indices(position, valid)[2], None)
+                state = ((0, valid[0], valid[1]), after)
+                if after is not None and layer.get(state, cost + 2) > cost + 1:
+                    layer[state] = held[state] = cost + 1
+            waiting = held
+        moved = {}
+        for (valid, counts), cost in layer.items():
+            c3, c4, c5 = stage_indices(position, valid)
+            read_bank = None
+            if position < total and indices[position] not in (c3, c4):
+                read_bank = indices[position] % BANKS
+            after = step(counts, c5, read_bank)
+            state = ((int(position < total), valid[0], valid[1]), after)
+            if after is not None and moved.get(state, cost + 1) > cost:
+                moved[state] = cost
+        layer = moved
+    return min(layer.values())
+
+
+# The sign-off bench's sustained workload ("+test=workload" of tb/hba_tb.sv), made again from the bench's own
+# generator: xorshift64 from the bench's seed, the bench's draws in its order (the 120 draws of the reset and
+# configuration first), then 48 hot, 600 warm and 2,000 cold hosts of slice 3 and 20,000 updates, 40% to hot
+# hosts, 40% warm, 20% cold. The bench makes a host from a hash with the inverse of the source hash.
+
+WORKLOAD_UPDATES = 20000
+_MASK64 = (1 << 64) - 1
+
+
+class _BenchRandom:
+    def __init__(self, seed=1, skip=120):
+        self.state = 0x2545_F491_4F6C_DD1D ^ ((seed * 0x9E37_79B9_7F4A_7C15) & _MASK64)
+        for _ in range(skip):
+            self.next()
+
+    def next(self):
+        state = self.state
+        state ^= (state << 13) & _MASK64
+        state ^= state >> 7
+        state ^= (state << 17) & _MASK64
+        self.state = state
+        return state
+
+    def below(self, limit):
+        return self.next() % limit
+
+    def random32(self):
+        return (self.next() >> 16) & 0xFFFF_FFFF
+
+
+_SOURCE_INVERSE = None
+
+
+def source_address(digest):
+    """The address whose source hash is digest (the hash is linear and invertible over GF(2))."""
+    global _SOURCE_INVERSE
+    if _SOURCE_INVERSE is None:
+        rows = [(source_hash(1 << bit), 1 << bit) for bit in range(32)]
+        basis = {}
+        for value, origin in rows:
+            for bit in range(31, -1, -1):
+                if not value >> bit & 1:
+                    continue
+                if bit in basis:
+                    value ^= basis[bit][0]
+                    origin ^= basis[bit][1]
+                else:
+                    basis[bit] = (value, origin)
+                    break
+        for bit in sorted(basis):
+            for other in basis:
+                if other != bit and basis[other][0] >> bit & 1:
+                    basis[other] = (basis[other][0] ^ basis[bit][0], basis[other][1] ^ basis[bit][1])
+        _SOURCE_INVERSE = {bit: basis[bit][1] for bit in basis}
+    address = 0
+    for bit in range(32):
+        if digest >> bit & 1:
+            address ^= _SOURCE_INVERSE[bit]
+    return address
+
+
+def sustained_workload():
+    """The update words of the bench's sustained workload, in the order the bench offers them."""
+    generator = _BenchRandom()
+
+    def random_host():
+        return source_address(3 << 29 | (generator.random32() & 0x1FFF_FFFF))
+
+    hot = []
+    for _ in range(48):
+        host = random_host()
+        hot.append((host, generator.random32(), generator.random32()))
+    warm = [random_host() for _ in range(600)]
+    cold = [random_host() for _ in range(2000)]
+    timestamp = 0x10_0000
+    words = []
+    for _ in range(WORKLOAD_UPDATES):
+        pick = generator.below(100)
+        if pick < 40:
+            host, first, second = hot[generator.below(48)]
+            destination = (first, second)[generator.below(2)] if generator.below(4) != 0 else generator.random32()
+        elif pick < 80:
+            host = warm[generator.below(600)]
+            destination = generator.random32()
+        else:
+            host = cold[generator.below(2000)]
+            destination = generator.random32()
+        timestamp += generator.below(3)
+        flags = generator.random32() & 0x17
+        port = generator.below(1024) if generator.below(4) == 0 else 1024 + generator.below(64000)
+        # Verilator evaluates the arguments of the bench's make_update from the right, packet count first.
+        packets = 1 + generator.below(4)
+        byte_delta = 40 + generator.below(1460)
+        noise = generator.random32() << 32 | generator.random32()
+        word = pack_update(src_addr=host, dst_addr=destination, dst_port=port, byte_delta=byte_delta,
+                           packet_delta=packets, tcp_flags=flags, timestamp=timestamp)
+        word |= (noise & 0xFFFF) << 64 | (noise >> 16 & 0xFF) << 152
+        word |= ((noise >> 24) << 8 | (noise & 0xFF)) << 208
+        words.append(word)
+    return words

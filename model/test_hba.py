@@ -1,6 +1,7 @@
 """Reference model against cases worked by hand from the interface specification."""
 
 import functools
+import hashlib
 import random
 import subprocess
 import sys
@@ -971,3 +972,100 @@ def test_checker_keeps_settings_for_updates_in_flight_at_apb_reset(tmp_path):
                           f"TRACE RPT 5010 {made[0].word:064x}", "BENCH PASS"]
     result = run_checker(tmp_path, lines)
     assert result.returncode == 0, result.stdout
+
+
+# throughput: the read point and the windows, cycle by cycle
+
+# SHA-256 of the 20,000 update words, 32 bytes each, most significant first, as the bench offers them in its
+# sustained workload; taken from the TRACE UPD lines of "+test=workload +trace" on the bench binary that
+# sign-off's bench check builds.
+WORKLOAD_SHA256 = "12dfe3d10cd355fbf12a55d94109eb5a7f2e87cdac2aed0506d59866c328d516"
+
+# Updates at C2 in the bench's hold cycles on the workload at window depth 5: the gaps in its accepted updates
+# fall four updates later (after updates 1586, 2077, ...), the three-entry buffer and C1 being ahead of C2.
+WORKLOAD_HOLDS_DEPTH_5 = [1582, 2073, 2924, 2928, 4389, 4992, 4992, 4992, 7131, 7131, 7131, 7387, 16592, 17298]
+
+
+@functools.lru_cache(maxsize=None)
+def workload_indices():
+    return tuple(hba.host_index(hba.unpack_update(word)["src_addr"]) for word in hba.sustained_workload())
+
+
+def test_sustained_workload_is_the_benchs():
+    words = hba.sustained_workload()
+    assert len(words) == 20000
+    assert hashlib.sha256(b"".join(word.to_bytes(32, "big") for word in words)).hexdigest() == WORKLOAD_SHA256
+    assert {hba.host_slice(hba.unpack_update(word)["src_addr"]) for word in words} == {3}
+
+
+def test_source_address_inverts_the_hash():
+    generator = random.Random(5)
+    for _ in range(50):
+        digest = generator.getrandbits(32)
+        assert hba.source_hash(hba.source_address(digest)) == digest
+
+
+@pytest.mark.parametrize("depth, holds, skipped", [(3, 206, 192), (4, 53, 193), (5, 14, 193), (6, 2, 193)])
+def test_window_holds_on_the_workload_as_the_bench_counts_them(depth, holds, skipped):
+    # runs/sizing.rst: 53, 14 and 2 window holds at depths 4, 5 and 6, and 193 skipped reads (STAT 11) at 5
+    run = hba.window_holds(workload_indices(), depth)
+    assert (len(run.holds), run.skipped) == (holds, skipped)
+    assert run.cycles == 20000 + holds + 3
+
+
+def test_window_hold_cycles_on_the_workload_at_depth_5():
+    assert hba.window_holds(workload_indices(), 5).holds == WORKLOAD_HOLDS_DEPTH_5
+
+
+def test_one_host_and_two_hosts_in_turn_never_hold():
+    a, b = 0, 4
+    run = hba.window_holds([a] * 10, 3)
+    assert (run.holds, run.skipped) == ([], 9)
+    run = hba.window_holds([a, b] * 10, 3)
+    assert (run.holds, run.skipped) == ([], 18)
+
+
+def test_distinct_hosts_of_one_bank_run_at_half_rate():
+    # every update reads bank 0 and writes it three cycles later; after the window fills, three hold cycles let
+    # three entries drain for every three updates
+    run = hba.window_holds([4 * n for n in range(40)], 5)
+    assert len(run.holds) == 33
+    assert run.holds[:6] == [8, 8, 8, 11, 11, 11]
+
+
+def test_window_skip_takes_an_entry_that_cannot_drain():
+    p, a, q, r, s = 0, 4, 8, 12, 16
+    # bank 0 is read in every cycle, so the first write of a waits behind p's and the second a skips its read;
+    # bank 0 then drains p in the skip's cycle
+    assert hba.window_holds([p, a, q, r, s, a], 5).skipped == 0
+    assert hba.window_holds([p, a, q, r, s, a], 5, window_skip=True).skipped == 1
+    # a's write enters at the end of the cycle before the second a reaches C2
+    assert hba.window_holds([a, 1, 2, 3, a], 5, window_skip=True).skipped == 1
+    # a's entry is the only one of bank 0 in the cycle before, so it may drain then, and the macro is read
+    assert hba.window_holds([a, 1, 2, 3, 5, a], 5, window_skip=True).skipped == 0
+
+
+@pytest.mark.parametrize("depth, holds, skipped", [(4, 42, 320), (5, 8, 324), (6, 1, 325)])
+def test_window_skip_on_the_workload(depth, holds, skipped):
+    run = hba.window_holds(workload_indices(), depth, window_skip=True)
+    assert (len(run.holds), run.skipped) == (holds, skipped)
+    if depth == 5:
+        assert run.holds == [2924, 2928, 4996, 7131, 7131, 7131, 7387, 16592]
+
+
+def test_fewest_holds_small_cases():
+    assert hba.fewest_holds([0] * 10, 3) == 0
+    assert hba.fewest_holds([0, 4] * 10, 3) == 0
+    # distinct hosts of one bank: 2 bank cycles an update, less what the window keeps at the end
+    assert hba.fewest_holds([4 * n for n in range(40)], 5) == 32
+    for seed in range(3):
+        generator = random.Random(seed)
+        stream = [generator.choice((0, 4, 8, 12, 16, 1, 2)) for _ in range(60)]
+        assert hba.fewest_holds(stream, 3) <= len(hba.window_holds(stream, 3).holds)
+
+
+@pytest.mark.parametrize("depth, fewest", [(4, 42), (5, 11), (6, 2)])
+def test_fewest_holds_on_the_workload(depth, fewest):
+    # No schedule of holds and drains, even one that knows the whole trace, reaches the goal with the design's
+    # rules for reads and window entries: at depth 5 it needs 11 hold cycles where the design takes 14.
+    assert hba.fewest_holds(workload_indices(), depth) == fewest

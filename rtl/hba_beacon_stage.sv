@@ -49,6 +49,8 @@ module hba_beacon_stage
   beacon_op_t                 c2_op;
   logic                       c2_skip;
   logic                       skip_next;
+  logic                       window_hit;
+  logic                       window_held_hit;
   logic                       read_wanted;
 
   logic                       c3_valid;
@@ -112,9 +114,9 @@ module hba_beacon_stage
 
   // skipped read, the same rule as the host stage
   assign skip_next = hold
-                   ? (c3_valid && !c3_op.flush && (c3_op.index == c2_op.index))
+                   ? ((c3_valid && !c3_op.flush && (c3_op.index == c2_op.index)) || window_held_hit)
                    : ((c2_valid && !c2_op.flush && (c2_op.index == op.index))
-                     || (c3_valid && !c3_op.flush && (c3_op.index == op.index)));
+                     || (c3_valid && !c3_op.flush && (c3_op.index == op.index)) || window_hit);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -175,6 +177,12 @@ module hba_beacon_stage
     .read_bank  (c2_op.index[1:0]),
     .hold       (hold),
     .block      (window_block),
+    .ahead_valid     (op_valid),
+    .ahead_key       (op.index),
+    .ahead_held_valid(c2_valid),
+    .ahead_held_key  (c2_op.index),
+    .ahead_hit       (window_hit),
+    .ahead_held_hit  (window_held_hit),
     .lookup_key (c2_op.index),
     .read_data  (read_word),
     .merged_data(merged_word),

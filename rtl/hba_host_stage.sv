@@ -81,6 +81,8 @@ module hba_host_stage
   host_op_t                     c2_op;
   logic                         c2_skip;
   logic                         skip_next;
+  logic                         window_hit;
+  logic                         window_held_hit;
   logic                         read_wanted;
   logic [40:0]                  bytes_rest_next;
   logic [16:0]                  syn_rest_next;
@@ -167,10 +169,12 @@ module hba_host_stage
 
   // Skipped read: an operation at C3 or C4 of the same index will have its output in a bypass register by the
   // time this one is modified. Flushes do not count, since they leave the cardinality and beacon tables alone.
+  // The read is also skipped when the window is certain to hold the index's youngest entry in the cycle at C2
+  // (hba_window, the skip on a window entry for the open throughput goal); the merge then takes that whole word.
   assign skip_next = hold
-                   ? (c3_valid && !c3_op.flush && (c3_op.index == c2_op.index))
+                   ? ((c3_valid && !c3_op.flush && (c3_op.index == c2_op.index)) || window_held_hit)
                    : ((c2_valid && !c2_op.flush && (c2_op.index == op.index))
-                     || (c3_valid && !c3_op.flush && (c3_op.index == op.index)));
+                     || (c3_valid && !c3_op.flush && (c3_op.index == op.index)) || window_hit);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -263,6 +267,12 @@ module hba_host_stage
     .read_bank  (c2_op.index[1:0]),
     .hold       (hold),
     .block      (window_block),
+    .ahead_valid     (op_valid),
+    .ahead_key       (op.index),
+    .ahead_held_valid(c2_valid),
+    .ahead_held_key  (c2_op.index),
+    .ahead_hit       (window_hit),
+    .ahead_held_hit  (window_held_hit),
     .lookup_key (c2_op.index),
     .read_data  (read_word),
     .merged_data(merged_word),

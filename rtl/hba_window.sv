@@ -5,6 +5,11 @@
 // whose key matches and whose mask covers the nibble, over the macro's data, as in the byte-mask store-to-load
 // forwarding of "Superscalar and Out-of-Order Execution" (section "Load/store ordering and memory disambiguation").
 // Every bank that is not read in a cycle drains its oldest entry, and the read always wins the bank.
+//
+// The window also tells its stage, a cycle ahead, whether the operation that will be at C2 finds its index's
+// youngest entry here for certain, so that its read can be skipped and its bank drain instead (the skip on a
+// window entry, made for the block's open throughput goal). In the cycle of that skip the entry is pinned: it
+// does not drain, and the merge takes the whole word from it.
 module hba_window
   import hba_pkg::*;
 #(
@@ -26,6 +31,15 @@ module hba_window
   input  logic [1:0]             read_bank,
   input  logic                   hold,
   output logic                   block,
+
+  // skip on a window entry, for the operation that will be at C2 in the next cycle: the one that enters without a
+  // hold, or the one that stays there when held
+  input  logic                   ahead_valid,
+  input  logic [INDEX_BITS-1:0]  ahead_key,
+  input  logic                   ahead_held_valid,
+  input  logic [INDEX_BITS-1:0]  ahead_held_key,
+  output logic                   ahead_hit,
+  output logic                   ahead_held_hit,
 
   // merge of the returned word, the key given a cycle ahead by the operation at the read point
   input  logic [INDEX_BITS-1:0]  lookup_key,
@@ -67,6 +81,10 @@ module hba_window
   logic [DEPTH-1:0]              same_bank;
   logic [DEPTH-1:0]              hit_next;
   logic [DEPTH-1:0]              key_hit;
+  logic [DEPTH-1:0]              pin;
+  logic [DEPTH-1:0]              may_leave;
+  logic [DEPTH-1:0]              pin_next;
+  logic [DEPTH-1:0]              pin_held_next;
 
   // pairwise age, older[i][j] when entry i is older than entry j
   always_comb begin
@@ -82,11 +100,11 @@ module hba_window
     end
   end
 
-  // oldest entry of each bank
+  // oldest entry of each bank, a pinned entry left out
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        in_bank[b][i] = valid[i] && (entry_key[i][1:0] == 2'(b));
+        in_bank[b][i] = valid[i] && !pin[i] && (entry_key[i][1:0] == 2'(b));
       end
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -211,8 +229,66 @@ module hba_window
     assign entry_data[i] = word;
   end
 
+  // Skip on a window entry. An entry is certain to stand in the next cycle when the write takes it at the end of
+  // this one, or when it is not the oldest of its bank now and so cannot drain whatever the hold does. Only the
+  // youngest entry of the key counts, since the merge takes it; when the write has the key, that is the write. If
+  // the youngest is the oldest of its bank, it is the key's only entry and may drain, and the macro is read.
+  // The pin of the next cycle follows the hold like the operation at C2, from registers but for the last mux.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      may_leave[i] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        may_leave[i] = may_leave[i] | oldest[b][i];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [DEPTH-1:0] match;
+    logic [DEPTH-1:0] held_match;
+    for (int i = 0; i < DEPTH; i++) begin
+      match[i] = valid[i] && !may_leave[i] && (entry_key[i] == ahead_key);
+      held_match[i] = valid[i] && !may_leave[i] && (entry_key[i] == ahead_held_key);
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      pin_next[i] = match[i];
+      pin_held_next[i] = held_match[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j != i && older[i][j]) begin
+          if (match[j]) pin_next[i] = 1'b0;
+          if (held_match[j]) pin_held_next[i] = 1'b0;
+        end
+      end
+    end
+    if (write_valid && (write_key == ahead_key)) begin
+      pin_next = write_slot;
+    end
+    if (write_valid && (write_key == ahead_held_key)) begin
+      pin_held_next = write_slot;
+    end
+    if (!ahead_valid) begin
+      pin_next = '0;
+    end
+    if (!ahead_held_valid) begin
+      pin_held_next = '0;
+    end
+  end
+
+  assign ahead_hit = |pin_next;
+  assign ahead_held_hit = |pin_held_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pin <= '0;
+    end else begin
+      pin <= hold ? pin_held_next : pin_next;
+    end
+  end
+
   // Key compare for the next merge, against the entries as they will stand after this cycle's write. An entry
-  // that drains now cannot match, because the read of this operation has won that bank.
+  // that drains now cannot match, because the read of this operation has won that bank; when the read is skipped
+  // on a window entry, an older entry of the key may drain, and the merge then finds it invalid and takes the
+  // pinned one.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       hit_next[i] = write_slot[i] ? (write_key == lookup_key) : (valid[i] && (entry_key[i] == lookup_key));

@@ -6,7 +6,7 @@ MURPHI_THREADS := 2
 MURPHI_TIME_LIMIT := 300
 
 MURPHI_MODELS := messages messages_shared_bank pipeline
-MURPHI_FAULTS := messages_partial_entry messages_read_in_hold pipeline_skip_any_older pipeline_read_spare pipeline_hop_spare pipeline_no_hold
+MURPHI_FAULTS := messages_partial_entry messages_read_in_hold pipeline_skip_any_older pipeline_read_spare pipeline_hop_spare pipeline_no_hold pipeline_no_pin
 
 # Error that each fault must produce
 MURPHI_EXPECT_messages_partial_entry := hold every write|misses the youngest write
@@ -15,6 +15,7 @@ MURPHI_EXPECT_pipeline_skip_any_older := modify sees (unknown|stale) data
 MURPHI_EXPECT_pipeline_read_spare := modify sees (unknown|stale) data
 MURPHI_EXPECT_pipeline_hop_spare := modify sees (unknown|stale) data
 MURPHI_EXPECT_pipeline_no_hold := window refuses a write
+MURPHI_EXPECT_pipeline_no_pin := modify sees (unknown|stale) data
 
 murphi_constant = $(shell echo $(1) | tr a-z A-Z)
 

@@ -9,8 +9,12 @@ const
   BYPASS_DEPTH: 2;
   OTHER_HOLDS: 1;
 
+  -- Skip on a window entry (the throughput attempt): 1 in the design
+  WINDOW_SKIP: 1;
+
   -- Fault variants, all 0 in the design
   SKIP_ANY_OLDER: 0;
+  NO_PIN: 0;
   READ_SPARE: 0;
   HOP_SPARE: 0;
   NO_HOLD: 0;
@@ -41,6 +45,9 @@ type
     key: key_t;
     mask: array [0..NIBBLES - 1] of boolean;
     word: word_t;
+    -- certain to be in the window in this cycle, as the RTL knows it a cycle ahead: it entered at the end of
+    -- the last cycle, or it was not the oldest unpinned entry of its bank at that cycle's start
+    standing: boolean;
   end;
 
   bypass_t: record
@@ -105,6 +112,7 @@ begin
     undefine window[i].key;
     undefine window[i].mask;
     undefine window[i].word;
+    undefine window[i].standing;
   end;
   for k: key_t do
     for n := 0 to NIBBLES - 1 do
@@ -154,6 +162,9 @@ var
   next_window: array [0..DEPTH - 1] of entry_t;
   count: 0..DEPTH;
   next_pipe: array [position_t] of slot_t;
+  pinned: array [0..DEPTH - 1] of boolean;
+  may_leave: array [0..DEPTH - 1] of boolean;
+  youngest: -1..DEPTH - 1;
 begin
   -- Read point and skip rule
   read := false;
@@ -170,6 +181,27 @@ begin
       end;
     endif;
     read := !skip;
+  endif;
+
+  -- Skip on a window entry: the key's youngest entry is certain to stand, and it is pinned for this cycle, so
+  -- that its bank drains another entry and the merge takes the whole word from it
+  for i := 0 to DEPTH - 1 do
+    pinned[i] := false;
+  end;
+  if WINDOW_SKIP = 1 & pipe[0].valid & !skip then
+    youngest := -1;
+    for i := 0 to DEPTH - 1 do
+      if window[i].valid & window[i].key = k then
+        youngest := i;
+      endif;
+    end;
+    if youngest >= 0 then
+      if window[youngest].standing then
+        skip := true;
+        read := false;
+        pinned[youngest] := NO_PIN = 0;
+      endif;
+    endif;
   endif;
 
   -- Front-end hold
@@ -257,27 +289,30 @@ begin
     for n := 0 to NIBBLES - 1 do
       write.mask[n] := true;
     end;
+    write.standing := true;
   endif;
 
-  -- Drains, one per bank without a read
+  -- Drains, one per bank without a read, a pinned entry left out
   for b: bank_t do
     bank_read[b] := read & bank_of(k) = b;
   end;
   next_bank := bank;
   for i := 0 to DEPTH - 1 do
     drained[i] := false;
+    may_leave[i] := false;
   end;
   for b: bank_t do
-    if !bank_read[b] then
-      found := false;
-      for i := 0 to DEPTH - 1 do
-        if !found & window[i].valid & bank_of(window[i].key) = b then
-          found := true;
+    found := false;
+    for i := 0 to DEPTH - 1 do
+      if !found & window[i].valid & !pinned[i] & bank_of(window[i].key) = b then
+        found := true;
+        may_leave[i] := true;
+        if !bank_read[b] then
           drained[i] := true;
           next_bank[window[i].key] := window[i].word;
         endif;
-      end;
-    endif;
+      endif;
+    end;
   end;
 
   -- Window entry after drains
@@ -287,10 +322,12 @@ begin
     undefine next_window[i].key;
     undefine next_window[i].mask;
     undefine next_window[i].word;
+    undefine next_window[i].standing;
   end;
   for i := 0 to DEPTH - 1 do
     if window[i].valid & !drained[i] then
       next_window[count] := window[i];
+      next_window[count].standing := !may_leave[i];
       count := count + 1;
     endif;
   end;
