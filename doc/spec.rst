@@ -135,12 +135,18 @@ The rules that make forwarding exact:
 1. A write made after an update's merge at C3 reaches that update from a bypass register of the writing stage
    (its last two outputs), never from the window alone, because a window entry may drain in between. The bypass
    depth equals the cycles from merge to window entry, two, and is an RTL parameter.
-2. Each cycle, every bank that has no read drains its oldest window entry. Several banks may drain in one cycle.
-   Reads always win the bank.
+2. Each cycle, every bank that has no read drains its oldest window entry that is not pinned (rule 3). Several
+   banks may drain in one cycle. Reads always win the bank.
 3. An update's reads are skipped when, in the cycle it is at C2, a valid operation at C3 or C4 has the same key,
    since that operation's outputs will be in the bypass registers when they are needed. The bank is then free to
-   drain, so a stream to one host, or two hosts alternating, never stalls. A matching operation farther back
-   does not qualify, because its entry may drain before the update merges, so the macro is read.
+   drain, so a stream to one host, or two hosts alternating, never stalls. The reads are also skipped when the
+   key's youngest window entry is certain to stand in that cycle (the skip on a window entry). This is the case
+   when the entry entered at the end of the cycle before, or when in the cycle before it was not its bank's oldest
+   entry that is not pinned, so that it could not drain whatever the hold did. The window then pins that entry for
+   the cycle. The pinned entry does not drain, its bank drains its oldest other entry instead, if it has one, and
+   the merge takes the whole word from the pinned entry, because every entry is complete. Any other match does not
+   qualify, because its entry may drain before the update merges, so the macro is read. For example, a key whose
+   only entry was the next to drain in its bank in the cycle before is read from the macro.
 4. When a window is full, a write will enter it at the end of the cycle, and every entry waits on the bank that
    C2 is about to read, the front end holds for one cycle. No read is issued then, every bank drains, and no
    write is ever refused. A stream of different hosts in one bank therefore runs at half rate.
@@ -307,8 +313,9 @@ window entry at the end of C5. In each cycle the front end offers a key or a bub
 a cause that the model does not decide (report space, the sketch and beacon windows). The host entry is a word of
 two nibbles. The host stage writes nibble 0 at C4 and the cardinality stage writes nibble 1 at C5, each as an
 increment modulo 4, the two parts join in the staging register, and only the complete word enters the window. The
-model has the skip rule at C2, the merge at C3, the bypass registers of both writers, the drains and the hold, and
-no other stall or bypass. A macro that is not read returns unknown data.
+model has both skips at C2 and the pin, the merge at C3, the bypass registers of both writers, the drains and the
+hold, and no other stall or bypass. Each window entry carries a flag that says whether it is certain to stand in
+the cycle, as the RTL knows it a cycle ahead. A macro that is not read returns unknown data.
 
 It checks that each modify step sees exactly the value of a sequential reference table to which every update is
 applied in order, and never unknown data, that every bank word equals the reference whenever the pipeline and
@@ -335,16 +342,16 @@ Results
      - 21 s
      - no error
    * - pipeline model
-     - 675,072
-     - 17 s
+     - 691,904
+     - 22 s
      - no error
-   * - pipeline model, depth 3 (by hand)
-     - 1,481,728
-     - 43 s
+   * - pipeline model, depth 3 (by hand, one thread)
+     - 1,326,272
+     - 95 s
      - no error
-   * - pipeline model, spare register between C4 and C5, bypass depth 3 (by hand)
-     - 9,168,768
-     - 271 s
+   * - pipeline model, spare register between C4 and C5, bypass depth 3 (by hand, one thread)
+     - 9,481,344
+     - 647 s
      - no error
    * - message model, depth 3, one key per bank (by hand)
      - 764,576
@@ -365,16 +372,19 @@ number of stages from C2 to window entry, and never more.
      - States
    * - skip on the previous update with the same key (DR4)
      - host modify sees unknown data
-     - 17,634
+     - 18,779
+   * - skip on a window entry without the pin
+     - host modify sees unknown data
+     - 17,949
    * - spare register between macro output and merge (DR5)
      - host modify sees stale data
-     - 70,997
+     - 74,817
    * - spare register between C4 and C5, bypass depth left at 2 (DR5)
      - host modify sees stale data
-     - 4,522
+     - 4,531
    * - no front-end hold
      - window refuses a write
-     - 4,287
+     - 4,924
    * - a partial word enters the window
      - invariant "window and bank hold every write" fails
      - 253
@@ -390,23 +400,30 @@ Rules the models fix
    the update through the bypass.
 #. The window is full when all ``WINDOW_DEPTH`` entries are valid at the start of the cycle. A drain and the
    entering write take effect at the same clock edge, so a write may take the entry that drains in that cycle.
-#. Each bank drains its own oldest entry, with no order between banks. Order per key follows, because a key
-   belongs to one bank.
+#. Each bank drains its own oldest entry that is not pinned, with no order between banks. Order per key follows,
+   because a key belongs to one bank and a pinned entry is the youngest of its key.
 #. A drain writes the whole word, so every window entry must be complete. The modify stages pass on the whole
    field, including nibbles that an update leaves unchanged, and the mask selects nibbles only in the merge.
 #. The bypass registers shift in every cycle, and a bubble shifts in as an invalid entry. They hold the stage's
    last two cycles of output, not its last two valid outputs. The youngest valid entry with the key wins over the
    older one and over the merged word.
 #. The skip decision is made in the cycle in which the update leaves C2. A held update decides again in every
-   cycle of the hold, because the operations at C3 and C4 move on.
+   cycle of the hold, because the operations at C3 and C4 move on and window entries drain. The skip on a window
+   entry must be known a cycle ahead, before the hold is, so it counts only an entry that stands whatever the hold
+   does: one that enters at the end of the cycle before, or one that in the cycle before is not its bank's oldest
+   entry that is not pinned.
 #. A skipped update issues no read, so it never causes the window's hold, and every bank may drain in that cycle.
-   Its fields come entirely from the bypass.
+   After a skip against the operations at C3 and C4, its fields come entirely from the bypass. After a skip on a
+   window entry, they come from the pinned entry in the merge, and later writes reach it through the bypass. The
+   pin is needed because an entry that entered at the end of the cycle before may be its bank's oldest, and it
+   would drain in the cycle of the skip and leave the merge with a macro that was not read.
 #. No read is issued in any hold cycle, whatever its cause, and C3 receives a bubble.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline model has the host window only. The sketch and beacon windows have one writer at C5, with the same
+The pipeline model has the host window only, and the message model has no pin, so the skip on a window entry
+is checked in the pipeline model alone. The sketch and beacon windows have one writer at C5, with the same
 timing as the second part of the host entry, and their holds enter the model as holds of another cause, which are
 neither bounded nor checked there. The input buffer, C1, C6, C7 and the report queue are not modelled, and a flush
 is an operation with a key like any other. The modify steps are increments, because tag check, allocation,
@@ -460,7 +477,7 @@ epoch, and its update fields are not used. ``E`` resets to 0. The ingress keeps 
 one-hot epoch shift and the beacon shift, one cycle behind the datapath copy, which is safe because that copy
 changes only while the slice is disabled and empty. The slice check and the epoch compare are made on all three
 buffer entries and selected afterwards, so the compare is off the path from the buffer's head pointer. On the
-workload at full load a sweep took 16,414 cycles, and the rate during it was 936.3 updates per microsecond.
+workload at full load a sweep took 16,413 cycles, and the rate during it was 936.3 updates per microsecond.
 
 Stages
 ~~~~~~
@@ -468,7 +485,13 @@ Stages
 A flush reads the host and beacon tables only. It writes the host entry, with the valid bit cleared, only when
 the entry holds a host of an older epoch, and it passes its host and cardinality parts through the bypass, so
 later operations take them from there. It is never a source for sketch words or beacon records. Only updates at
-C3 or C4 allow a skip, and statistic 11 counts updates only. The two bypass registers of the plan are one output
+C3 or C4 allow a skip against the operations ahead, whereas the entry of a skip on a window entry may come from any
+operation, a flush's host write included. Each stage decides the skip on a window entry from its own window, and
+statistic 11 counts the updates whose host-table read is skipped, for either reason. Both skips are decided a cycle
+ahead and registered. The window finds the pin for the operation that will enter C2 (``ahead_valid``,
+``ahead_key``, ``ahead_hit``) and for the one that stays at C2 in a hold (``ahead_held_valid``, ``ahead_held_key``,
+``ahead_held_hit``), and the hold selects between them in the last mux, for the stage's skip flag and the pin
+alike. A write into a full window never takes the pinned entry. The two bypass registers of the plan are one output
 register read in two successive cycles, and the older write is folded in at C3 for the host part and at C4 for
 the cardinality, sketch and beacon parts. The bypass depth of two is therefore fixed by the pipeline rather than
 set by a parameter. The host modify and beacon step are each built twice, once from the merged word and once
