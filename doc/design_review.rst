@@ -5,8 +5,9 @@ The plan was reviewed by reading it against the requirements alone, for ordinary
 and mode changes, and against its budgets. A second reading of the plan added four cases. Each finding below was
 shown with a worked case. The fix is in the specification and the RTL, and the last column names the test or
 run that shows that it holds, and the last its result. The results are those of sign-off's bench check, ``make
-model``, ``make model-faults`` and ``make formal`` on the frozen RTL. Every bench run named here passes, and the
-window models pass with each faulty variant stopping on its counterexample.
+model``, ``make model-faults`` and ``make formal`` on the frozen RTL, except that DR3 and F1 give sign-off's bench
+run ``bench`` on the RTL with the skip on a window entry (commit 1eafa55). Every bench run named here passes, and
+the window models pass with each faulty variant stopping on its counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +43,7 @@ window models pass with each faulty variant stopping on its counterexample.
      - high
      - Three entries, ``upd_ready`` high when count plus current ready is at most two.
      - bench run ``workload`` (throughput figure) and ``holds`` (no update lost or duplicated)
-     - pass: 999.3 updates/us on the workload, and no update lost or duplicated over 1,646 window and 612 report holds
+     - pass: 999.6 updates/us on the workload, and no update lost or duplicated over 1,219 window and 630 report holds
    * - DR4
      - Host A, three idle cycles, then A again. The second update skips its read against the first, whose window
        entry drains meanwhile while the bypass registers hold bubbles, so A's state goes stale.
@@ -121,10 +122,12 @@ window models pass with each faulty variant stopping on its counterexample.
      - proof and cover pass, ``registers`` passes
    * - F1
      - A run of updates of different hosts in one bank keeps that bank busy with reads, so its window entries
-       cannot drain, and once the window is full the front end holds. On the workload this happens 14 times in
-       20,000 updates at depth 5, so the slice takes 999.3 updates per microsecond rather than 1,000.
+       cannot drain, and once the window is full the front end holds. On the workload this happened 14 times in
+       20,000 updates at depth 5, so the slice took 999.3 updates per microsecond rather than 1,000.
      - medium
      - None within the legal depths. A deeper window makes the holds rarer (53, 14 and 2 at depths 4, 5 and 6)
-       but cannot remove them with single-port macros, since k updates in one bank need 2k bank cycles.
+       but cannot remove them with single-port macros, since k updates in one bank need 2k bank cycles. The skip
+       on a window entry (block specification, section "Forwarding windows", rule 3) lets an update whose key
+       stands in the window skip its read, so that its bank drains instead, which leaves 8 holds at depth 5.
      - bench run ``workload`` (throughput figure) and the sizing record
-     - open: 999.3 updates/us, 14 window holds in 20,000 updates
+     - open: 999.6 updates/us, 8 window holds in 20,000 updates

@@ -20,7 +20,7 @@ stages and stand in `signoff/pending` too. The figures below are flow 7's unless
 | core clock, setup at SS with 5% OCV | 1.0 GHz | +12.5 ps at sign-off, flow 7 | `runs/signoff.rst`, fifth run |
 | hold at SS, TT and FF | no violation | +21.8 ps at SS, +11.8 ps at TT, +4.1 ps at FF, flow 7 | `runs/signoff.rst`, fifth run |
 | standard cells | about 46,000 | 46,134 synthesized (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
-| throughput on the sustained workload | 1,000 updates/us | 999.3, open | sign-off's bench figure |
+| throughput on the sustained workload | 1,000 updates/us | 999.6 with 8 window holds in 20,000 updates, open (RTL 1eafa55) | sign-off's bench check, run `bench` in `runs/sizing.rst`, Throughput attempts |
 | stage margins | each covers its stage's loss, by at most 25 ps | placement and routing met; clock tree 31.5 ps over its loss, synthesis row 379.8 ps; open (flow 7) | `runs/signoff.rst`, fifth run |
 | RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers 0.0% with the block values (55.5% with the kit's); delay 27.0% median, 51.5% 95th; open | `runs/routing.rst`, RC correlation of flow 7 |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
@@ -63,13 +63,15 @@ OpenROAD-flow-scripts. `build/` is made by the build and never committed.
 
 ## RTL freeze
 
-The RTL was frozen at commit edf334d (window depth 5). An RTL change needs a reason from a report, a review or
-a failing test, and that reason goes into its commit message. One change has been made since: the windows' age
-matrix `earlier` became one flat vector (bit i x 5 + j for the pair i, j), because sign-off's rtl check reported
-3,705 registers and 2,492 SRAM inputs different from the RTL. Yosys had mapped the array of rows as a memory and
-named its flops `earlier[0][4i+j-1]`, which the check paired with the wrong RTL bits. With the flat vector the
-check passes on flow 3's final netlist, which was synthesized before the change (`runs/signoff.rst`). The core outline is fixed
-with it, at 327.456 x 204.660 um (`floorplan(core_width)` and `floorplan(core_height)` in `flow/hba/setup.tcl`),
+The RTL was frozen at commit edf334d (window depth 5). An RTL change needs a reason from a report, a review or a
+failing test, and that reason goes into its commit message. Two changes have been made since. In the first, the
+windows' age matrix `earlier` became one flat vector (bit i x 5 + j for the pair i, j), because sign-off's rtl
+check reported 3,705 registers and 2,492 SRAM inputs different from the RTL. Yosys had mapped the array of rows as
+a memory and named its flops `earlier[0][4i+j-1]`, which the check paired with the wrong RTL bits. With the flat
+vector the check passes on flow 3's final netlist, which was synthesized before the change (`runs/signoff.rst`).
+The second, made for the open throughput goal, is the skip on a window entry, which took the sustained workload
+from 14 to 8 window holds at depth 5 (`runs/sizing.rst`, Throughput attempts). The core outline is fixed with the
+freeze, at 327.456 x 204.660 um (`floorplan(core_width)` and `floorplan(core_height)` in `flow/hba/setup.tcl`),
 the size that the floorplan stage computed at 54% utilization for the frozen netlist. Coverage of at least 90% of
 lines and branches is part of `make ci`.
 
@@ -84,8 +86,9 @@ lines and branches is part of `make ci`.
 
 Each stands in `signoff/pending` when a check fails on it, with its figure.
 
-- Throughput on the sustained workload is 999.3 updates/us against 1,000 (`runs/sizing.rst`). Single-port banks
-  cannot drain a window while one bank takes most reads for a stretch, and no legal depth removes the holds.
+- Throughput on the sustained workload is 999.6 updates/us against 1,000, with 8 window holds in 20,000 updates
+  since the skip on a window entry (`runs/sizing.rst`, Throughput attempts). Single-port banks cannot drain a
+  window while one bank takes most reads for a stretch, and no legal depth removes the holds.
 - Stage margins: the clock-tree stage's margin exceeds its loss by 31.5 ps (25 allowed), and the synthesis row
   by 379.8 ps (flow 7). Whether the synthesis row, read at global placement before repair, measures the
   specification's synthesis margin is open.
