@@ -9,11 +9,14 @@ flow::set_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# parasitics: sign-off's extraction when given, else our own of the routed wires, else the placement estimate
+# parasitics: sign-off's extraction when given, else our own of the routed wires, else the global route's
+# estimate, else the placement estimate
 set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
 set routed 0
+set guided 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
+    if {!$guided && [llength [$net getGuides]]} { set guided 1 }
 }
 if {$spef_dir ne ""} {
     foreach corner $flow::corners {
@@ -21,15 +24,18 @@ if {$spef_dir ne ""} {
         if {$spef eq ""} { error "no parasitics for corner $corner in $spef_dir" }
         read_spef -corner $corner $spef
     }
-    set parasitics "sign-off extraction ($spef_dir)"
+    set parasitics_source "sign-off extraction ($spef_dir)"
 } elseif {$routed} {
     extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
     write_spef [file rootname $::env(OUTPUT)].spef
     foreach corner $flow::corners { read_spef -corner $corner [file rootname $::env(OUTPUT)].spef }
-    set parasitics "own extraction of the routed wires"
+    set parasitics_source "own extraction of the routed wires"
+} elseif {$guided} {
+    estimate_parasitics -global_routing
+    set parasitics_source "global-route estimate"
 } else {
     estimate_parasitics -placement
-    set parasitics "placement estimate"
+    set parasitics_source "placement estimate"
 }
 
 set ::clock_tree_built 1
@@ -60,7 +66,7 @@ foreach inst [$block getInsts] {
 
 set lines {}
 proc line {text} { lappend ::lines $text; puts $text }
-line "clock tree of [file tail $::env(INPUT_DB)], $parasitics"
+line "clock tree of [file tail $::env(INPUT_DB)], $parasitics_source"
 line "latency is the clock arrival at a pin, midway between early and late; times in ps"
 line ""
 
@@ -114,6 +120,28 @@ foreach inst [$block getInsts] {
                          [expr {$macro - [dict get $means clk $corner]}]]
     }
     line $text
+}
+
+# Clock-pin slew at each corner, the larger of rise and fall, late. Sign-off holds it to 60 ps at TT.
+line ""
+line "clock-pin slew of registers, clock gates and SRAMs, against $eco(clock_slew_ps) ps"
+set clock_pins [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */$cts(macro_clock_pin)]]
+foreach corner $flow::corners {
+    set over 0
+    set worst 0
+    set worst_pin ""
+    foreach pin $clock_pins {
+        sta::redirect_string_begin
+        report_slews -scenes $corner $pin
+        set text [sta::redirect_string_end]
+        set slew [tcl::mathfunc::max {*}[lmap {match value} [regexp -all -inline {:([0-9.]+)} $text] { set value }]]
+        if {$slew > $eco(clock_slew_ps)} { incr over }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    line [format "%-3s clock pins %5d  over %3d  worst %6.1f at %s" $corner [llength $clock_pins] $over $worst $worst_pin]
 }
 
 set channel [open $::env(OUTPUT) w]
