@@ -43,6 +43,153 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
     -sink_clustering_enable -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
     -repair_clock_nets
 
+# Wide leaves regrouped
+# The builder fills each register cluster up to cts(cluster_size) and lets it grow past cts(cluster_diameter),
+# so registers that placement put apart from their gate's group join a distant cluster. On flow 8's global
+# route, clkbuf_leaf_0_u_host.u_build.report_clk drove 11 registers at x 183 to 193 um and 9 at x 131 to 136 um
+# from a buffer between them, and they saw 204.6 ps of slew at TT. Where a leaf spans more than
+# cts(leaf_span), or registers hang on a net of the tree itself, the registers of all leaves below that tree
+# buffer are cut again along the longer side, at a gap of cts(leaf_gap) or more, else into even parts, until
+# each group fits cts(cluster_size) sinks in cts(leaf_span). The SRAMs' leaves stay as built.
+proc tree_cell {inst} {
+    set name [[$inst getMaster] getName]
+    expr {[string match BUF* $name] || [string match INV* $name] || [string match $::cts(clock_gate) $name]}
+}
+
+proc dummy_load {inst} {
+    expr {[string match INV* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"}
+}
+
+# A buffer's dummy loads move with it. Left behind, clkload180 stood 100 um from clkbuf_4_5_0_u_host.c6_clk
+# after the regrouping, and the leaf read 218 ps at FF on the global route.
+proc move_buffer {buffer x y} {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [dummy_load [$iterm getInst]]} {
+            [$iterm getInst] setLocation $x $y
+        }
+    }
+    $buffer setLocation $x $y
+}
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [tree_cell [$iterm getInst]]} continue
+        lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+    return $sinks
+}
+
+proc leaf_buffer {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return 0 }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 0 }
+        if {[tree_cell [$iterm getInst]] && ![dummy_load [$iterm getInst]]} { return 0 }
+        incr sinks
+    }
+    return [expr {$sinks > 0}]
+}
+
+proc span {group} {
+    set xs [lmap sink $group { lindex $sink 1 }]
+    set ys [lmap sink $group { lindex $sink 2 }]
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc partition {group} {
+    global cts dbu
+    set count [llength $group]
+    lassign [span $group] width height
+    if {$count <= $cts(cluster_size) && max($width, $height) <= $cts(leaf_span) * $dbu} { return [list $group] }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $group]
+    set gap 0
+    set cut 0
+    for {set i 1} {$i < $count} {incr i} {
+        set step [expr {[lindex $sorted $i $index] - [lindex $sorted $i-1 $index]}]
+        if {$step > $gap} {
+            set gap $step
+            set cut $i
+        }
+    }
+    if {$gap < $cts(leaf_gap) * $dbu} {
+        set parts [expr {max(2, int(ceil(double($count) / $cts(cluster_size))))}]
+        set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+    }
+    concat [partition [lrange $sorted 0 $cut-1]] [partition [lrange $sorted $cut end]]
+}
+
+set parents {}
+foreach inst [$block getInsts] {
+    if {[leaf_buffer $inst]} { dict lappend parents [[$inst findITerm A] getNet] $inst }
+}
+set leaf_master [[ord::get_db] findMaster [lindex $cts(buffers) 0]]
+set added 0
+set removed 0
+set regrouped 0
+dict for {parent leaves} $parents {
+    set wide 0
+    set pool {}
+    foreach leaf $leaves {
+        set sinks [clock_sinks [[$leaf findITerm Y] getNet]]
+        lassign [span $sinks] width height
+        if {max($width, $height) > $cts(leaf_span) * $dbu} { set wide 1 }
+        lappend pool {*}$sinks
+    }
+    set direct [lmap sink [clock_sinks $parent] { if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} continue; set sink }]
+    if {!$wide && ![llength $direct]} continue
+    if {!$wide} {
+        set pool {}
+        set leaves {}
+    }
+    set groups [partition [concat $pool $direct]]
+    puts [format "clock tree: %s, %d leaves and %d registers on the net regrouped into %d leaves" \
+              [$parent getName] [llength $leaves] [llength $direct] [llength $groups]]
+    incr regrouped
+
+    set index 0
+    foreach group $groups {
+        if {$index < [llength $leaves]} {
+            set buffer [lindex $leaves $index]
+            set net [[$buffer findITerm Y] getNet]
+        } else {
+            set buffer [odb::dbInst_create $block $leaf_master clkbuf_regroup_$added]
+            set net [odb::dbNet_create $block clknet_regroup_$added]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $net
+            incr added
+        }
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            if {[$iterm getNet] eq $net} continue
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+        move_buffer $buffer $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+
+    # leaves left without registers go, with their dummy loads
+    foreach buffer [lrange $leaves $index end] {
+        set net [[$buffer findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "clock tree: $regrouped groups of leaves regrouped, $added leaf buffers added, $removed removed"
+
 # The builder leaves the last buffers of a gated tree at the branch points of its own topology, up to 40 um
 # from the registers that they drive: on flow 3's first global route, clkbuf_4_9__f_u_host.c6_clk stood at
 # (147, 67) um and its 20 registers at x 184 to 190 um, with 194 ps of slew at their clock pins at TT. Each
@@ -75,7 +222,7 @@ foreach inst [$block getInsts] {
     set new_y [expr {$y / $sinks}]
     set distance [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($dbu)}]
     if {$distance < 5} continue
-    $inst setLocation $new_x $new_y
+    move_buffer $inst $new_x $new_y
     lappend relocated $distance
 }
 detailed_placement

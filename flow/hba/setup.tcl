@@ -103,6 +103,11 @@ set cts(root_buffer) BUFx24_ASAP7_75t_L
 set cts(buffers) {BUFx12_ASAP7_75t_L}
 set cts(cluster_size) 20
 set cts(cluster_diameter) 40
+# A leaf's registers must fit in a square this wide (um), the builder's own cluster diameter. On flow 8's global
+# route, leaves up to 30 um across read at most 36 ps of clock-pin slew at TT, 30 to 45 um up to 50 ps, and all
+# six over 60 ps were wider than 45 um. A gap this wide (um) between registers is where a wide leaf is cut.
+set cts(leaf_span) 40
+set cts(leaf_gap) 10
 set cts(clock_gate) ICGx*
 set cts(macro_clock_pin) clk
 set cts(buffer_distance) 50
