@@ -117,7 +117,9 @@ set cts(level_buffer_ps) 18
 set cts(level_chain_max) 8
 set cts(level_percentile) 0.85
 set cts(macro_neighbours) 20
-set cts(setup_margin) 20
+# Flow 7's tree stage read +1.0 ps setup on the placement estimate and sign-off +12.5 ps, a loss of -11.5 ps.
+# The specification puts the margin between the loss and 25 ps above it, -11.5 to +13.5 ps here.
+set cts(setup_margin) 10
 set cts(hold_margin) 10
 set cts(hold_buffer_percent) 20
 
