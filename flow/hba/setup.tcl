@@ -107,6 +107,11 @@ set cts(root_buffer) BUFx24_ASAP7_75t_L
 set cts(buffers) {BUFx12_ASAP7_75t_L}
 set cts(cluster_size) 20
 set cts(cluster_diameter) 40
+# A leaf's registers must fit in a square this wide (um), the builder's own cluster diameter. On flow 8's global
+# route, leaves up to 30 um across read at most 36 ps of clock-pin slew at TT, 30 to 45 um up to 50 ps, and all
+# six over 60 ps were wider than 45 um. A gap this wide (um) between registers is where a wide leaf is cut.
+set cts(leaf_span) 40
+set cts(leaf_gap) 10
 set cts(clock_gate) ICGx*
 set cts(macro_clock_pin) clk
 set cts(buffer_distance) 50
@@ -116,7 +121,9 @@ set cts(level_buffer_ps) 18
 set cts(level_chain_max) 8
 set cts(level_percentile) 0.85
 set cts(macro_neighbours) 20
-set cts(setup_margin) 20
+# Flow 7's tree stage read +1.0 ps setup on the placement estimate and sign-off +12.5 ps, a loss of -11.5 ps.
+# The specification puts the margin between the loss and 25 ps above it, -11.5 to +13.5 ps here.
+set cts(setup_margin) 10
 set cts(hold_margin) 10
 set cts(hold_buffer_percent) 20
 
