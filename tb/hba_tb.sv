@@ -1158,6 +1158,76 @@ module hba_tb;
     settle();
   endtask
 
+  // The pipeline model's trace for the skip on a window entry without the pin. The second A waits at C2 behind a
+  // report-space hold while the first A's write enters the window, then skips its read on that entry, the only
+  // one of its bank. The report queue is first filled with rpt_ready low until its register FIFO has two free
+  // entries: the output FIFO and the macro take 67 reports before it. The hold then lasts exactly while the
+  // first A and an update two slots ahead of it are both between C3 and C7, three cycles.
+  localparam int QUEUE_BEFORE_FIFO = 3 + 64;
+  localparam int QUEUE_FIFO_ENTRIES = 8;
+  localparam int FIFO_FREE_LEFT = 2;
+
+  task automatic window_entry_held();
+    bit [31:0] hash;
+    bit [31:0] host;
+    bit [31:0] pair[2];
+    int turn;
+    longint at_start[12];
+    longint at_end[12];
+
+    settle();
+    hash = {3'd1, 29'(random32())};
+    host = source_inverse.address_of(hash);
+    hash[1:0] = hash[1:0] + 2'(1 + below(3));
+    pair[0] = source_inverse.address_of(hash);
+    hash[28:10] = ~hash[28:10];
+    pair[1] = source_inverse.address_of(hash);
+
+    // reports queued, one eviction each
+    ready_mode = READY_LOW;
+    turn = 0;
+    while (model.expected.size() < QUEUE_BEFORE_FIFO + QUEUE_FIFO_ENTRIES - FIFO_FREE_LEFT) begin
+      send(traffic(pair[turn], random32(), tick(1)));
+      wait_sent();
+      turn = 1 - turn;
+    end
+    wait_cycles(24);
+    for (int k = STAT_HOLD_WINDOW; k <= STAT_SKIPPED; k++) read_statistic(k, at_start[k]);
+
+    // the resident host of the pair, an idle slot, then A and A
+    send(make_update(pair[1 - turn], destination_for(below(64), 1), 32'd100, 16'd1, 8'h10, 16'd443, tick(1)));
+    send(make_update(host, destination_for(below(64), 3), 32'd700, 16'd2, 8'h14, 16'd80, tick(1)), 1);
+    send(make_update(host, destination_for(below(64), 5), 32'd900, 16'd3, 8'h02, 16'd1080, tick(1)));
+    wait_sent();
+    wait_cycles(16);
+    for (int k = STAT_HOLD_WINDOW; k <= STAT_SKIPPED; k++) read_statistic(k, at_end[k]);
+    if (at_end[STAT_HOLD_REPORT] - at_start[STAT_HOLD_REPORT] != 3 || at_end[STAT_HOLD_WINDOW] != at_start[STAT_HOLD_WINDOW])
+      fail($sformatf("bench: the second A was held %0d cycles for report space and %0d for the window, where the case needs 3 and 0",
+                     at_end[STAT_HOLD_REPORT] - at_start[STAT_HOLD_REPORT], at_end[STAT_HOLD_WINDOW] - at_start[STAT_HOLD_WINDOW]));
+    if (at_end[STAT_SKIPPED] - at_start[STAT_SKIPPED] != 1)
+      fail($sformatf("STAT 11 rose by %0d over a resident host, A and A held until the first A entered the window, expected 1 (Forwarding windows, rule 3)",
+                     at_end[STAT_SKIPPED] - at_start[STAT_SKIPPED]));
+
+    // A evicted, its report shows both updates
+    ready_mode = READY_HIGH;
+    settle();
+    send(traffic(host_at(3'd1, model.index_of(host), 19'(random32())), random32(), tick(1)), 4);
+    settle();
+  endtask
+
+  // A window case whose last A must skip its read on a window entry and nothing else.
+  task automatic window_entry_case(input string pattern);
+    longint skipped_before;
+    longint skipped_after;
+    settle();
+    read_statistic(STAT_SKIPPED, skipped_before);
+    window_case(pattern);
+    read_statistic(STAT_SKIPPED, skipped_after);
+    if (skipped_after - skipped_before != 1)
+      fail($sformatf("STAT 11 rose by %0d over the window case %s, expected 1 (Forwarding windows, rule 3)",
+                     skipped_after - skipped_before, pattern));
+  endtask
+
   // A steady beat, then one contact off the beat by the tolerance or by one more, early or late, so that
   // every bit of the tolerance decides whether the streak goes on. The host is evicted afterwards, and its
   // report shows the streak.
@@ -1208,6 +1278,11 @@ module hba_tb;
     settings.beacon_gap = 24'd0;
     configure(settings);
     timestamp = 48'h1000;
+
+    // the skip on a window entry: the second A held at C2 while the first A enters the window, and the first
+    // A's entry pinned while its bank drains B's
+    window_entry_held();
+    window_entry_case("CABDEF-A");
 
     // the window models' counterexamples
     window_case("A---A");
