@@ -447,6 +447,12 @@ the design, which must give the sequential result.
      - A - - - A
      - the second A skips its read, its bank drains the first A's entry, and its C4 finds only bubbles in the
        bypass
+   * - skip on a window entry without the pin
+     - A A, the second A held at C2 for report space until the first A's write has entered the window
+       (``window_entry_held`` in the bench's same_key run); C A B D E F - A (``window_entry_case``)
+     - the second A skips its read on the first A's entry, which is its bank's oldest and drains in the cycle of
+       the skip, so the merge takes a word that was never read; in the second trace it drains where the pin
+       would have the bank drain B's entry
    * - spare register after the macro (DR5)
      - A - - - A -
      - the first A's entry drains while the second A's old word waits in the spare register
