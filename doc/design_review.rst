@@ -9,6 +9,13 @@ model``, ``make model-faults`` and ``make formal`` on the frozen RTL, except tha
 run ``bench`` on the RTL with the skip on a window entry (commit 1eafa55). Every bench run named here passes, and
 the window models pass with each faulty variant stopping on its counterexample.
 
+The skip on a window entry changes the forwarding rules of the plan, so it was read again in the same way, against
+the requirements, the plan, the block specification and the byte-mask forwarding of "Superscalar and
+Out-of-Order Execution" (section "Load/store ordering and memory disambiguation"). Rows F2 to F4 give what we
+found. Their figures come from sign-off's bench check on commit 949f3ca (``--out /var/cache/hba/review/bench``),
+``make model``, ``make model-faults`` for the fault without the pin, and copies of the RTL in the build folder that
+were changed for one experiment each and are not kept.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 26 7 26 20 16
@@ -131,3 +138,40 @@ the window models pass with each faulty variant stopping on its counterexample.
        stands in the window skip its read, so that its bank drains instead, which leaves 8 holds at depth 5.
      - bench run ``workload`` (throughput figure) and the sizing record
      - open: 999.6 updates/us, 8 window holds in 20,000 updates
+   * - F2
+     - Host A twice back to back, with the second A held at C2 for three cycles by another cause. The first A's
+       word enters the host window at the end of the third hold cycle, and the second A then skips its read on
+       that entry. It is the only entry of its bank, so without a pin it drains in the cycle of the skip and the
+       merge takes a macro that was not read (the counterexample of the pipeline model's fault without the pin).
+     - high
+     - None needed. In a hold cycle the window finds the pin for the update that stays at C2, and when the
+       entering write has its key, the pin is that write's entry. A pin is set only with the skip, so no read
+       meets it, and a full window's write takes the oldest entry of a draining bank, never the pinned one.
+     - pipeline model and its fault without the pin, a directed simulation of the window alone, bench check
+     - pass: pipeline model 691,904 states with no error, the fault stops with "host modify sees unknown
+       data" at 17,949 states. The window alone keeps the entry (no drain) and merges its word over an unread
+       macro, and a copy without the pin drains it. Bench 16 of 16, 999.6 updates/us with 8 window holds
+   * - F3
+     - The bench never makes the case of F2. A copy of the RTL without the pin only in that case (a hold cycle in
+       which the entering write has the held key) passes all twelve bench runs, and a count of pins that kept an
+       entry from draining in the cycle after such a write was 0 in every run.
+     - medium
+     - A bench case in which the first update's write enters the window in a hold cycle while a second update of
+       the same host waits at C2, at spacings 1 to 3 with holds of 3 to 1 cycles, from report space and from a
+       full window.
+     - the RTL copy without that pin, which the new case must fail
+     - open: the twelve runs pass on the faulty copy. A copy with no pin at all fails ten of them, and one with
+       no pin in any hold cycle fails ``evict_storm``
+   * - F4
+     - An update whose key is at C3 or C4 and whose youngest window entry is certain to stand. The RTL pins that
+       entry as well as skipping on the bypass, but the pipeline model and the reference model pin only when the
+       bypass skip does not apply. The pinned entry is then the youngest of its key, so order per key and a full
+       window's write are not affected, but the drain order that the RTL has is not the one that the models
+       check.
+     - low
+     - Either the window's skip is taken only without the bypass skip, or both models pin as the RTL does, and
+       the rule 3 text of the block specification says which.
+     - reading of the window, stage and model code, and a count of pins in bench runs ``same_key``, ``holds``
+       and ``workload``
+     - open: 65,948 of the 66,337 skipped reads of ``same_key`` pinned an entry as well as skipping on the
+       bypass, and 28 and 1 did so in ``holds`` and ``workload``. The workload's 8 holds still equal the model's
