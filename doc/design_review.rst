@@ -159,9 +159,12 @@ were changed for one experiment each and are not kept.
      - A bench case in which the first update's write enters the window in a hold cycle while a second update of
        the same host waits at C2, at spacings 1 to 3 with holds of 3 to 1 cycles, from report space and from a
        full window.
-     - the RTL copy without that pin, which the new case must fail
-     - open: the twelve runs pass on the faulty copy. A copy with no pin at all fails ten of them, and one with
-       no pin in any hold cycle fails ``evict_storm``
+     - bench run ``same_key``, case ``window_entry_held`` (the first update's write enters the window in the
+       third of three hold cycles for report space while the second waits at C2), run against the RTL copy
+       without that pin
+     - pass: the copy fails ``same_key`` at cycle 2358 (``report not owed at this point``, host 106e6f14 expected
+       with 2 updates), and the RTL passes. Before the case was added the copy passed all twelve runs, a copy
+       with no pin at all failed ten of them, and one with no pin in any hold cycle failed ``evict_storm``
    * - F4
      - An update whose key is at C3 or C4 and whose youngest window entry is certain to stand. The RTL pins that
        entry as well as skipping on the bypass, but the pipeline model and the reference model pin only when the
