@@ -128,6 +128,11 @@ set route(adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route(macro_extension) 2
 set route(congestion_iterations) 50
 set route(setup_margin) 10
+# Between flow 7's global route and our extraction of its detailed route, read for each corner, the hold slack
+# of the 1,506 endpoints then within 10 ps of a miss at FF fell by at most 11.6 ps on 99% of them (6.4 ps on
+# 95%, 19.7 ps at worst), so hold is repaired to this margin (ps), with at most this share of new buffers (%).
+set route(hold_margin) 12
+set route(hold_buffer_percent) 5
 # Extraction read signal slews up to 14% over the estimates that repair_design works on (flow 3:
 # 29 pins over Liberty's 320 ps after the ECO round), so the last two repairs keep a margin, in percent.
 set route(slew_margin) 15
