@@ -161,9 +161,26 @@ dict for {net_name net} $touched {
 puts "slew: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
+# The route runs pass by pass, as in the ECO rounds (eco.tcl says why).
+proc eco_route {report passes} {
+    detailed_route -output_drc $report -verbose 1 -single_step_dr
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    set repairs {
+        {7 0 8 8 32 16} {7 -1 8 8 32 16} {7 -2 8 8 32 16} {7 -3 8 8 32 16} {7 -4 8 8 32 16} {7 -5 8 8 32 16}
+        {7 -6 8 8 32 16} {7 0 8 16 32 24} {7 -1 8 16 32 24} {7 -2 8 16 32 24} {7 -3 8 16 32 24}
+        {7 -4 8 16 32 24} {7 -5 8 16 32 32} {7 -6 8 16 32 32} {7 0 8 32 32 32} {7 -1 8 32 32 32}
+        {7 -2 8 32 32 80} {7 -3 8 32 32 80} {7 -4 8 32 32 80}
+    }
+    foreach repair [lrange $repairs 0 $passes-2] {
+        if {[detailed_route_num_drvs] == 0} break
+        drt::step_dr {*}$repair 0.95 0 0
+    }
+    drt::step_end
+}
+
 # A stop on a pin without access point ends the stage with exit code 3, as in the ECO rounds (eco.tcl).
 set route_log ""
-set command [list detailed_route -output_drc $flow::build/$stage.drc.rpt -droute_end_iter $eco(end_iteration) -verbose 1]
+set command [list eco_route $flow::build/$stage.drc.rpt $eco(end_iteration)]
 if {[catch {tee -variable route_log $command} message]} {
     set found {}
     foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$route_log"] {
