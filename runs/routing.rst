@@ -548,3 +548,84 @@ the median, against 14.5% with the kit's, and the stage margins (the specificati
 cover that from the next build on. The placement estimate (``set_wire_rc -signal``) keeps the kit's
 3.23e-02 kohm/um and 0.1733 fF/um, where the fit weighted by flow 7's routed length gives 2.171e-02 and
 0.1811. Neither a flow with the block values nor sign-off's own extraction has been compared yet.
+
+ECO route cost
+--------------
+Flow 7's ECO stages routed a few nets again and still spent about an hour in the detailed route, most of it
+in passes 0 and 1 (the release build's ``build/flow/*.log``, eight threads, with the violations left after
+each pass in parentheses):
+
+====================  ===========  ==========  ==============  =============  =============  ==========
+stage                 nets routed  pin access  pass 0          pass 1         pass 2         all passes
+====================  ===========  ==========  ==============  =============  =============  ==========
+``11_detail_route``   all          3:08        30:43 (38,871)  42:06 (8,579)  29:00 (7,283)  2:21:04
+``12_eco`` attempt 3  1,563        3:55        24:25 (4,141)   24:22 (830)    stopped
+``12_eco2``           218          3:43        27:43 (865)     28:44 (366)    7:48 (344)     1:20:58
+``12_slew``           18           3:51        25:50 (403)     22:41 (211)    3:38 (202)     1:03:51
+====================  ===========  ==========  ==============  =============  =============  ==========
+
+When nets in the database have wires, the router makes its passes 0 to 2 incremental: a net with wires
+is kept and only nets without wires are routed. Each of these passes still cuts the whole die into tiles of 7 by 7
+gcells and sets up each tile (its nets, grid and rule checker) before it finds nothing to route there. Pass
+1 sets up every tile again, since the router treats every tile as having a violation up to pass 1. From pass
+2 on, a tile without violations is skipped. Passes 0 and 1 therefore cost the same whether a stage routes 18
+nets or 1,563. ``help detailed_route`` offers no region or box option (``-box`` belongs to
+``detailed_route_debug``), and ``-droute_end_iter`` only cuts the later passes.
+
+We measured this on a small design built with ORFS in the build folder of this work (``build/orfs``,
+scripts in ``build/exp``, neither part of the repository): 36 copies of ORFS's asap7 ``gcd`` in a chain,
+12,727 instances on a 96 by 96 gcell grid, so 196 tiles a pass, two threads. After a full route and fill, an
+ECO took away the fill, put a buffer on one net and resized three cells in a 4 by 4 um box, locked and
+legalized as ``eco.tcl`` does, destroyed the wires of the 8 nets touched and ran the incremental global
+route. With the router's debug lines (``set_debug_level DRT autotuner 1``) every tile of passes 0 and 1 took
+between 0.8 and 2 s, the far corner as well as the box; in pass 2, 4 of 225 tiles did any work::
+
+    [DEBUG DRT-autotuner] worker (0.000 0.000) (3.990 3.990) time 0.845860651 prev_#DRVs 1 curr_#DRVs 0
+    pass 0: 196 tiles, 196 over 0.05 s, 420.8 s in all
+    pass 1: 196 tiles, 196 over 0.05 s, 461.5 s in all
+    pass 2: 225 tiles, 4 over 0.05 s, 12.0 s in all
+
+===============================================  ===========  ============  ===========  ===========  ==========
+run                                              pin access   pass 0        pass 1       later        all passes
+===============================================  ===========  ============  ===========  ===========  ==========
+full route from the global route                 2:14         5:00 (2,240)  6:15 (198)   4:11         15:29
+no change, same session after the full route     4:17         3:38 (0)                                3:38
+no change, new session                           2:43         4:08 (8)      3:59 (8)     1:27         9:35
+ECO, new session                                 2:38         3:40 (13)     3:59 (8)     1:42         9:22
+ECO, same session after the no-change route      2:47         3:33 (8)      3:57 (0)                  7:30
+ECO, new session, single steps                   2:55         3:10 (13)     0:11 (3)     1:10         4:31
+===============================================  ===========  ============  ===========  ===========  ==========
+
+A second ``detailed_route`` in the same session, as ORFS runs it after ``repair_antennas``, is not
+incremental in any other way: it reads every net's wires again, redoes pin access for the whole block and
+sets up every tile in passes 0 and 1 (196 tiles each, 410.4 and 453.1 s). It was faster above because the
+route before it had cleared 8 violations that a new session finds when it reads the routed database
+back (spacing of ``clknet_0_clk`` and ``clk`` to ``VDD`` and ``VSS`` on M1 and M2), which the route that
+wrote the database had not reported. Running the first ECO round in the detailed route's session would
+therefore save the database write and read and those violations, not the passes over the whole die, so we
+do not propose it.
+
+The one setting that helped is the router's single-step mode (``detailed_route -single_step_dr``, then
+``drt::step_dr`` for each pass and ``drt::step_end``). Pass 0 runs incremental as before, over the whole
+die. The next passes are the router's repair passes (its passes 3 to 22, without pass 17, which rips up
+every net). With 100 violations or fewer these work on tiles around the violations and the guides of their
+nets, so pass 1 took 11 s instead of 3:59 and the ECO's passes 4:31 instead of 9:22 (7:40 against 12:12 for
+the whole session, 3.8 GB at its peak). ``eco.tcl`` and ``slew_eco.tcl`` now route this way, with the
+DRT-1231 retry unchanged. Their proc, read from ``eco.tcl`` into the small design's session, routed the same
+ECO in 5:08 with 0 violations and no unrouted net. Over a 12 by 12 um box around the change the router's own check (``drt::check_drc``) finds
+11 markers after the single steps (also after the proc), 8 after the default route and 12 on the database before the ECO, most
+of them end-of-line keep-outs at the same places on the same M2 wires.
+
+On the block a pass over the whole die costs about the same per tile as on the small design: pass 0 of the
+full route took 3.1 cpu s per tile (13,981 s over 4,452 tiles) against 3.0 here, and passes 0 and 1 of the
+ECO stages 2.3 to 3.0 against 2.2 and 2.4. With 23 times the tiles, passes 0 and 1 take 23 to 29 minutes
+each on eight threads. Single steps save pass 1, 23 to 29 minutes a stage, when pass 0 leaves 100 violations
+or fewer. Flow 7's stages left 403 to 4,141, and with more than 100 the first repair pass again sets up
+every tile, so on such rounds we expect little saving. Pass 0 itself stays a pass over the whole die
+whatever we set.
+
+Not checked: the new route on the block (a block route needs 37 GB), whether the 403 violations of
+``12_slew``'s pass 0 (60 spacing markers on M1 and 143 on M2 for 18 nets) are the read-back violations seen
+here, and ``-no_pin_access``. ``drt::check_drc`` over the whole small die took 9.6 GB and found 121 markers
+after the single steps; the routed database before the ECO was not checked over the whole die. The small
+design's timings come from a shared machine with a load of 15 on 15 cores.
