@@ -624,8 +624,11 @@ or fewer. Flow 7's stages left 403 to 4,141, and with more than 100 the first re
 every tile, so on such rounds we expect little saving. Pass 0 itself stays a pass over the whole die
 whatever we set.
 
-Not checked: the new route on the block (a block route needs 37 GB), whether the 403 violations of
+``detailed_route -no_pin_access`` stopped openroad on the same ECO in a new session (signal 6 in
+``GuideProcessor::coverPins``, 6 s in), so pin access stays, 2:38 here and 3:43 to 3:55 on the block.
+
+Not checked: the new route on the block (a block route needs 37 GB), and whether the 403 violations of
 ``12_slew``'s pass 0 (60 spacing markers on M1 and 143 on M2 for 18 nets) are the read-back violations seen
-here, and ``-no_pin_access``. ``drt::check_drc`` over the whole small die took 9.6 GB and found 121 markers
-after the single steps; the routed database before the ECO was not checked over the whole die. The small
-design's timings come from a shared machine with a load of 15 on 15 cores.
+here. ``drt::check_drc`` over the whole small die took 9.6 GB and found 121 markers after the single steps,
+and the routed database before the ECO was not checked over the whole die. The small design's timings come
+from a shared machine with load averages between 8 and 18 on 15 cores.
