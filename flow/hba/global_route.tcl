@@ -73,6 +73,18 @@ legalize
 # the same placement had none; the detailed router takes the few overfull edges, and its violation
 # count judges them.
 global_route -end_incremental -allow_congestion
+flow::report_stage ${name}_after_hold global_routing
+
+# Slew and setup again
+# The route after hold repair left seven slew misses (379.9 ps on place14105/A at worst) and setup at -19.4 ps
+# on upd_data paths through the tree stage's hold buffers, where setup repair had left +10.0 ps or more.
+# Buffer removal stays off here, so that those hold buffers are resized rather than taken out.
+repair_design -slew_margin $route(slew_margin)
+repair_timing -setup -setup_margin $route(setup_margin) -skip_buffer_removal
+flow::limit_fast_vt
+global_route -start_incremental
+legalize
+global_route -end_incremental -allow_congestion
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing; it stays as the check.
 check_antennas
