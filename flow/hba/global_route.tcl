@@ -16,17 +16,19 @@ global_route -congestion_iterations $route(congestion_iterations) \
     -congestion_report_file $flow::build/$name.congestion.rpt -verbose
 flow::report_stage ${name}_before_repair global_routing
 
-# Tree cells locked around each legalization
-# A legalization that moves a cell of the clock tree has the incremental route route its nets again, and the
+# Clock tree locked around each legalization
+# A legalization that moves a cell on a clock net has the incremental route route that net again, and the
 # new routes were far worse: clknet_0_u_host.c6_clk went from 180 um on M4 to M6 (62 ps of slew at its far
-# leaf at FF) to 294 um, 132 of them on M2 and M3 (510 ps). The registers stay free.
+# leaf at FF) to 294 um, 132 of them on M2 and M3 (510 ps), and with only the tree's cells locked nine
+# register clock pins still ended over 60 ps at TT (clknet_leaf_4_u_sketch.u_window.g_entry[4].entry_clk,
+# 35.8 ps before). Scan flops are locked too. The kit bars their other sizes, so no repair widens them.
 proc legalize {} {
     set held {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+            if {![regexp {^(BUF|INV|ICG|SDF)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
