@@ -61,12 +61,16 @@ global_route -end_incremental -allow_congestion
 # had left every path at +10.0 ps or more.
 # The incremental route must start before the repair, or the router does not know the new nets and the
 # legalization stops in GlobalRouter::addDirtyNet (signal 11).
-estimate_parasitics -global_routing -spef_file $flow::build/${name}_estimate.spef
-estimate_parasitics -placement
-foreach corner $flow::corners {
-    read_spef -corner $corner $flow::build/${name}_estimate_$corner.spef
-    file delete $flow::build/${name}_estimate_$corner.spef
+proc read_estimate {name} {
+    estimate_parasitics -global_routing -spef_file $flow::build/${name}_estimate.spef
+    estimate_parasitics -placement
+    foreach corner $flow::corners {
+        read_spef -corner $corner $flow::build/${name}_estimate_$corner.spef
+        file delete $flow::build/${name}_estimate_$corner.spef
+    }
 }
+
+read_estimate $name
 global_route -start_incremental
 repair_timing -hold -hold_margin $route(hold_margin) -setup_margin $route(setup_margin) -max_buffer_percent $route(hold_buffer_percent)
 flow::limit_fast_vt
@@ -77,14 +81,17 @@ legalize
 global_route -end_incremental -allow_congestion
 flow::report_stage ${name}_after_hold global_routing
 
-# Slew and setup again
+# Slew, setup and hold again
 # The route after hold repair left seven slew misses (379.9 ps on place14105/A at worst) and setup at -19.4 ps
-# on upd_data paths through the tree stage's hold buffers, where setup repair had left +10.0 ps or more.
-# Buffer removal stays off here, so that those hold buffers are resized rather than taken out.
-repair_design -slew_margin $route(slew_margin)
-repair_timing -setup -setup_margin $route(setup_margin) -skip_buffer_removal
-flow::limit_fast_vt
+# on upd_data paths through the tree stage's hold buffers, where setup repair had left +10.0 ps or more. A
+# setup repair alone here then took hold on u_control.settings[119] to -10.2 ps, so hold is repaired with it.
+# Buffer removal stays off, so that the hold buffers are resized rather than taken out.
+read_estimate $name
 global_route -start_incremental
+repair_design -slew_margin $route(slew_margin)
+repair_timing -setup -hold -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) -skip_buffer_removal \
+    -max_buffer_percent $route(hold_buffer_percent)
+flow::limit_fast_vt
 legalize
 global_route -end_incremental -allow_congestion
 
