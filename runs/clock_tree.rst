@@ -227,3 +227,128 @@ are later than before is undone. The same stage then moved one leaf and ended at
 The farthest port registers are now 24.7 ps from the mean at SS (40.5 ps on flow 3's routed block), inside the
 30 ps we aim for. The SRAM clock pins lie within 27.3 ps of the mean of all registers at every corner, but up to
 47.8 ps from the mean of their 20 nearest registers.
+
+
+Gated leaves rebuilt, hold repaired at global route
+---------------------------------------------------
+Flow 8 (``/var/cache/hba/flow8/build/flow``) read -160.0 ps of hold at FF after its global route. The worst
+endpoints are report registers of the host stage, captured by ``report_clk``, the clock of
+``u_host.u_build.u_gate``. A trace of its tree in flow 8's ``10_global_route.odb`` found 256 registers in 13
+leaves of up to 20. Ten leaves lie within 35 by 30 um and three span over 60 um. ``clkbuf_leaf_0`` drove 11
+registers at x 183 to 193 um and 9 at x 131 to 136 um from a buffer at x 147 um, with 35.7 fF of wire on the
+global route::
+
+    clkbuf_leaf_0_u_host.u_build.report_clk  20 regs, box x 130.8-193.5 y 59.0-67.1, farthest 49.0 um, clock-pin slew 204.6 ps (TT)
+    clkbuf_leaf_1_u_host.u_build.report_clk  20 regs, box x 131.4-195.0 y 66.0-87.6, farthest 55.4 um, clock-pin slew  83.6 ps (TT)
+
+The builder fills each cluster to ``cts(cluster_size)`` and lets it grow past ``cts(cluster_diameter)``, so the
+report registers that placement put near their data in the west end were shared out among leaves of the main
+group. The stage's move of each leaf buffer to its sinks' centre then left it between the two groups. At FF the
+leaf took 140.3 ps and its wire 67.5 ps, which put the capture clock 232 ps after the launch of
+``u_host.c6_fields``. Over the whole tree, 35 clock pins on six nets were over sign-off's 60 ps at TT, all of
+them on nets whose registers spread over more than 45 um, while leaves up to 30 um across read at most 36 ps.
+
+The tree stage now regroups the leaves below a tree buffer when one of them spans more than 40 um, or when
+registers hang on a net of the tree itself. Their registers are cut along the longer side, at a gap of 10 um or
+more, else into even parts, until each part has at most 20 registers within 40 um, and each part gets a leaf
+buffer at its centre. Fifteen groups were regrouped, eight leaf buffers added and six removed. The first try
+left the builder's dummy loads where they were, and ``clkload180`` (INVx8) ended 100 um from
+``clkbuf_4_5_0_u_host.c6_clk``. The dummy loads now move with their buffers.
+
+Hold repair at global route had been left to the ECO rounds, since on the global route's estimate the resizer
+routes each new buffer's net before it times it. The stage now writes the estimate as SPEF for each corner and
+reads it back over a placement estimate, so that only the new nets are timed from placement. On flow 8's
+``10_global_route.odb`` this repaired 1,975 endpoints from -159.7 ps to +0.6 ps in 109 s with 1,195 buffers.
+The margin is 12 ps. Between flow 7's global route and our extraction of its detailed route (read for each
+corner), the hold slack at FF of the 1,506 endpoints within 10 ps of a miss fell by at most 11.6 ps on 99%
+of them and 6.4 ps on 95%, and by 19.7 ps at worst.
+
+Four more faults showed in the runs below. With the repair outside the incremental route, the router did not
+know the new nets, and the legalization after it stopped in ``GlobalRouter::addDirtyNet`` (signal 11). The
+incremental route now starts before the repair. Second, the legalizations moved tree cells, and the
+incremental route then routed their nets again and worse. ``clknet_0_u_host.c6_clk`` went from 180 um on M4 to
+M6 to 294 um, 132 um of it on M2 and M3, and the slew at its far leaf at FF from 62 to 510 ps, so hold after
+setup repair read -127.9 ps. The tree's cells are locked around every legalization of the stage since run 3.
+Registers that moved did the same to their leaves: in runs 3 and 4 nine clock pins ended over 60 ps at TT,
+the worst on ``clknet_leaf_4_u_sketch.u_window.g_entry[4].entry_clk`` at 73.6 ps, which a full global route
+of the same tree had read at 35.8 ps. Run 5 locks the scan flops as well, which no repair resizes because the
+kit bars the other sizes of ``SDFH``. Third, hold repair with a setup margin of 0 took upd_data paths to
+-14.2 ps, and the route after it added seven slew misses. Hold repair now keeps setup at 10 ps, and design and
+setup repair run once more after its route, with buffer removal off so that the tree stage's hold buffers
+stay. Fourth, that last setup repair took one hold path, into ``u_control.settings[119]``, to -10.2 ps in
+run 5, so run 6 repairs hold in the same pass.
+
+A full global route from scratch at the end of the stage was tried on run 3's database in a separate session.
+It read -23.8 ps of setup and -35.7 ps of hold against -19.4 and +7.6 ps on the routes that the repairs had
+seen, so the stage keeps its incremental routes.
+
+Results
+~~~~~~~
+
+All runs start from flow 8's placed database, copied into ``/var/cache/hba/cts/build/flow``. The stage figures
+are the stage reports (setup at SS, hold at FF, each on its own estimate), and the clock-pin slew and skew come
+from ``make clock-report`` on each ``10_global_route.odb``.
+
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+global route                        flow 7      flow 8      run 3       run 4       run 5       run 6
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+setup WNS before repair (ps)        -68.6       -37.1       -50.9       -50.9       -50.9       -50.9
+hold WNS before repair (ps)         -48.9       -69.4       -36.9       -36.9       -36.9       -36.9
+setup WNS (ps)                      +0.4        -2.5        -19.4       +0.5        -4.9        -8.8
+setup TNS (ps)                      0           -3.5        -56.8       0           -4.9        -8.8
+hold WNS (ps)                       -44.7       -160.0      +7.6        +7.0        -10.2       +12.1
+hold TNS (ps)                       -3,794.5    -5,361.6    0           0           -10.2       0
+slew and capacitance misses         not read    not read    7           0           0           0
+clock pins over 60 ps at TT         not read    35          9           9           0           0
+worst clock-pin slew at TT (ps)     not read    204.6       73.6        73.6        55.5        55.5
+clk skew at SS, all registers (ps)  not read    264.5       124.2       124.2       124.4       124.4
+clk insertion at SS, mean (ps)      not read    528.5       511.3       511.3       511.3       511.3
+overflow                            0           0           0           0           0           0
+cell area (um2)                     39,552      39,596      39,799      39,803      39,800      39,800
+stage time (s)                      1,241       770         1,067       1,149       1,051       1,158
+==================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Run 3 is commit 54d8c92, run 4 e45800c, run 5 f01b64f and run 6 3e1bb63, each on the tree stage of 52b8bc8
+with the setup margin of 4dcb40e. That tree stage ended at -14.0 ps setup and +3.5 ps hold on the placement
+estimate with 7,919 hold buffers (flow 8: -5.0 ps, +3.5 ps, 7,921). Its clock report on the placement estimate
+read no clock pin over 60 ps at any corner (44.3 ps at SS at worst) and 89.0 ps of skew at SS. The worst setup
+paths there and at global route run from ``upd_data`` into ``u_ingress.u_buffer``, through seven or eight of the
+tree stage's hold buffers. Overflow is the full route's. Flow 7's last incremental route ended in congestion
+(GRT-0115), and none of this branch's did.
+
+Run 6 is the database for the detailed route. Its last repair found 9 hold endpoints and 20 setup endpoints,
+inserted 12 hold buffers and ended at +10.2 ps setup on the view read back from SPEF, but after the route
+that followed, one path is short::
+
+    stage 10_global_route
+    setup WNS -8.8 ps, TNS -8.8 ps (global_routing parasitics)
+    hold WNS 12.1 ps, TNS 0.0 ps
+    Startpoint: upd_data[189] (input port clocked by clk)
+    Endpoint: u_ingress.u_buffer.g_entry[2].word[150]$_DFF_P_
+
+Its clock report on the global-route estimate::
+
+    clk   ss  registers 11050  insertion min  448.1 mean  511.3 max  572.5  skew 124.4  p2-p98  45.6  port registers  775, farthest  17.1 from the mean
+    clk   tt  registers 11050  insertion min  339.8 mean  391.6 max  449.2  skew 109.4  p2-p98  40.2  port registers  775, farthest  13.3 from the mean
+    clk   ff  registers 11050  insertion min  279.2 mean  323.5 max  379.8  skew 100.6  p2-p98  38.6  port registers  775, farthest  12.3 from the mean
+    ss  clock pins 11233  over  13  worst   63.6 at u_sketch.u_window.g_entry[1].word[111]$_DFF_P_/CLK
+    tt  clock pins 11233  over   0  worst   55.5 at u_sketch.u_window.g_entry[1].word[111]$_DFF_P_/CLK
+    ff  clock pins 11233  over   0  worst   52.5 at u_sketch.u_window.g_entry[1].word[111]$_DFF_P_/CLK
+
+Not done or not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at global route is 18.8 ps short of its 10 ps margin on one ``upd_data`` path, and each route after a
+repair cost the repaired paths up to 19 ps, so setup reaches the detailed route with no margin there. No run
+went past the global route, so how the regrouped tree, the hold margin and the locked legalizations
+hold up in the detailed route and our extraction is not known. The 12 ps margin rests on flow 7's
+global-route-to-extraction spread, which was measured with the kit's layer values rather than the block's.
+At SS, 13 clock pins are still over 60 ps on the global-route estimate, and the ECO round splits leaves
+on that slow-corner figure (``eco(clock_slew_ps)``), though sign-off judges it at TT. Parent nets of the
+regrouped leaves can be long: the leaf of ``report_clk``'s western registers takes its clock 50 um from its
+parent buffer, and its input saw 189 ps of slew at FF on the first global route. The tree stage's own setup
+figure (-14.0 ps) comes from hold buffers on ``upd_data`` paths; with flow 7's sign-off figure it would put
+the stage's loss at -26.5 ps, and its 10 ps margin 36.5 ps above the loss, outside the specification's band.
+Each repeated global
+route of the same placement moved hold by tens of picoseconds (a full reroute of run 3's database: +7.6 to
+-35.7 ps), so one run of each script is a sample, not a bound.

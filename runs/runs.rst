@@ -351,3 +351,39 @@ detailed router's violation count, and area the standard-cell area with its util
      -
      - 39,596 (59%), cells and SRAMs
      - routing.rst
+   * - regrouped tree, run 3
+     - global route, hold repaired on its estimate
+     - -19.4
+     - -56.8
+     - +7.6
+     - 0
+     -
+     - 39,799 (59%), cells and SRAMs
+     - clock_tree.rst
+   * - regrouped tree, run 4
+     - global route, design and setup repair after hold repair
+     - +0.5
+     - 0
+     - +7.0
+     - 0
+     -
+     - 39,803 (59%), cells and SRAMs
+     - clock_tree.rst
+   * - regrouped tree, run 5
+     - global route, scan flops locked in legalization
+     - -4.9
+     - -4.9
+     - -10.2
+     - 0
+     -
+     - 39,800 (59%), cells and SRAMs
+     - clock_tree.rst
+   * - regrouped tree, run 6
+     - global route, slew, setup and hold repaired together last
+     - -8.8
+     - -8.8
+     - +12.1
+     - 0
+     -
+     - 39,800 (59%), cells and SRAMs
+     - clock_tree.rst
