@@ -352,3 +352,52 @@ the stage's loss at -26.5 ps, and its 10 ps margin 36.5 ps above the loss, outsi
 Each repeated global
 route of the same placement moved hold by tens of picoseconds (a full reroute of run 3's database: +7.6 to
 -35.7 ps), so one run of each script is a sample, not a bound.
+
+SRAMs on shared leaves (flow 9's netlist)
+-----------------------------------------
+
+Flow 9's global route (below, and the routing record) had three clock pins over 60 ps at every corner, all of
+them SRAM clock pins that the tree builder had hung on leaves of registers far away::
+
+    tt  clock pins 11248  over   3  worst  201.6 at u_beacon.g_bank[1].u_ram.u_macro/clk
+
+``u_beacon.g_bank[1].u_ram.u_macro`` sat 98.7 um from its leaf buffer ``clkbuf_leaf_11_clk``,
+``u_host.g_bank[0].u_lo.u_macro`` 56.2 um from ``clkbuf_leaf_5_clk`` and ``u_sketch.g_bank[2].u_hi.u_macro``
+29.1 um from ``delaybuf_43_clk``. The other 18 SRAMs have level chains whose last buffer stands at the pin.
+The levelling adds a chain only to an SRAM that reads early against its nearest registers, and these three
+did not on the placement estimate.
+
+We tried giving every SRAM that shares its clock net a buffer of its own at its pin, fed from the net above
+its leaf, in a scratch worktree on flow 9's placed database (stages 09 and 10 only, 4 threads). It took 11
+SRAMs off shared leaves, and the SRAM pins were then clean, but the stage got worse elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - flow 9
+     - own SRAM buffers
+   * - clock stage setup / hold (ps)
+     - +0.9 / +1.6
+     - -33.3 / -2.2
+   * - global route setup / hold (ps)
+     - +8.7 / +4.0
+     - +2.3 / +12.0
+   * - slew misses
+     - 0
+     - 10, all on inputs of the leaves regrouped under ``clknet_1_1_0_clk_regs`` (460.2 ps at worst)
+   * - clock pins over 60 ps at TT
+     - 3 (201.6 ps)
+     - 1 (66.0 ps, ``u_control.u_beacon_cfg.u_gate.u_icg/CLK``)
+   * - port registers' farthest arrival from the mean, SS
+     - 14.8 ps
+     - 97.4 ps
+
+The farthest port register moved far outside sign-off's window, so the change was not taken. The SRAM
+buffers were added after the regrouping and before the levelling, so they changed the delays that the
+levelling and the port-register moves worked from; we did not trace how that reached the port registers
+and the ``clk_regs`` leaf inputs. The run also took the later global-route script (its last pass repairs slew,
+setup and hold together, with scan flops locked), where flow 9 ran the one before it, and flow 9 regrouped the
+same ``clk_regs`` leaves without a slew miss at the end of its global route, so the misses may come from either
+change. The three SRAM pins stay open in flow 9, where the ECO round's leaf split
+meets them after routing.
