@@ -6,12 +6,15 @@ distinct destinations and a beacon detector for each of 1,024 hosts in its eight
 space, and sends host reports to the scoring engine. Software sets it up over APB. The block is signed off in
 ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM macros.
 
-The design is not signed off yet. The latest sign-off run judged flow 7, built by `make` from a clean checkout in
-an empty build folder and finished by `make signoff` on commit 3f100f6, which main took in by merge. It ended
-SIGNOFF OPEN: 26 checks pass, among them slack at every corner in both modes, drop, DRC, LVS, routing, clocks,
-electrical and RTL equivalence, and the one open item is the throughput goal (999.3 against 1,000 updates/us,
-`runs/signoff.rst`, fifth run). The stage margins, one of the specification's two flow results, miss on two
-stages and stand in `signoff/pending` too. The figures below are flow 7's unless marked.
+The design is not signed off yet. The latest complete sign-off run judged flow 7, built by `make` from a clean
+checkout in an empty build folder and finished by `make signoff` on commit 3f100f6, which main took in by merge.
+It ended SIGNOFF OPEN: 26 checks pass, among them slack at every corner in both modes, drop, DRC, LVS, routing,
+clocks, electrical and RTL equivalence, and the one open item was the throughput goal (`runs/signoff.rst`, fifth
+run). Since then the RTL has taken the skip on a window entry (999.6 updates/us on the bench, still short of
+1,000), and the flow builds the gated clock leaves in the clock-tree stage and repairs hold before the detailed
+route. Flow 9, the first build with both, is `runs/routing.rst`, Flow 9; it had not reached sign-off when this
+was written. The specification's two flow results, stage margins and RC correlation, are missed and stand in
+`signoff/pending` with their attempts. The figures below are flow 7's unless marked.
 
 ## Targets and results
 
@@ -19,10 +22,10 @@ stages and stand in `signoff/pending` too. The figures below are flow 7's unless
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 1.0 GHz | +12.5 ps at sign-off, flow 7 | `runs/signoff.rst`, fifth run |
 | hold at SS, TT and FF | no violation | +21.8 ps at SS, +11.8 ps at TT, +4.1 ps at FF, flow 7 | `runs/signoff.rst`, fifth run |
-| standard cells | about 46,000 | 46,134 synthesized (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
+| standard cells | about 46,000 | 46,652 synthesized with the skip on a window entry (flow 9); 46,134 before it (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
 | throughput on the sustained workload | 1,000 updates/us | 999.6 with 8 window holds in 20,000 updates, open (RTL 1eafa55) | sign-off's bench check, run `bench` in `runs/sizing.rst`, Throughput attempts |
-| stage margins | each covers its stage's loss, by at most 25 ps | placement and routing met; clock tree 31.5 ps over its loss, synthesis row 379.8 ps; open (flow 7) | `runs/signoff.rst`, fifth run |
-| RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers 0.0% with the block values (55.5% with the kit's); delay 27.0% median, 51.5% 95th; open | `runs/routing.rst`, RC correlation of flow 7 |
+| stage margins | each covers its stage's loss, by at most 25 ps | placement and routing met; clock tree 31.5 ps over its loss with 20 ps, now 10 ps; synthesis row read on synthesis's own view, -2,012.9 ps, 2,275.4 ps over, three settings tried; open (flow 7) | `runs/signoff.rst`, fifth run and synthesis row of the stage margins |
+| RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers 0.0% with the block values (55.5% with the kit's); delay 27.0% median, 51.5% 95th; three attempts missed; open | `runs/routing.rst`, RC correlation of flow 7 and RC correlation attempts |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
 | utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.2% routed (flow 7) | floorplan stage, `make check-floorplan` |
 | SLVT share | at most 32% | 1.16% (734 of 63,118 cells), flow 7 | `make check-vt` |
@@ -92,23 +95,29 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
 - Throughput on the sustained workload is 999.6 updates/us against 1,000, with 8 window holds in 20,000 updates
   since the skip on a window entry (`runs/sizing.rst`, Throughput attempts). Single-port banks cannot drain a
   window while one bank takes most reads for a stretch, and no legal depth removes the holds.
-- Stage margins: the clock-tree stage's margin exceeds its loss by 31.5 ps (25 allowed), and the synthesis row
-  by 379.8 ps (flow 7). Whether the synthesis row, read at global placement before repair, measures the
-  specification's synthesis margin is open.
+- Stage margins: the clock-tree stage's 20 ps margin exceeded its loss by 31.5 ps (25 allowed) on flow 7, and is
+  now 10 ps, set from that loss. The synthesis row, read on synthesis's own view, is -2,012.9 ps: the netlist is
+  left unbuffered for placement, so only a margin below zero could meet the rule, and the three settings tried
+  either miss it or meet it only by turning ABC's sizing off (`runs/signoff.rst`, synthesis row of the stage
+  margins).
 - RC correlation: the block's fitted layer values meet the per-layer 5%, but the global route's wire delay is
   27.0% off extraction at the median and 51.5% at the 95th percentile, against 5% and 15%. Three attempts
   missed: on nets of many loads the detailed route chains the loads and climbs through V2 and V3 far more often
   than the global route, so the estimate's path resistance to a load is 0.74 of extraction at the median
-  (`runs/routing.rst`, RC correlation attempts). Flow 8,
-  the first build with the block values, was at its detailed route when this was written; its global route read
-  -160 ps hold on report_clk leaves.
+  (`runs/routing.rst`, RC correlation attempts). The block's via values had also reached our own extraction
+  from flow 8 on; the kit's values, which sign-off uses, are now put back for it.
 - Flow 7's hold at FF (+4.1 ps at sign-off) came after the extraction was read for each corner; its margin over
   our extraction was 0.5 ps (+3.6 ours), where flow 6 differed by 5.6 ps.
 - A route in an ECO round can stop on a pin without access point that the round did not touch; the stage then
   starts again, and a stop late in the route costs up to an hour (flow 7). A round now begins with the pins
   that the round before it stopped on.
-- A detailed route takes about two and a half hours and 38 GB, and one ECO round or the slew stage more than an
-  hour even for 18 nets, since every pass initializes its tiles over the whole die.
+- A detailed route takes about two hours and 38 GB, whatever its thread count, and an ECO round or the slew stage
+  more than an hour even for 18 nets, since every pass initializes its tiles over the whole die
+  (`runs/routing.rst`, ECO route cost). Hold is now repaired before the detailed route and an ECO round writes a
+  clean routed block through, so that a build that closes at the detailed route needs no ECO route.
+- Flow 9's global route left three SRAM clock pins on far register leaves (201.6 ps of slew at TT); a buffer of
+  their own at the pin cleared them but upset the port registers' levelling, and was not taken
+  (`runs/clock_tree.rst`).
 - The timing models (`views/`) give each output's latest clock-to-output for its earliest too, as
   `write_timing_model` writes them, so they promise the top up to 19.5 ps more hold slack at FF than the block has
   (36.1 ps at SS). Input checks are within 5.5 ps and late clock-to-output within 0.6 ps, against a tolerance of
