@@ -387,3 +387,21 @@ detailed router's violation count, and area the standard-cell area with its util
      -
      - 39,800 (59%), cells and SRAMs
      - clock_tree.rst
+   * - flow 9
+     - global route, skip on a window entry, hold repaired before routing
+     - +8.7
+     - 0
+     - +4.0
+     - 0
+     -
+     - 39,996 (60%), cells and SRAMs
+     - routing.rst
+   * - flow 9
+     - detailed route, 12 threads, 6,587 s
+     - -51.8
+     - -1,606.0
+     - -19.5
+     -
+     - 0
+     - 39,996 (60%), cells and SRAMs
+     - routing.rst
