@@ -7,8 +7,9 @@ set design(threads) 8
 set stage_threads(clock) 4
 set stage_threads(global_route) 4
 # The detailed route's memory follows its progress, not its threads: 12.1 GB at 8 threads and 12.5 GB at 10
-# a tenth of the way into the first pass, and 37.8 GB at the peak on 8 (flow 7). The detailed route and the
-# ECO routes therefore take 12 of the 15 cores, since they run alone.
+# a tenth of the way into the first pass, and 37.8 GB at the peak on 8 (flow 7) against 40.7 GB on 12 (flow 9,
+# 110 minutes against 147). The detailed route and the ECO routes therefore take 12 of the 15 cores, since they
+# run alone.
 set stage_threads(detail_route) 12
 
 # kit
