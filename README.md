@@ -13,8 +13,7 @@ clocks, electrical and RTL equivalence, and the one open item was the throughput
 run). Since then the RTL has taken the skip on a window entry (999.6 updates/us on the bench, still short of
 1,000), and the flow builds the gated clock leaves in the clock-tree stage and repairs hold before the detailed
 route. Flow 9, the first build with both (`runs/routing.rst`, Flow 9), closed its global route at +8.7 ps setup
-and +4.0 ps hold, but its detailed route read -51.8 ps setup and -19.5 ps hold on our extraction, with the
-worst paths launched late by regrouped clock leaves, and its first ECO round was routing when this was written.
+and +4.0 ps hold, but its detailed route read -51.8 ps setup and -19.5 ps hold on our extraction, and its first ECO round was routing when this was written.
 No build since flow 7 has reached sign-off, and no clean build has yet shown `make signoff` within five hours. The specification's two flow results, stage margins and RC correlation, are missed and stand in
 `signoff/pending` with their attempts. The figures below are flow 7's unless marked.
 
@@ -117,9 +116,10 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
   more than an hour even for 18 nets, since every pass initializes its tiles over the whole die
   (`runs/routing.rst`, ECO route cost). Hold is now repaired before the detailed route and an ECO round writes a
   clean routed block through, so that a build that closes at the detailed route needs no ECO route.
-- Flow 9's detailed route lost 60 ps of setup and 24 ps of hold against its global route. The regrouped leaves
-  under `clknet_1_1_0_clk_regs` hang 13 to a parent buffer (79.3 fF, 91 ps of slew at each leaf's input), and
-  the extraction puts those registers' clocks later than the estimate did (`runs/routing.rst`, Flow 9).
+- Flow 9's detailed route lost 60 ps of setup and 24 ps of hold against its global route. Its worst setup
+  paths are launched at 524.4 ps through the regrouped leaves under `clknet_1_1_0_clk_regs` (13 leaves on one
+  parent buffer) and captured by an SRAM whose clock arrives at 443.7 ps; where the global route's estimate and
+  the extraction part on them is not traced yet (`runs/routing.rst`, Flow 9).
 - Flow 9's global route left three SRAM clock pins on far register leaves (201.6 ps of slew at TT); a buffer of
   their own at the pin cleared them but upset the port registers' levelling, and was not taken
   (`runs/clock_tree.rst`).
