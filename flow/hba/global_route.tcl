@@ -16,19 +16,17 @@ global_route -congestion_iterations $route(congestion_iterations) \
     -congestion_report_file $flow::build/$name.congestion.rpt -verbose
 flow::report_stage ${name}_before_repair global_routing
 
-# Clock tree locked around each legalization
-# A legalization that moves a cell on a clock net has the incremental route route that net again, and the
+# Tree cells locked around each legalization
+# A legalization that moves a cell of the clock tree has the incremental route route its nets again, and the
 # new routes were far worse: clknet_0_u_host.c6_clk went from 180 um on M4 to M6 (62 ps of slew at its far
-# leaf at FF) to 294 um, 132 of them on M2 and M3 (510 ps), and with only the tree's cells locked nine
-# register clock pins still ended over 60 ps at TT (clknet_leaf_4_u_sketch.u_window.g_entry[4].entry_clk,
-# 35.8 ps before). Scan flops are locked too. The kit bars their other sizes, so no repair widens them.
+# leaf at FF) to 294 um, 132 of them on M2 and M3 (510 ps). The registers stay free.
 proc legalize {} {
     set held {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|ICG|SDF)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+            if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -61,16 +59,12 @@ global_route -end_incremental -allow_congestion
 # had left every path at +10.0 ps or more.
 # The incremental route must start before the repair, or the router does not know the new nets and the
 # legalization stops in GlobalRouter::addDirtyNet (signal 11).
-proc read_estimate {name} {
-    estimate_parasitics -global_routing -spef_file $flow::build/${name}_estimate.spef
-    estimate_parasitics -placement
-    foreach corner $flow::corners {
-        read_spef -corner $corner $flow::build/${name}_estimate_$corner.spef
-        file delete $flow::build/${name}_estimate_$corner.spef
-    }
+estimate_parasitics -global_routing -spef_file $flow::build/${name}_estimate.spef
+estimate_parasitics -placement
+foreach corner $flow::corners {
+    read_spef -corner $corner $flow::build/${name}_estimate_$corner.spef
+    file delete $flow::build/${name}_estimate_$corner.spef
 }
-
-read_estimate $name
 global_route -start_incremental
 repair_timing -hold -hold_margin $route(hold_margin) -setup_margin $route(setup_margin) -max_buffer_percent $route(hold_buffer_percent)
 flow::limit_fast_vt
@@ -81,17 +75,14 @@ legalize
 global_route -end_incremental -allow_congestion
 flow::report_stage ${name}_after_hold global_routing
 
-# Slew, setup and hold again
+# Slew and setup again
 # The route after hold repair left seven slew misses (379.9 ps on place14105/A at worst) and setup at -19.4 ps
-# on upd_data paths through the tree stage's hold buffers, where setup repair had left +10.0 ps or more. A
-# setup repair alone here then took hold on u_control.settings[119] to -10.2 ps, so hold is repaired with it.
-# Buffer removal stays off, so that the hold buffers are resized rather than taken out.
-read_estimate $name
-global_route -start_incremental
+# on upd_data paths through the tree stage's hold buffers, where setup repair had left +10.0 ps or more.
+# Buffer removal stays off here, so that those hold buffers are resized rather than taken out.
 repair_design -slew_margin $route(slew_margin)
-repair_timing -setup -hold -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) -skip_buffer_removal \
-    -max_buffer_percent $route(hold_buffer_percent)
+repair_timing -setup -setup_margin $route(setup_margin) -skip_buffer_removal
 flow::limit_fast_vt
+global_route -start_incremental
 legalize
 global_route -end_incremental -allow_congestion
 
