@@ -217,6 +217,24 @@ rc-correlation:
 	$(PYTHON) scripts/rc_correlation.py --estimate $(RC_FOLDER)/rc_estimate.tsv --extract $(RC_FOLDER)/rc_extract.tsv \
 	    --run "$(notdir $(RC_ESTIMATE_DB)) ($(RC_CAPACITANCE)) against $(notdir $(RC_DB))" | tee $(RC_FOLDER)/rc_correlation.rpt
 
+# Clock arrivals on the global route's estimate against our extraction of the detailed route (SS), with the tree
+# net or cell that moves each group of registers; tables, logs and the report go to CLOCK_CORR_FOLDER.
+CLOCK_CORR_ESTIMATE_DB ?= $(FLOW_BUILD)/10_global_route.odb
+CLOCK_CORR_DB ?= $(FLOW_BUILD)/11_detail_route.odb
+CLOCK_CORR_SPEF ?= $(FLOW_BUILD)/11_detail_route.spef
+CLOCK_CORR_FOLDER ?= $(FLOW_BUILD)
+.PHONY: clock-correlation
+clock-correlation:
+	@mkdir -p $(CLOCK_CORR_FOLDER)
+	MODE=estimate INPUT_DB=$(CLOCK_CORR_ESTIMATE_DB) SDC=$(FUNC_SDC) OUTPUT=$(CLOCK_CORR_FOLDER)/clock_estimate.txt \
+	    $(OPENROAD) scripts/clock_arrivals.tcl > $(CLOCK_CORR_FOLDER)/clock_estimate.log 2>&1 & \
+	MODE=extract INPUT_DB=$(CLOCK_CORR_DB) SPEF=$(CLOCK_CORR_SPEF) SDC=$(FUNC_SDC) OUTPUT=$(CLOCK_CORR_FOLDER)/clock_extract.txt \
+	    $(OPENROAD) scripts/clock_arrivals.tcl > $(CLOCK_CORR_FOLDER)/clock_extract.log 2>&1 & \
+	wait %1 || exit 1; wait %2 || exit 1
+	$(PYTHON) scripts/clock_correlation.py --estimate $(CLOCK_CORR_FOLDER)/clock_estimate.txt \
+	    --extract $(CLOCK_CORR_FOLDER)/clock_extract.txt \
+	    --run "$(notdir $(CLOCK_CORR_ESTIMATE_DB)) against $(notdir $(CLOCK_CORR_DB))" | tee $(CLOCK_CORR_FOLDER)/clock_correlation.rpt
+
 # One SPEF read once without a corner and once for each corner, on one database, each in a session of its own
 # (flow/hba/eco.tcl says why). A database without wires is timed on its placement estimate, written as SPEF.
 SPEF_COMPARE_DB ?= $(FLOW_BUILD)/11_detail_route.odb
