@@ -38,7 +38,7 @@ export KIT FLOW_BUILD
 # Each stage runs when the content of its inputs changes: its scripts, the previous stage's
 # output and the lines of the block settings that it reads.
 STAGES := kit 01_synth 02_floorplan 03_scan_swap 04_pdn 05_global_place 06_scan_stitch 07_resize 08_detail_place \
-          09_clock 10_global_route 11_detail_route 12_eco 12_eco2 12_slew 12_vt_swap 13_final
+          09_clock 10_global_route 11_detail_route 12_eco 12_eco2 12_slew 12_eco3 12_vt_swap 13_final
 
 INPUTS_kit := flow/lib/kit.tcl $(PLATFORM_DIR)/config.mk
 SETTINGS_kit := kit_settings
@@ -69,7 +69,9 @@ SETTINGS_12_eco := design route stage_threads eco parasitics
 INPUTS_12_eco2 := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef $(FUNC_SDC)
 SETTINGS_12_eco2 := design route stage_threads eco parasitics
 INPUTS_12_slew := flow/hba/slew_eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco2.odb $(FLOW_BUILD)/12_eco2.spef $(FUNC_SDC)
-SETTINGS_12_slew := design route stage_threads eco parasitics
+SETTINGS_12_slew := design route stage_threads eco slew parasitics
+INPUTS_12_eco3 := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_slew.odb $(FLOW_BUILD)/12_slew.spef $(FUNC_SDC)
+SETTINGS_12_eco3 := design route stage_threads eco parasitics
 INPUTS_13_final = flow/hba/final.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/$(ROUTED).odb $(FUNC_SDC)
 SETTINGS_13_final := design final parasitics
 
@@ -172,14 +174,22 @@ $(FLOW_BUILD)/12_slew.odb: $(FLOW_BUILD)/12_slew.inputs
 $(FLOW_BUILD)/12_slew.spef: $(FLOW_BUILD)/12_slew.odb
 	@test -s $@
 
-# threshold swaps on the failing setup paths; no wire changes, so the slew stage's extraction stays valid
-INPUTS_12_vt_swap := flow/hba/vt_swap.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_slew.odb $(FLOW_BUILD)/12_slew.spef $(FUNC_SDC)
+# A last ECO round on the slew stage's extraction, since a split clock net moves its leaves' arrival (flow 9).
+# With nothing to mend it writes its input through in a few minutes.
+$(FLOW_BUILD)/12_eco3.odb: $(FLOW_BUILD)/12_eco3.inputs
+	$(call eco_stage,12_eco3,12_slew,)
+
+$(FLOW_BUILD)/12_eco3.spef: $(FLOW_BUILD)/12_eco3.odb
+	@test -s $@
+
+# threshold swaps on the failing setup paths; no wire changes, so the last round's extraction stays valid
+INPUTS_12_vt_swap := flow/hba/vt_swap.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco3.odb $(FLOW_BUILD)/12_eco3.spef $(FUNC_SDC)
 SETTINGS_12_vt_swap := design vt_swap parasitics
 $(FLOW_BUILD)/12_eco2.spef: $(FLOW_BUILD)/12_eco2.odb
 	@test -s $@
 
 $(FLOW_BUILD)/12_vt_swap.odb: $(FLOW_BUILD)/12_vt_swap.inputs
-	INPUT_DB=$(FLOW_BUILD)/12_slew.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
+	INPUT_DB=$(FLOW_BUILD)/12_eco3.odb SDC=$(FUNC_SDC) OUTPUT_DB=$@ \
 	$(MEASURE) $(OPENROAD) flow/hba/vt_swap.tcl 2>&1 | tee $(FLOW_BUILD)/12_vt_swap.log
 
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/13_final.inputs

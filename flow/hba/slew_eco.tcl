@@ -3,8 +3,9 @@
 # repair_design in the ECO rounds times unrouted changes by wire-load models (EST-0027) and so left three
 # pins over their 320 ps limit at SS, which our extraction and sign-off both read (flow 7). Here the misses
 # are read on the extraction, and each driver takes the smallest larger cell of its family, at its own
-# threshold first, that brings every pin of its net within eco(slew_margin) percent of the limit. Only those
-# cells move, and only their nets are routed again. A stage with no miss writes its input through.
+# threshold first, that brings every pin of its net within eco(slew_margin) percent of the limit; a net that
+# no such cell mends is split by a buffer (below). Only those cells move, and only their nets are routed
+# again. A stage with no miss writes its input through.
 
 source flow/hba/setup.tcl
 source flow/lib/flow.tcl
@@ -99,6 +100,7 @@ set hold_before [sta::worst_slack_cmd min]
 set hold_floor [expr {min($hold_before, [sta::time_ui_sta $eco(hold_margin)])}]
 set setup_floor [expr {min($setup_before, 0.0)}]
 set resized {}
+set splits {}
 dict for {name entry} $drivers {
     lassign $entry inst net bound sta_net
     set old [$inst getMaster]
@@ -113,11 +115,68 @@ dict for {name entry} $drivers {
         }
         $inst swapMaster $old
     }
-    if {$kept eq ""} { error "slew: no cell of [$old getName]'s family brings [$net getName] within $bound ps" }
+    # No cell within the margin: the net is split (below).
+    if {$kept eq ""} {
+        lappend splits $name
+        continue
+    }
     lappend resized $name
     puts [format "slew: %s %s -> %s, worst slew on %s %.1f -> %.1f ps" $name [$old getName] [$kept getName] \
               [$net getName] $slew_before [worst_slew $sta_net]]
 }
+# A net that no cell of its driver's family brings within its bound is split: the half of its loads farther
+# from the driver goes behind a slew(split_buffer) at their centre. Flow 9's _13808_ (CKINVDCx20, the family's
+# largest, 41 loads from the middle of the die) read 403 ps at SS after its second ECO round. A clock net
+# keeps its number of levels: its far half goes to a copy of its driver beside it, fed from the same net
+# (flow 9's clknet_1_1_0_clk_regs, 13 leaves over 116 x 145 um, 330 ps at its farthest leaf inputs with the
+# family's largest buffer too).
+set split_count 0
+foreach name $splits {
+    lassign [dict get $drivers $name] inst net bound sta_net
+    lassign [$inst getLocation] driver_x driver_y
+    set ranked {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { error "slew: no position for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y \
+                            [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    if {![llength $far]} { error "slew: [$net getName] has no loads to split" }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / $dbu}]
+    set slew_before [worst_slew $sta_net]
+    set load_count [llength $ranked]
+    if {[$net getSigType] eq "CLOCK"} {
+        set copy [odb::dbInst_create $block [$inst getMaster] slew_split_$split_count]
+        set copy_net [odb::dbNet_create $block slew_split_net_$split_count]
+        $copy_net setSigType CLOCK
+        set input [lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue; set iterm }] 0]
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        [$copy findITerm [[[$net getFirstOutput] getMTerm] getName]] connect $copy_net
+        foreach load $far {
+            set iterm [sta::sta_to_db_pin [lindex $load 3]]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation $driver_x $driver_y
+        $copy setPlacementStatus PLACED
+        set x [expr {$driver_x / double($dbu)}]
+        set y [expr {$driver_y / double($dbu)}]
+    } else {
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$slew(split_buffer)] 0] -net $sta_net \
+            -load_pins [lmap load $far { lindex $load 3 }] -location [list $x $y] \
+            -buffer_name slew_split_$split_count -net_name slew_split_net_$split_count
+    }
+    puts [format "slew: %s (%s) split, %d of its %d loads behind slew_split_%d at (%.1f, %.1f) um, worst slew %.1f ps before" \
+              [$net getName] [[$inst getMaster] getName] [llength $far] $load_count $split_count $x $y $slew_before]
+    incr split_count
+}
+# The split nets keep the extraction of the whole net until they are routed, so their slew and the slack
+# through them are judged on the stage's own extraction at its end (report below) and by sign-off.
 puts [format "slew: setup WNS %.2f -> %.2f ps, hold WNS %.2f -> %.2f ps" [sta::time_sta_ui $setup_before] \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 flow::limit_fast_vt
