@@ -148,7 +148,7 @@ set eco(setup_margin) 5
 set eco(hold_margin) 5
 set eco(slew_margin) 15
 # slew stage: the buffer that takes the far half of a signal net that no larger driver mends
-set slew(split_buffer) BUFx12f_ASAP7_75t_L
+set slew_split(buffer) BUFx12f_ASAP7_75t_L
 set eco(hold_buffer_percent) 5
 set eco(end_iteration) 20
 # pins that earlier attempts of a stage may have found without an access point before the stage gives up

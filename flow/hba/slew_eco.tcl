@@ -125,7 +125,7 @@ dict for {name entry} $drivers {
               [$net getName] $slew_before [worst_slew $sta_net]]
 }
 # A net that no cell of its driver's family brings within its bound is split: the half of its loads farther
-# from the driver goes behind a slew(split_buffer) at their centre. Flow 9's _13808_ (CKINVDCx20, the family's
+# from the driver goes behind a slew_split(buffer) at their centre. Flow 9's _13808_ (CKINVDCx20, the family's
 # largest, 41 loads from the middle of the die) read 403 ps at SS after its second ECO round. A clock net
 # keeps its number of levels: its far half goes to a copy of its driver beside it, fed from the same net
 # (flow 9's clknet_1_1_0_clk_regs, 13 leaves over 116 x 145 um, 330 ps at its farthest leaf inputs with the
@@ -167,7 +167,7 @@ foreach name $splits {
         set x [expr {$driver_x / double($dbu)}]
         set y [expr {$driver_y / double($dbu)}]
     } else {
-        insert_buffer -buffer_cell [lindex [get_lib_cells */$slew(split_buffer)] 0] -net $sta_net \
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$slew_split(buffer)] 0] -net $sta_net \
             -load_pins [lmap load $far { lindex $load 3 }] -location [list $x $y] \
             -buffer_name slew_split_$split_count -net_name slew_split_net_$split_count
     }
