@@ -13,8 +13,12 @@ clocks, electrical and RTL equivalence, and the one open item was the throughput
 run). Since then the RTL has taken the skip on a window entry (999.6 updates/us on the bench, still short of
 1,000), and the flow builds the gated clock leaves in the clock-tree stage and repairs hold before the detailed
 route. Flow 9, the first build with both (`runs/routing.rst`, Flow 9), closed its global route at +8.7 ps setup
-and +4.0 ps hold, but its detailed route read -51.8 ps setup and -19.5 ps hold on our extraction, and its first ECO round was routing when this was written.
-No build since flow 7 has reached sign-off, and no clean build has yet shown `make signoff` within five hours. The specification's two flow results, stage margins and RC correlation, are missed and stand in
+and +4.0 ps hold; its detailed route read -51.8 ps and -19.5 ps on our extraction, and two ECO rounds brought it
+to +4.5 ps and +4.9 ps, with 24 slew misses on two nets that the slew stage now splits. Most of the loss from the
+global route to the extraction comes from one clock net, `clknet_1_1_0_clk_regs`, whose 13 leaves all arrived 19
+to 24 ps later than estimated (`make clock-correlation`). Flow 9 is still being finished, so no build since
+flow 7 has reached sign-off, and no clean build has shown `make signoff` within five hours (flow 9's stages so far
+took over seven). The specification's two flow results, stage margins and RC correlation, are missed and stand in
 `signoff/pending` with their attempts. The figures below are flow 7's unless marked.
 
 ## Targets and results
@@ -116,13 +120,19 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
   more than an hour even for 18 nets, since every pass initializes its tiles over the whole die
   (`runs/routing.rst`, ECO route cost). Hold is now repaired before the detailed route and an ECO round writes a
   clean routed block through, so that a build that closes at the detailed route needs no ECO route.
-- Flow 9's detailed route lost 60 ps of setup and 24 ps of hold against its global route. Its worst setup
-  paths are launched at 524.4 ps through the regrouped leaves under `clknet_1_1_0_clk_regs` (13 leaves on one
-  parent buffer) and captured by an SRAM whose clock arrives at 443.7 ps; where the global route's estimate and
-  the extraction part on them is not traced yet (`runs/routing.rst`, Flow 9).
+- Flow 9's detailed route lost 60 ps of setup and 24 ps of hold against its global route. The clock arrivals
+  on the extraction spread 44.6 ps wider than on the estimate (1st to 99th percentile), and one net holds most of
+  it: `clknet_1_1_0_clk_regs` drives 13 leaves over 116 x 145 um, leaves its driver through a via-stacked M3 run,
+  and makes every leaf 19 to 24 ps later than estimated (`runs/routing.rst`, Flow 9: clock arrivals). A tree
+  stage that gives such a branch buffers of its own beside the driver, spaces level chains between source and
+  sink, and levels the SRAMs again after the port moves reads 117.4 ps of skew against 130.7 and one clock pin
+  over 60 ps against three at the global route, on flow 9's placement; it has not been routed, so it stays on a
+  branch (`runs/clock_tree.rst` there, Wide branches and SRAM chains).
 - Flow 9's global route left three SRAM clock pins on far register leaves (201.6 ps of slew at TT); a buffer of
   their own at the pin cleared them but upset the port registers' levelling, and was not taken
-  (`runs/clock_tree.rst`).
+  (`runs/clock_tree.rst`). The ECO rounds split those leaves after routing instead.
+- An ECO round takes 53 to 76 minutes and 42.4 GB on flow 9, since its route's first two passes set up the whole
+  die whenever the first leaves more than 100 violations (`runs/routing.rst`, Flow 9: ECO rounds).
 - The timing models (`views/`) give each output's latest clock-to-output for its earliest too, as
   `write_timing_model` writes them, so they promise the top up to 19.5 ps more hold slack at FF than the block has
   (36.1 ps at SS). Input checks are within 5.5 ps and late clock-to-output within 0.6 ps, against a tolerance of
