@@ -126,8 +126,8 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
   and makes every leaf 19 to 24 ps later than estimated (`runs/routing.rst`, Flow 9: clock arrivals). A tree
   stage that gives such a branch buffers of its own beside the driver, spaces level chains between source and
   sink, and levels the SRAMs again after the port moves reads 117.4 ps of skew against 130.7 and one clock pin
-  over 60 ps against three at the global route, on flow 9's placement; it has not been routed, so it stays on a
-  branch (`runs/clock_tree.rst` there, Wide branches and SRAM chains).
+  over 60 ps against three at the global route, on flow 9's placement; it has not been routed, so it stays on the
+  branch `tree` (`runs/clock_tree.rst`, Wide branches and SRAM chains).
 - Flow 9's global route left three SRAM clock pins on far register leaves (201.6 ps of slew at TT); a buffer of
   their own at the pin cleared them but upset the port registers' levelling, and was not taken
   (`runs/clock_tree.rst`). The ECO rounds split those leaves after routing instead.
