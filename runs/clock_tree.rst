@@ -466,7 +466,7 @@ regrouping; 8 branch buffers). Figures are the stage reports and ``make clock-re
      - 4 (197.1 ps)
      - 1 (65.4 ps, ``u_control.u_beacon_cfg.u_gate.u_icg/CLK``)
    * - stage time, clock tree / global route (s)
-     - 
+     - 770 / 1,369
      - 833 / 1,445
      - 731 / 1,358
      - 857 / 1,229
