@@ -405,3 +405,39 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 39,996 (60%), cells and SRAMs
      - routing.rst
+   * - flow 9
+     - first ECO round, 4,544 s
+     - -28.2
+     - -352.2
+     - -13.7
+     -
+     - 0
+     - 40,013 (60%), cells and SRAMs
+     - routing.rst
+   * - flow 9
+     - second ECO round, 3,205 s (24 slew misses left)
+     - +4.5
+     - 0
+     - +4.9
+     -
+     - 0
+     - 40,022 (60%), cells and SRAMs
+     - routing.rst
+   * - flow 9
+     - slew stage, two nets split, second attempt (DRT-1231 on the first), 3,176 s
+     - +6.8
+     - 0
+     - -23.1
+     -
+     - 0
+     - 40,023 (60%), cells and SRAMs
+     - routing.rst
+   * - tree v3 (branch ``tree``)
+     - global route on flow 9's placement, wide branch buffered, chains spaced
+     - -4.3
+     - -4.3
+     - +4.4
+     - 0
+     -
+     - not read
+     - clock_tree.rst
