@@ -6,27 +6,28 @@ distinct destinations and a beacon detector for each of 1,024 hosts in its eight
 space, and sends host reports to the scoring engine. Software sets it up over APB. The block is signed off in
 ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM macros.
 
-The design is not signed off yet. The latest complete sign-off run judged flow 7, built by `make` from a clean
-checkout in an empty build folder and finished by `make signoff` on commit 3f100f6, which main took in by merge.
-It ended SIGNOFF OPEN: 26 checks pass, among them slack at every corner in both modes, drop, DRC, LVS, routing,
-clocks, electrical and RTL equivalence, and the one open item was the throughput goal (`runs/signoff.rst`, fifth
-run). Since then the RTL has taken the skip on a window entry (999.6 updates/us on the bench, still short of
-1,000), and the flow builds the gated clock leaves in the clock-tree stage and repairs hold before the detailed
-route. Flow 9, the first build with both (`runs/routing.rst`, Flow 9), closed its global route at +8.7 ps setup
-and +4.0 ps hold; its detailed route read -51.8 ps and -19.5 ps on our extraction, and two ECO rounds brought it
-to +4.5 ps and +4.9 ps, with 24 slew misses on two nets that the slew stage now splits. Most of the loss from the
-global route to the extraction comes from one clock net, `clknet_1_1_0_clk_regs`, whose 13 leaves all arrived 19
-to 24 ps later than estimated (`make clock-correlation`). Flow 9 is still being finished, so no build since
-flow 7 has reached sign-off, and no clean build has shown `make signoff` within five hours (flow 9's stages so far
-took over seven). The specification's two flow results, stage margins and RC correlation, are missed and stand in
-`signoff/pending` with their attempts. The figures below are flow 7's unless marked.
+The design is not signed off yet. Flow 9 is the latest build to reach sign-off: `make signoff` in a clean clone
+with an empty build folder, beside a copy of the locked limits, finished on commit c58d26d after the slew stage's
+split and the third ECO round were added mid-build (`runs/routing.rst`, Flow 9). Its sign-off run passed 27
+checks, among them slack at every corner in both modes (+6.5 ps setup at SS, +4.9 ps hold at FF), clocks,
+electrical, IR drop, DRC, LVS, routing, RTL equivalence, gate-level simulation, coverage and mutants, and the lock
+check judged it. It failed two: `rebuilt`, since the committed timing models were still flow 7's (renewed from
+flow 9 since, commit cdb9e46), and `record`, since the standard-cell area moved from flow 7's 9,729.7 to 10,112
+um2 with the skip on a window entry and the ECO rounds, past the record's 2%. The throughput goal stays open at
+999.6 updates/us. A sign-off run of the same build with the renewed models and a renewed record follows. Flow 9
+is not the release build that the specification's closure asks for: its stages took about nine hours over two
+sessions, against five, and most of that went to three ECO rounds and the slew stage after the detailed route
+had lost 60 ps of setup and 24 ps of hold against the global route, mostly on one clock net,
+`clknet_1_1_0_clk_regs` (`make clock-correlation`). The specification's two flow results, stage margins and RC
+correlation, are missed and stand in `signoff/pending` with their attempts. The figures below are flow 9's where
+marked, else flow 7's.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | +12.5 ps at sign-off, flow 7 | `runs/signoff.rst`, fifth run |
-| hold at SS, TT and FF | no violation | +21.8 ps at SS, +11.8 ps at TT, +4.1 ps at FF, flow 7 | `runs/signoff.rst`, fifth run |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +6.5 ps at sign-off, flow 9 (+12.5 ps, flow 7) | `runs/routing.rst`, Flow 9; `runs/signoff.rst`, fifth run |
+| hold at SS, TT and FF | no violation | +13.6 ps at SS, +10.7 ps at TT, +4.9 ps at FF, flow 9 | `runs/routing.rst`, Flow 9 |
 | standard cells | about 46,000 | 46,652 synthesized with the skip on a window entry (flow 9); 46,134 before it (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
 | throughput on the sustained workload | 1,000 updates/us | 999.6 with 8 window holds in 20,000 updates, open (RTL 1eafa55) | sign-off's bench check, run `bench` in `runs/sizing.rst`, Throughput attempts |
 | stage margins | each covers its stage's loss, by at most 25 ps | placement and routing met; clock tree 31.5 ps over its loss with 20 ps, now 10 ps; synthesis row read on synthesis's own view, -2,012.9 ps, 2,275.4 ps over, three settings tried; open (flow 7) | `runs/signoff.rst`, fifth run and synthesis row of the stage margins |
@@ -34,11 +35,11 @@ took over seven). The specification's two flow results, stage margins and RC cor
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
 | utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.2% routed (flow 7) | floorplan stage, `make check-floorplan` |
 | SLVT share | at most 32% | 1.16% (734 of 63,118 cells), flow 7 | `make check-vt` |
-| port registers' clock arrival | within sign-off's window of the mean | 25.2 ps from the mean at SS against 50, flow 7 | `runs/signoff.rst` |
-| clock-pin slew at TT | at most 60 ps (ASAP7) | 57.2 ps worst (u_host.c6_valid), 0 of 11,137 pins over, flow 7 | `runs/signoff.rst` |
+| port registers' clock arrival | within sign-off's window of the mean | 24.6 ps from the mean at SS against 50, flow 9 | sign-off's clocks check, flow 9 |
+| clock-pin slew at TT | at most 60 ps (ASAP7) | 49.8 ps worst, 0 of 11,152 pins over, flow 9 | sign-off's clocks check, flow 9 |
 | routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, 0 opens (flow 7) | `runs/routing.rst`, `runs/signoff.rst` |
-| static IR drop | 3% per rail | 1.44% VDD, 1.71% VSS at 148.2 mW (flow 7) | `runs/signoff.rst`, `runs/power_grid.rst` |
-| DRC | no class beyond a stock block's | passes (258 rules), flow 7 | `runs/signoff.rst` |
+| static IR drop | 3% per rail | 1.42% VDD, 1.84% VSS at 148.0 mW, flow 9 | sign-off's ir check, `runs/power_grid.rst` |
+| DRC | no class beyond a stock block's | passes (258 rules), flow 9 | sign-off's drc check |
 | testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 30 of 30 and 20 of 20 mutants caught (flow 7's sign-off, commit 3f100f6); gate-level simulation passes (same run) | `runs/signoff.rst` |
 
 ## Layout
