@@ -33,11 +33,11 @@ marked, else flow 7's.
 | stage margins | each covers its stage's loss, by at most 25 ps | placement and routing met; clock tree 31.5 ps over its loss with 20 ps, now 10 ps; synthesis row read on synthesis's own view, -2,012.9 ps, 2,275.4 ps over, three settings tried; open (flow 7) | `runs/signoff.rst`, fifth run and synthesis row of the stage margins |
 | RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers 0.0% with the block values (55.5% with the kit's); delay 27.0% median, 51.5% 95th; three attempts missed; open | `runs/routing.rst`, RC correlation of flow 7 and RC correlation attempts |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
-| utilization at the start | 54% | 54.9% at floorplan (327.456 x 204.660 um core), 59.2% routed (flow 7) | floorplan stage, `make check-floorplan` |
-| SLVT share | at most 32% | 1.16% (734 of 63,118 cells), flow 7 | `make check-vt` |
+| utilization at the start | 54% | 54.96% at synthesis with the skip on a window entry (327.456 x 204.660 um core), 60% routed (flow 9) | floorplan stage, `make check-floorplan` |
+| SLVT share | at most 32% | 1.63% (1,085 of 66,559 cells), flow 9 | `make check-vt` |
 | port registers' clock arrival | within sign-off's window of the mean | 24.6 ps from the mean at SS against 50, flow 9 | sign-off's clocks check, flow 9 |
 | clock-pin slew at TT | at most 60 ps (ASAP7) | 49.8 ps worst, 0 of 11,152 pins over, flow 9 | sign-off's clocks check, flow 9 |
-| routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, 0 opens (flow 7) | `runs/routing.rst`, `runs/signoff.rst` |
+| routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, routing check passes (flow 9) | `runs/routing.rst`, sign-off's routing check |
 | static IR drop | 3% per rail | 1.42% VDD, 1.84% VSS at 148.0 mW, flow 9 | sign-off's ir check, `runs/power_grid.rst` |
 | DRC | no class beyond a stock block's | passes (258 rules), flow 9 | sign-off's drc check |
 | testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 30 of 30 and 20 of 20 mutants caught (flow 7's sign-off, commit 3f100f6); gate-level simulation passes (same run) | `runs/signoff.rst` |
