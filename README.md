@@ -40,7 +40,7 @@ marked, else flow 7's.
 | routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, routing check passes (flow 9) | `runs/routing.rst`, sign-off's routing check |
 | static IR drop | 3% per rail | 1.42% VDD, 1.84% VSS at 148.0 mW, flow 9 | sign-off's ir check, `runs/power_grid.rst` |
 | DRC | no class beyond a stock block's | passes (258 rules), flow 9 | sign-off's drc check |
-| testbench | self-checking, 90% lines and branches, mutants | 100% lines, 100% branches; 30 of 30 and 20 of 20 mutants caught (flow 7's sign-off, commit 3f100f6); gate-level simulation passes (same run) | `runs/signoff.rst` |
+| testbench | self-checking, 90% lines and branches, mutants | 100% lines (797 of 797), 100% branches (322 of 322); 30 of 30 and 20 of 20 mutants caught; gate-level simulation passes (flow 9's sign-off run) | sign-off's coverage, mutants and gatesim checks |
 
 ## Layout
 
