@@ -15,8 +15,9 @@ check judged it. It failed two: `rebuilt`, since the committed timing models wer
 flow 9 since, commit cdb9e46), and `record`, since the standard-cell area moved from flow 7's 9,729.7 to 10,112
 um2 with the skip on a window entry and the ECO rounds, past the record's 2%. The throughput goal stays open at
 999.6 updates/us. A sign-off run of the same build with the renewed models and a renewed record follows. Flow 9
-is not the release build that the specification's closure asks for: its stages took about nine hours over two
-sessions, against five, and most of that went to three ECO rounds and the slew stage after the detailed route
+is not the release build that the specification's closure asks for: its stages took 406.5 minutes over two
+sessions (`runs/stage_times.rst`), sign-off and the checks after them about 45 more, against five hours for the
+whole, and most of that went to three ECO rounds and the slew stage after the detailed route
 had lost 60 ps of setup and 24 ps of hold against the global route, mostly on one clock net,
 `clknet_1_1_0_clk_regs` (`make clock-correlation`). The specification's two flow results, stage margins and RC
 correlation, are missed and stand in `signoff/pending` with their attempts. The figures below are flow 9's where
