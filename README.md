@@ -45,7 +45,7 @@ marked, else flow 7's.
 
 ## Layout
 
-Flow 7's routed block (`build/flow/13_final.gds`, `make layout-picture`), front-end layers hidden: the SRAM
+Flow 9's routed block (`build/flow/13_final.gds`, `make layout-picture`), front-end layers hidden: the SRAM
 rows north and south with the grid and the routing over them, logic in the band between them and in the
 channels between the SRAMs.
 
