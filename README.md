@@ -31,8 +31,8 @@ marked, else flow 7's.
 | hold at SS, TT and FF | no violation | +13.6 ps at SS, +10.7 ps at TT, +4.9 ps at FF, flow 9 | `runs/routing.rst`, Flow 9 |
 | standard cells | about 46,000 | 46,652 synthesized with the skip on a window entry (flow 9); 46,134 before it (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
 | throughput on the sustained workload | 1,000 updates/us | 999.6 with 8 window holds in 20,000 updates, open (RTL 1eafa55) | sign-off's bench check, run `bench` in `runs/sizing.rst`, Throughput attempts |
-| stage margins | each covers its stage's loss, by at most 25 ps | placement and routing met; clock tree 31.5 ps over its loss with 20 ps, now 10 ps; synthesis row read on synthesis's own view, -2,012.9 ps, 2,275.4 ps over, three settings tried; open (flow 7) | `runs/signoff.rst`, fifth run and synthesis row of the stage margins |
-| RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers 0.0% with the block values (55.5% with the kit's); delay 27.0% median, 51.5% 95th; three attempts missed; open | `runs/routing.rst`, RC correlation of flow 7 and RC correlation attempts |
+| stage margins | each covers its stage's loss, by at most 25 ps | placement, clock tree and routing met (9.5, 15.6 and 7.8 ps over their losses); synthesis row read on synthesis's own view, -1,991.4 ps, 2,247.9 ps over; three settings tried on flow 7; open (flow 9) | `make stage-margins`, `runs/signoff.rst`, synthesis row of the stage margins |
+| RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers within 3.1% with the block values; delay 25.9% median, 50.4% 95th (flow 9); three attempts on flow 7 missed; open | `make rc-correlation`, `runs/routing.rst`, RC correlation attempts |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
 | utilization at the start | 54% | 54.96% at synthesis with the skip on a window entry (327.456 x 204.660 um core), 60% routed (flow 9) | floorplan stage, `make check-floorplan` |
 | SLVT share | at most 32% | 1.63% (1,085 of 66,559 cells), flow 9 | `make check-vt` |
@@ -102,13 +102,13 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
 - Throughput on the sustained workload is 999.6 updates/us against 1,000, with 8 window holds in 20,000 updates
   since the skip on a window entry (`runs/sizing.rst`, Throughput attempts). Single-port banks cannot drain a
   window while one bank takes most reads for a stretch, and no legal depth removes the holds.
-- Stage margins: the clock-tree stage's 20 ps margin exceeded its loss by 31.5 ps (25 allowed) on flow 7, and is
-  now 10 ps, set from that loss. The synthesis row, read on synthesis's own view, is -2,012.9 ps: the netlist is
-  left unbuffered for placement, so only a margin below zero could meet the rule, and the three settings tried
-  either miss it or meet it only by turning ABC's sizing off (`runs/signoff.rst`, synthesis row of the stage
-  margins).
-- RC correlation: the block's fitted layer values meet the per-layer 5%, but the global route's wire delay is
-  27.0% off extraction at the median and 51.5% at the 95th percentile, against 5% and 15%. Three attempts
+- Stage margins: on flow 9 the placement, clock-tree and routing margins cover their losses by 9.5, 15.6 and
+  7.8 ps. The synthesis row, read on synthesis's own view, is -1,991.4 ps: the netlist is left unbuffered for
+  placement, so only a margin below zero could meet the rule, and the three settings tried either miss it or
+  meet it only by turning ABC's sizing off (`runs/signoff.rst`, synthesis row of the stage margins).
+- RC correlation: the block's fitted layer values meet the per-layer 5% (3.1% on flow 9), but the global route's
+  wire delay is 25.9% off extraction at the median and 50.4% at the 95th percentile on flow 9 (27.0% and 51.5% on
+  flow 7), against 5% and 15%. Three attempts
   missed: on nets of many loads the detailed route chains the loads and climbs through V2 and V3 far more often
   than the global route, so the estimate's path resistance to a load is 0.74 of extraction at the median
   (`runs/routing.rst`, RC correlation attempts). The block's via values had also reached our own extraction
@@ -136,6 +136,6 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
 - An ECO round takes 53 to 76 minutes and 42.4 GB on flow 9, since its route's first two passes set up the whole
   die whenever the first leaves more than 100 violations (`runs/routing.rst`, Flow 9: ECO rounds).
 - The timing models (`views/`) give each output's latest clock-to-output for its earliest too, as
-  `write_timing_model` writes them, so they promise the top up to 19.5 ps more hold slack at FF than the block has
-  (36.1 ps at SS). Input checks are within 5.5 ps and late clock-to-output within 0.6 ps, against a tolerance of
-  5 ps (`make views-compare`, flow 7).
+  `write_timing_model` writes them, so they promise the top up to 16.3 ps more hold slack at FF than the block has
+  (30.9 ps at SS). Input checks are within 5.0 ps and late clock-to-output within 0.6 ps, against a tolerance of
+  5 ps (`make views-compare`, flow 9).
