@@ -132,7 +132,9 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
   branch `tree` (`runs/clock_tree.rst`, Wide branches and SRAM chains).
 - Flow 9's global route left three SRAM clock pins on far register leaves (201.6 ps of slew at TT); a buffer of
   their own at the pin cleared them but upset the port registers' levelling, and was not taken
-  (`runs/clock_tree.rst`). The ECO rounds split those leaves after routing instead.
+  (`runs/clock_tree.rst`). The ECO rounds split those leaves after routing, yet on flow 9's final database our
+  clock report still reads two SRAM clock pins over 60 ps at TT (158.3 ps on `u_beacon.g_bank[1].u_ram.u_macro`).
+  Sign-off's clocks check judges the 11,152 register clock pins (49.8 ps at worst), not the SRAMs'.
 - An ECO round takes 53 to 76 minutes and 42.4 GB on flow 9, since its route's first two passes set up the whole
   die whenever the first leaves more than 100 violations (`runs/routing.rst`, Flow 9: ECO rounds).
 - The timing models (`views/`) give each output's latest clock-to-output for its earliest too, as
