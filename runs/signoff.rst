@@ -411,3 +411,44 @@ mutant moves STAT 8 by 73::
 
 Coverage stayed at 767 of 767 lines and 304 of 304 branches, and the mutant run caught 30 of 30 and 20 of 20.
 The bench now has 12 runs, the most that sign-off takes, so a further test must join an existing run.
+
+Sixth full run: flow 9
+----------------------
+
+Flow 9 is ``make signoff`` in a clean clone of main at c74fda6 with an empty build folder, beside a copy of the
+locked limits, so that the lock check judged it (``routing.rst``, Flow 9). It ran over two sessions, and the
+clone was moved on by fast-forwards that changed no input of a stage already built; the last stage inputs are
+those of c58d26d, which added the slew stage's split and the third ECO round after the slew stage had stopped.
+Its first run, with the timing models still flow 7's and the record still flow 7's figures, ended::
+
+    FAIL  rebuilt      0 of 3 items passed
+            fail views/hba_ss.lib: 1834 entries differ from build/views/hba_ss.lib: ...
+    FAIL  record       21 of 22 items passed
+            fail cell_area_um2: 10112, recorded as 9729.7 (within 195)
+    SIGNOFF FAIL hba (not signed off): 27 passed; failed: rebuilt, record; open: goals; not applicable: frozen, antenna, levels, faults
+
+The models were then renewed from this build (``make views-commit``, commit cdb9e46). The cell area moved by
+3.9% with the skip on a window entry (46,652 cells synthesized against 46,134) and the three ECO rounds, so the
+record is renewed by a second run with ``--record`` on the same build. The first run's figures
+(``report.json``)::
+
+    slack | setup/func/SS | pass | 0.006452 ns (at least 0), u_ingress.flight[0]$_SDFFE_PP0N_/QN to u_host.g_bank[0].u_lo.u_macro/ce_in
+    slack | hold/func/SS | pass | 0.013639 ns (at least 0), scan_in[5] to u_host.u_build.report_data[0]$_DFF_P_/SI
+    slack | hold/func/TT | pass | 0.010732 ns (at least 0), scan_in[5] to u_host.u_build.report_data[0]$_DFF_P_/SI
+    slack | hold/func/FF | pass | 0.00488 ns (at least 0), u_beacon.u_window.g_entry[0].key[6]$_DFF_P_/QN to u_beacon.u_window.pin[0]$_SDFF_PP0_/D
+    electrical | slew/func/SS | pass | 0 pins over; worst u_sketch.u_window.g_entry[0].word[16]$_DFF_P_/SE 0.2677 ns (at most 0.32)
+    clocks | slew/func/TT | pass | 49.831 ps (at most 60), u_sketch.u_window.g_entry[4].word[43]$_DFF_P_/CLK; 0 of 11152 pins over
+    clocks | port_skew/func/SS/clk | pass | 0.024564 ns (at most 0.05), u_ingress.pipeline_idle$_SDFF_PP1_/CLK at 0.4806, mean 0.456; 0 of 774 port registers over
+    ir | drop/VDD | pass | 1.42 % (at most 3), 9.94 mV at clkbuf_level_u_sketch_g_bank_0__u_hi_u_macro_1 (146.988, 206.01)
+    ir | drop/VSS | pass | 1.8444 % (at most 3), 12.9 mV at clkbuf_level_u_host_g_bank_2__u_lo_u_macro_4 (20.52, 85.32)
+    drc | deck | pass | ran 258 rules; markers in build/signoff/hba/drc/violations.txt
+    routing | opens | pass | 0 of 69278 signal nets open
+    power | total | pass | 148 mW on the run test=workload, mode func, corner TT
+    mutants | all | pass | 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    goals | bench_updates_per_us | fail | 999.6 (at least 1000)
+
+Our own checks on the same database passed: scan shift on all nine chains (1,511 shift clocks in 251 s), the
+four-state run, the cell count (46,652, +1.4% against the plan), the SLVT share (1,085 of 66,559 instances,
+1.63%), the statistics proof and the floorplan check. The stage margins met placement, the clock tree and
+routing and missed synthesis; RC correlation and the model comparison missed as their pending rows say; each of
+the three ran under its pending gate.
