@@ -452,3 +452,17 @@ four-state run, the cell count (46,652, +1.4% against the plan), the SLVT share 
 1.63%), the statistics proof and the floorplan check. The stage margins met placement, the clock tree and
 routing and missed synthesis; RC correlation and the model comparison missed as their pending rows say; each of
 the three ran under its pending gate.
+
+The second run, on the same build with the models from it and ``--record`` (``signoff run signoff/hba.toml -j 8
+--out build/signoff/hba --record`` at commit 11d464c, 1,764 s, 10.1 GB at the peak), ended::
+
+    PASS  rebuilt      3 of 3 items passed
+    OPEN  goals        1 of 2 items passed
+            fail bench_updates_per_us: 999.6 (at least 1000) [open: ...]
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN hba (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed as in the first run, and ``runs/signoff.csv`` now holds flow 9's figures. The only open
+item is the throughput goal, whose row in ``signoff/pending`` gives the figure and its proven cause. Regenerating
+every stage's input list (``build/flow/NN_stage.inputs``) in flow 9's build folder at commit 7a04e54 changed none,
+so that commit's flow, run in that folder, runs no stage again.
