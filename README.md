@@ -6,22 +6,20 @@ distinct destinations and a beacon detector for each of 1,024 hosts in its eight
 space, and sends host reports to the scoring engine. Software sets it up over APB. The block is signed off in
 ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM macros.
 
-The design is not signed off yet. Flow 9 is the latest build to reach sign-off: `make signoff` in a clean clone
-with an empty build folder, beside a copy of the locked limits, finished on commit c58d26d after the slew stage's
-split and the third ECO round were added mid-build (`runs/routing.rst`, Flow 9). Its sign-off run passed 27
-checks, among them slack at every corner in both modes (+6.5 ps setup at SS, +4.9 ps hold at FF), clocks,
-electrical, IR drop, DRC, LVS, routing, RTL equivalence, gate-level simulation, coverage and mutants, and the lock
-check judged it. It failed two: `rebuilt`, since the committed timing models were still flow 7's (renewed from
-flow 9 since, commit cdb9e46), and `record`, since the standard-cell area moved from flow 7's 9,729.7 to 10,112
-um2 with the skip on a window entry and the ECO rounds, past the record's 2%. The throughput goal stays open at
-999.6 updates/us. A sign-off run of the same build with the renewed models and a renewed record follows. Flow 9
-is not the release build that the specification's closure asks for: its stages took 406.5 minutes over two
-sessions (`runs/stage_times.rst`), sign-off and the checks after them about 45 more, against five hours for the
-whole, and most of that went to three ECO rounds and the slew stage after the detailed route
+The design is not signed off. Flow 9 is the latest build to reach sign-off: `make signoff` in a clean clone with
+an empty build folder, beside a copy of the locked limits so that the lock check judged it, finished on the stage
+inputs of commit c58d26d after the slew stage's split and a third ECO round were added mid-build
+(`runs/routing.rst`, Flow 9). Its sign-off ended SIGNOFF OPEN: 28 checks pass, among them lock, rebuilt timing
+models, slack at every corner in both modes (+6.5 ps setup at SS, +4.9 ps hold at FF), clocks, electrical, IR
+drop, DRC, LVS, routing, RTL equivalence, gate-level simulation, coverage and mutants, and the one open item is
+the throughput goal at 999.6 updates/us against 1,000 (`runs/signoff.rst`, sixth run). Only SIGNOFF PASS signs
+the block off. Flow 9 is not the release build that the specification's closure asks for either: it ran over two
+sessions, its stages took 406.5 minutes (`runs/stage_times.rst`) and sign-off and our checks about 45 more, against
+five hours for the whole, and most of that went to three ECO rounds and the slew stage after the detailed route
 had lost 60 ps of setup and 24 ps of hold against the global route, mostly on one clock net,
-`clknet_1_1_0_clk_regs` (`make clock-correlation`). The specification's two flow results, stage margins and RC
-correlation, are missed and stand in `signoff/pending` with their attempts. The figures below are flow 9's where
-marked, else flow 7's.
+`clknet_1_1_0_clk_regs` (`make clock-correlation`). The specification's two flow results, stage margins
+(synthesis row) and RC correlation (wire delay), are missed and stand in `signoff/pending` with their attempts. The
+figures below are flow 9's where marked, else flow 7's.
 
 ## Targets and results
 
