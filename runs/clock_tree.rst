@@ -477,3 +477,23 @@ registers at SS in all four, since its own target on the placement estimate (430
 Whether the branch buffers remove the global route's error on this net can only be read after a detailed
 route; none of the three has been routed yet, so none is in the flow. v3 is commit bdd2278 on the branch
 ``tree``.
+
+Flow 9's final tree
+-------------------
+
+``make clock-report`` on flow 9's ``13_final.odb`` with sign-off's extraction (``13_final.skew.rpt``; latency is
+the clock arrival at a pin, midway between early and late, in ps)::
+
+    pclk  ss  registers    87  insertion min  133.1 mean  142.6 max  144.9  skew  11.8  p2-p98  11.8  port registers   82, farthest   9.5 from the mean
+    pclk  tt  registers    87  insertion min   99.7 mean  105.8 max  107.4  skew   7.8  p2-p98   7.7  port registers   82, farthest   6.2 from the mean
+    pclk  ff  registers    87  insertion min   80.6 mean   85.0 max   86.2  skew   5.6  p2-p98   5.6  port registers   82, farthest   4.4 from the mean
+    clk   ss  registers 11065  insertion min  418.4 mean  456.0 max  529.1  skew 110.7  p2-p98  53.1  port registers  775, farthest  25.1 from the mean
+    clk   tt  registers 11065  insertion min  319.5 mean  352.2 max  425.4  skew 105.9  p2-p98  48.9  port registers  775, farthest  28.8 from the mean
+    clk   ff  registers 11065  insertion min  264.6 mean  293.2 max  366.2  skew 101.6  p2-p98  48.7  port registers  775, farthest  31.3 from the mean
+
+    clock-pin slew of registers, clock gates and SRAMs, against 60 ps
+    tt  clock pins 11248  over   2  worst  158.3 at u_beacon.g_bank[1].u_ram.u_macro/clk
+
+Sign-off's clocks check judged the 11,152 register clock pins at TT (49.8 ps at worst) and the port registers
+(24.6 ps from the mean at SS against its 50 ps window), and passed. The two SRAM clock pins over 60 ps, which it
+does not judge, are the ones on far leaves that the ECO rounds' leaf split did not reach.

@@ -466,3 +466,14 @@ Every other check passed as in the first run, and ``runs/signoff.csv`` now holds
 item is the throughput goal, whose row in ``signoff/pending`` gives the figure and its proven cause. Regenerating
 every stage's input list (``build/flow/NN_stage.inputs``) in flow 9's build folder at commit 7a04e54 changed none,
 so that commit's flow, run in that folder, runs no stage again.
+
+Flow 9's stage margins (``make stage-margins`` against the first run's +6.5 ps, the same in the second)::
+
+    stage        report              margin     WNS    loss margin-loss  result
+    synthesis    01_synth             250.0 -1991.4 -1997.9      2247.9  missed (no wire parasitics)
+    placement    08_detail_place       20.0    17.0    10.5         9.5  met (placement parasitics)
+    clock tree   09_clock              10.0     0.9    -5.6        15.6  met (placement parasitics)
+    routing      10_global_route       10.0     8.7     2.2         7.8  met (global_routing parasitics)
+
+The clock-tree margin, set to 10 ps from flow 7's loss, now covers flow 9's loss by 15.6 ps, inside the 25 ps
+band; the synthesis row stays open with its pending row.
