@@ -76,7 +76,6 @@ def table(rows, run):
              rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)), rule]
     for row in cells[1:-1]:
         lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    lines.append(rule)
     lines.append("  ".join(text.ljust(width) for text, width in zip(cells[-1], widths)).rstrip())
     lines.append(rule)
     return "\n".join(lines) + "\n"
