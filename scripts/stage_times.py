@@ -42,8 +42,8 @@ def stages(build):
             raise ValueError(f"{stage}: no log with a measure")
         measures = [measure(path) for path in paths]
         threads = sorted({count for seconds, kilobytes, count in measures}, key=str)
-        if threads == [None] and stage.endswith("_synth"):
-            # Yosys prints no thread count and runs on one.
+        if threads == [None] and (stage.endswith("_synth") or stage.endswith("_synth_timing")):
+            # Yosys, and OpenSTA on synthesis's netlist, print no thread count and run on one.
             threads = [1]
         if len(threads) != 1 or threads[0] is None:
             raise ValueError(f"{stage}: thread counts {threads} in its logs")

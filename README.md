@@ -14,7 +14,7 @@ models, slack at every corner in both modes (+6.5 ps setup at SS, +4.9 ps hold a
 drop, DRC, LVS, routing, RTL equivalence, gate-level simulation, coverage and mutants, and the one open item is
 the throughput goal at 999.6 updates/us against 1,000 (`runs/signoff.rst`, sixth run). Only SIGNOFF PASS signs
 the block off. Flow 9 is not the release build that the specification's closure asks for either: it ran over two
-sessions, its stages took 406.5 minutes (`runs/stage_times.rst`) and sign-off and our checks about 45 more, against
+sessions, its stages took 406.6 minutes (`runs/stage_times.rst`) and sign-off and our checks about 45 more, against
 five hours for the whole, and most of that went to three ECO rounds and the slew stage after the detailed route
 had lost 60 ps of setup and 24 ps of hold against the global route, mostly on one clock net,
 `clknet_1_1_0_clk_regs` (`make clock-correlation`). The specification's two flow results, stage margins
