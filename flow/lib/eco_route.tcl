@@ -192,9 +192,10 @@ proc eco_route::report_nets {report} {
     if {![file exists $report]} { return $nets }
     set channel [open $report]
     foreach line [split [read $channel] \n] {
+        # e.g. "srcs: net:_11040_ net:net13733"
         if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-            foreach {kind name} $sources {
-                if {$kind eq "net"} { lappend nets $name }
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} { lappend nets $name }
             }
         }
     }
