@@ -19,7 +19,6 @@ all: flow
 FLOW_BUILD := build/flow
 FLOW_SETUP := flow/hba/setup.tcl
 FLOW_LIB := flow/lib/flow.tcl
-ECO_LIB := flow/lib/eco_route.tcl flow/hba/eco_resume.tcl
 KIT := $(FLOW_BUILD)/kit/kit.tcl
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -65,13 +64,13 @@ INPUTS_10_global_route := flow/hba/global_route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BU
 SETTINGS_10_global_route := design route stage_threads parasitics
 INPUTS_11_detail_route := flow/hba/detail_route.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/10_global_route.odb $(FUNC_SDC)
 SETTINGS_11_detail_route := design route stage_threads parasitics
-INPUTS_12_eco := flow/hba/eco.tcl $(FLOW_LIB) $(ECO_LIB) $(KIT) $(FLOW_BUILD)/11_detail_route.odb $(FLOW_BUILD)/11_detail_route.spef $(FUNC_SDC)
+INPUTS_12_eco := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/11_detail_route.odb $(FLOW_BUILD)/11_detail_route.spef $(FUNC_SDC)
 SETTINGS_12_eco := design route stage_threads eco parasitics
-INPUTS_12_eco2 := flow/hba/eco.tcl $(FLOW_LIB) $(ECO_LIB) $(KIT) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef $(FUNC_SDC)
+INPUTS_12_eco2 := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef $(FUNC_SDC)
 SETTINGS_12_eco2 := design route stage_threads eco parasitics
-INPUTS_12_slew := flow/hba/slew_eco.tcl $(FLOW_LIB) $(ECO_LIB) $(KIT) $(FLOW_BUILD)/12_eco2.odb $(FLOW_BUILD)/12_eco2.spef $(FUNC_SDC)
+INPUTS_12_slew := flow/hba/slew_eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_eco2.odb $(FLOW_BUILD)/12_eco2.spef $(FUNC_SDC)
 SETTINGS_12_slew := design route stage_threads eco slew_split parasitics
-INPUTS_12_eco3 := flow/hba/eco.tcl $(FLOW_LIB) $(ECO_LIB) $(KIT) $(FLOW_BUILD)/12_slew.odb $(FLOW_BUILD)/12_slew.spef $(FUNC_SDC)
+INPUTS_12_eco3 := flow/hba/eco.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/12_slew.odb $(FLOW_BUILD)/12_slew.spef $(FUNC_SDC)
 SETTINGS_12_eco3 := design route stage_threads eco parasitics
 INPUTS_13_final = flow/hba/final.tcl $(FLOW_LIB) $(KIT) $(FLOW_BUILD)/$(ROUTED).odb $(FUNC_SDC)
 SETTINGS_13_final := design final parasitics
@@ -144,17 +143,13 @@ $(FLOW_BUILD)/11_detail_route.spef: $(FLOW_BUILD)/11_detail_route.odb
 # its .retry_pins, and starts again from its input database (flow/hba/eco.tcl says why). Each attempt's
 # log is kept. A round starts with the pins that the round before it stopped on, since a pin keeps its
 # missing access point until its net is routed again (flow 7: the second round stopped at its first pass
-# on u_host.c4_word[114]/SE, the first round's first stop). A route that holds the untouched nets and still
-# ends with violations also exits with code 3, having listed the nets that they name in its .free_nets, which
-# the next attempt routes as well (flow/lib/eco_route.tcl); ECO_ATTEMPT tells the stage its attempt.
+# on u_host.c4_word[114]/SE, the first round's first stop).
 define eco_stage
-rm -f $(FLOW_BUILD)/$(1).retry_pins $(FLOW_BUILD)/$(1).free_nets $(FLOW_BUILD)/$(1).partial.odb $(FLOW_BUILD)/$(1).attempt*.log; \
+rm -f $(FLOW_BUILD)/$(1).retry_pins $(FLOW_BUILD)/$(1).attempt*.log; \
 if [ -f $(FLOW_BUILD)/$(2).retry_pins ]; then cp $(FLOW_BUILD)/$(2).retry_pins $(FLOW_BUILD)/$(1).retry_pins; fi; \
 for attempt in 1 2 3 4 5 6 7 8 9; do \
-  input=$(FLOW_BUILD)/$(2).odb; script=$(or $(4),flow/hba/eco.tcl); \
-  if [ -f $(FLOW_BUILD)/$(1).partial.odb ]; then input=$(FLOW_BUILD)/$(1).partial.odb; script=flow/hba/eco_resume.tcl; fi; \
-  INPUT_DB=$$input SDC=$(FUNC_SDC) SPEF_DIR=$(3) OUTPUT_DB=$@ ECO_ATTEMPT=$$attempt \
-  $(MEASURE) $(OPENROAD) $$script > $(FLOW_BUILD)/$(1).attempt$$attempt.log 2>&1; rc=$$?; \
+  INPUT_DB=$(FLOW_BUILD)/$(2).odb SDC=$(FUNC_SDC) SPEF_DIR=$(3) OUTPUT_DB=$@ \
+  $(MEASURE) $(OPENROAD) $(or $(4),flow/hba/eco.tcl) > $(FLOW_BUILD)/$(1).attempt$$attempt.log 2>&1; rc=$$?; \
   tail -n 40 $(FLOW_BUILD)/$(1).attempt$$attempt.log; cp $(FLOW_BUILD)/$(1).attempt$$attempt.log $(FLOW_BUILD)/$(1).log; \
   [ $$rc -eq 3 ] || exit $$rc; \
 done; exit 1

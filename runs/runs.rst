@@ -441,3 +441,21 @@ detailed router's violation count, and area the standard-cell area with its util
      -
      - not read
      - clock_tree.rst
+   * - held ECO route (commit c759ba6), trial on flow 9's detailed route
+     - first ECO round, 2,194 s over two attempts; sign-off's DRC fails (34 markers on M2.S.6, M4.S.2, M5.S.2)
+     - -52.3
+     - -1,391.6
+     - -15.0
+     -
+     - 0 (router)
+     - 40,013 (60%), cells and SRAMs
+     - routing.rst
+   * - flow 10, release build on c759ba6
+     - stopped in the detailed route once the held route's DRC failed; repeated flow 9 up to there
+     - +8.7 (global route)
+     - 0
+     - +4.0
+     -
+     -
+     - not read
+     - routing.rst

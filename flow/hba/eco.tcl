@@ -2,7 +2,6 @@
 
 source flow/hba/setup.tcl
 source flow/lib/flow.tcl
-source flow/lib/eco_route.tcl
 flow::start
 set_thread_count $stage_threads(detail_route)
 set ::flow_scan_free 1
@@ -10,8 +9,6 @@ set ::clock_tree_built 1
 flow::read_constraints
 set block [ord::get_db_block]
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
-# the build counts the stage's attempts (flow/lib/eco_route.tcl)
-set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 
 # Sign-off's parasitics when a sign-off run left them, else our own extraction of the same wires.
 # Our extraction is read once for each corner, as sign-off reads its own. Read once without a corner, the
@@ -176,11 +173,9 @@ foreach inst [$block getInsts] {
 
 # Wires of every net whose pins changed or moved are taken up and routed again.
 set touched {}
-set changed {}
 foreach inst [$block getInsts] {
     set key [$inst getName]
     if {[dict exists $before $key] && [dict get $before $key] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -208,7 +203,28 @@ foreach pin_name [lsort -unique [concat $eco(reroute_pins) $retry_pins]] {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
-# The router works on these nets with the others held as fixed wiring (flow/lib/eco_route.tcl).
+# The router's passes 0 and 1 set up every tile of the die however few nets are routed again, and only from
+# pass 2 on does a tile without violations skip (flow 7's slew stage: 26 and 23 minutes for 18 nets). So
+# the route runs pass by pass with -single_step_dr, a development option that the router's help leaves out:
+# the incremental pass 0, then the router's repair passes 3 to 22 without 17, which would rip up every net.
+# When pass 0 leaves 100 violations or fewer, the repair passes work only around them, and the whole die
+# is set up once instead of twice.
+proc eco_route {report passes} {
+    detailed_route -output_drc $report -verbose 1 -single_step_dr
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    set repairs {
+        {7 0 8 8 32 16} {7 -1 8 8 32 16} {7 -2 8 8 32 16} {7 -3 8 8 32 16} {7 -4 8 8 32 16} {7 -5 8 8 32 16}
+        {7 -6 8 8 32 16} {7 0 8 16 32 24} {7 -1 8 16 32 24} {7 -2 8 16 32 24} {7 -3 8 16 32 24}
+        {7 -4 8 16 32 24} {7 -5 8 16 32 32} {7 -6 8 16 32 32} {7 0 8 32 32 32} {7 -1 8 32 32 32}
+        {7 -2 8 32 32 80} {7 -3 8 32 32 80} {7 -4 8 32 32 80}
+    }
+    foreach repair [lrange $repairs 0 $passes-2] {
+        if {[detailed_route_num_drvs] == 0} break
+        drt::step_dr {*}$repair 0.95 0 0
+    }
+    drt::step_end
+}
+
 # The router can stop on a pin that its neighbours' kept wires leave without an access point (DRT-1231),
 # on a net that the round did not touch (flow 3: u_sketch.u_window.g_entry[4].word[20]/SE). A route that
 # stops leaves the wires of its finished workers in the database: flow 5 retried in the same session and
@@ -218,7 +234,7 @@ global_route -end_incremental
 # The error's text is the message's number alone, and the stage log is not flushed yet when the route
 # stops (flow 4), so the router's own lines are kept to find the pin.
 set route_log ""
-set command [list eco_route::run $block $stage $touched $changed $flow::build/$stage.drc.rpt $eco(end_iteration) $attempt]
+set command [list eco_route $flow::build/$stage.drc.rpt $eco(end_iteration)]
 if {[catch {tee -variable route_log $command} message]} {
     set found {}
     foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$route_log"] {

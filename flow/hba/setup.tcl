@@ -153,11 +153,6 @@ set eco(hold_buffer_percent) 5
 set eco(end_iteration) 20
 # pins that earlier attempts of a stage may have found without an access point before the stage gives up
 set eco(route_attempts) 8
-# The ECO route holds the nets that a stage leaves alone as fixed wiring (flow/lib/eco_route.tcl). A net with a
-# wire on M1 or V1 within this distance (um) of a cell that the stage placed, moved or resized is routed with
-# the changed nets (the cells' pins are on M1); from this attempt on, nothing is held.
-set eco(pin_margin_um) 0.1
-set eco(full_route_attempt) 4
 # delay cells that hold repair may use, in the first round and in the second
 set eco(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set eco(second_hold_cells) {}

@@ -9,7 +9,6 @@
 
 source flow/hba/setup.tcl
 source flow/lib/flow.tcl
-source flow/lib/eco_route.tcl
 flow::start
 set_thread_count $stage_threads(detail_route)
 set ::flow_scan_free 1
@@ -18,8 +17,6 @@ flow::read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
-# the build counts the stage's attempts (flow/lib/eco_route.tcl)
-set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 set spef [file rootname $::env(INPUT_DB)].spef
 if {![file exists $spef]} { error "slew: no extraction $spef" }
 foreach corner $flow::corners { read_spef -corner $corner $spef }
@@ -197,11 +194,9 @@ foreach inst [$block getInsts] {
 
 # nets of changed cells, and of pins without access point in an earlier stage or attempt
 set touched {}
-set changed {}
 foreach inst [$block getInsts] {
     set key [$inst getName]
     if {[dict exists $before $key] && [dict get $before $key] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -226,10 +221,26 @@ dict for {net_name net} $touched {
 puts "slew: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# The route holds every other routed net as fixed wiring, as in the ECO rounds (flow/lib/eco_route.tcl).
+# The route runs pass by pass, as in the ECO rounds (eco.tcl says why).
+proc eco_route {report passes} {
+    detailed_route -output_drc $report -verbose 1 -single_step_dr
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    set repairs {
+        {7 0 8 8 32 16} {7 -1 8 8 32 16} {7 -2 8 8 32 16} {7 -3 8 8 32 16} {7 -4 8 8 32 16} {7 -5 8 8 32 16}
+        {7 -6 8 8 32 16} {7 0 8 16 32 24} {7 -1 8 16 32 24} {7 -2 8 16 32 24} {7 -3 8 16 32 24}
+        {7 -4 8 16 32 24} {7 -5 8 16 32 32} {7 -6 8 16 32 32} {7 0 8 32 32 32} {7 -1 8 32 32 32}
+        {7 -2 8 32 32 80} {7 -3 8 32 32 80} {7 -4 8 32 32 80}
+    }
+    foreach repair [lrange $repairs 0 $passes-2] {
+        if {[detailed_route_num_drvs] == 0} break
+        drt::step_dr {*}$repair 0.95 0 0
+    }
+    drt::step_end
+}
+
 # A stop on a pin without access point ends the stage with exit code 3, as in the ECO rounds (eco.tcl).
 set route_log ""
-set command [list eco_route::run $block $stage $touched $changed $flow::build/$stage.drc.rpt $eco(end_iteration) $attempt]
+set command [list eco_route $flow::build/$stage.drc.rpt $eco(end_iteration)]
 if {[catch {tee -variable route_log $command} message]} {
     set found {}
     foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$route_log"] {
