@@ -17,7 +17,9 @@ the block off. Flow 9 is not the release build that the specification's closure 
 sessions, its stages took 406.6 minutes (`runs/stage_times.rst`) and sign-off and our checks about 45 more, against
 five hours for the whole, and most of that went to three ECO rounds and the slew stage after the detailed route
 had lost 60 ps of setup and 24 ps of hold against the global route, mostly on one clock net,
-`clknet_1_1_0_clk_regs` (`make clock-correlation`). The specification's two flow results, stage margins
+`clknet_1_1_0_clk_regs` (`make clock-correlation`). An ECO route that held the nets a round leaves alone as
+fixed wiring halved the first round's time but failed sign-off's DRC, so the ECO stages still route over the
+whole die, and the release build started with it was stopped (`runs/routing.rst`, Flow 10). The specification's two flow results, stage margins
 (synthesis row) and RC correlation (wire delay), are missed and stand in `signoff/pending` with their attempts. The
 figures below are flow 9's where marked, else flow 7's.
 
