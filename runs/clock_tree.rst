@@ -401,3 +401,78 @@ setup and hold together, with scan flops locked), where flow 9 ran the one befor
 same ``clk_regs`` leaves without a slew miss at the end of its global route, so the misses may come from either
 change. The three SRAM pins stay open in flow 9, where the ECO round's leaf split
 meets them after routing.
+
+Wide branches and SRAM chains (flow 9's placement)
+--------------------------------------------------
+
+Flow 9's clock correlation (routing record, Flow 9: clock arrivals) put most of the global route's error on
+one net, ``clknet_1_1_0_clk_regs``: one BUFx12 drove the 13 regrouped ``clk_regs`` leaves over 116 x 145 um, and
+its routed net left the driver through a via-stacked M3 run, so every leaf came 19 to 24 ps later than
+estimated. The same report showed the SRAM level buffers standing at the SRAM's pin, with the whole way from
+the leaf on the leaf's net (225 ps of slew at SS on the extraction for ``u_beacon.g_bank[0].u_ram``). Three
+changes to the tree stage were run on flow 9's placed database (a worktree of its own, stages 09 and 10, four
+threads, flow 9's settings otherwise):
+
+- v1: a tree buffer with more than ``cts(branch_fanout)`` (8) tree-buffer loads over more than
+  ``cts(branch_hpwl)`` (150 um) of half-perimeter gets a level of branch buffers, one for each group of at most
+  ``cts(branch_group)`` (6) loads within ``cts(leaf_span)``, placed at the group's centre; and each level chain's
+  buffers stand evenly on the line from the chain's source driver to its sink.
+- v2: the branch buffers stand beside the driver instead, since with v1 the driver's net still spanned
+  121 x 195 um with ten loads (the port-leaf moves had hung two late leaves back on it).
+- v3: as v2, and the SRAMs are levelled once more after the port registers, since a port leaf moved up a hop
+  takes an SRAM on it along: ``u_beacon.g_bank[1].u_ram`` had ended at 419.5 ps against its registers' 475.2
+  with no chain.
+
+Only ``clknet_1_1_0_clk_regs`` met the wide-branch rule (15 tree buffers over 121.8 x 194.4 um after the
+regrouping; 8 branch buffers). Figures are the stage reports and ``make clock-report`` on each
+``10_global_route.odb`` (global route's estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - flow 9
+     - v1
+     - v2
+     - v3
+   * - clock stage setup / hold (ps)
+     - +0.9 / +1.6
+     - -4.3 / 0.0
+     - -14.8 / 0.0
+     - -14.8 / 0.0
+   * - global route setup / hold (ps)
+     - +8.7 / +4.0
+     - +8.7 / +0.3
+     - +9.5 / +4.1
+     - -4.3 / +4.4
+   * - clk skew at SS, all registers (ps)
+     - 130.7
+     - 110.8
+     - 109.2
+     - 117.4
+   * - clk skew, 2nd to 98th percentile (ps)
+     - 56.8
+     - 47.3
+     - 47.0
+     - 47.1
+   * - port registers' farthest arrival from the mean, SS (ps)
+     - 14.8
+     - 18.4
+     - 13.8
+     - 15.6
+   * - clock pins over 60 ps at TT
+     - 3 (201.6 ps)
+     - 4 (196.4 ps)
+     - 4 (197.1 ps)
+     - 1 (65.4 ps, ``u_control.u_beacon_cfg.u_gate.u_icg/CLK``)
+   * - stage time, clock tree / global route (s)
+     - 
+     - 833 / 1,445
+     - 731 / 1,358
+     - 857 / 1,229
+
+v3's one setup miss at the global route is ``upd_valid`` into ``u_ingress.pipeline_idle`` (-4.3 ps, the only
+endpoint below zero), a port path. The SRAM ``u_host.g_bank[0].u_lo`` stays 57.1 ps ahead of its 20 nearest
+registers at SS in all four, since its own target on the placement estimate (430.4 ps) was as early as it.
+Whether the branch buffers remove the global route's error on this net can only be read after a detailed
+route; none of the three has been routed yet, so none is in the flow.

@@ -100,11 +100,13 @@ proc span {group} {
     list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc partition {group} {
+proc partition {group {size ""} {limit ""}} {
     global cts dbu
+    if {$size eq ""} { set size $cts(cluster_size) }
+    if {$limit eq ""} { set limit $cts(leaf_span) }
     set count [llength $group]
     lassign [span $group] width height
-    if {$count <= $cts(cluster_size) && max($width, $height) <= $cts(leaf_span) * $dbu} { return [list $group] }
+    if {$count <= $size && max($width, $height) <= $limit * $dbu} { return [list $group] }
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $index $group]
     set gap 0
@@ -117,10 +119,10 @@ proc partition {group} {
         }
     }
     if {$gap < $cts(leaf_gap) * $dbu} {
-        set parts [expr {max(2, int(ceil(double($count) / $cts(cluster_size))))}]
+        set parts [expr {max(2, int(ceil(double($count) / $size)))}]
         set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
     }
-    concat [partition [lrange $sorted 0 $cut-1]] [partition [lrange $sorted $cut end]]
+    concat [partition [lrange $sorted 0 $cut-1] $size $limit] [partition [lrange $sorted $cut end] $size $limit]
 }
 
 set parents {}
@@ -230,6 +232,64 @@ puts [format "clock tree: %d leaf buffers moved to their sinks' centre, %.1f um 
           [expr {[llength $relocated] ? [tcl::mathop::+ {*}$relocated] / [llength $relocated] : 0}] \
           [expr {[llength $relocated] ? [tcl::mathfunc::max {*}$relocated] : 0}]]
 
+# Wide branches get a level of their own
+# A tree buffer whose loads are all tree buffers, more than cts(branch_fanout) of them over more than
+# cts(branch_hpwl) of half-perimeter, drives a long net whose routed delay strays from its estimate. On flow 9,
+# clknet_1_1_0_clk_regs drove the 13 regrouped clk_regs leaves over 116 x 145 um with 64.2 fF; the route left
+# its driver on M3 with a via stack to M7 and back, and every leaf came 19 to 24 ps later on our extraction
+# than on the global route's estimate, where every other wire of the tree came earlier (runs/routing.rst,
+# Flow 9: clock arrivals). Its loads are cut into groups of at most cts(branch_group) within cts(leaf_span),
+# and each group hangs on a buffer of its own beside the driver, so that all of them keep the same number of
+# levels, the driver's net stays short, and each long wire carries one group's load instead of all. Buffers at
+# the groups' centres were tried first on flow 9's placement: the driver's net then still spanned 121 x 195 um
+# with ten loads.
+proc branch_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dummy_load $inst]} continue
+        if {![string match BUF* [[$inst getMaster] getName]]} { return {} }
+        lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+    return $loads
+}
+
+set wide_branches {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set loads [branch_loads $net]
+    if {[llength $loads] <= $cts(branch_fanout)} continue
+    lassign [span $loads] width height
+    if {$width + $height <= $cts(branch_hpwl) * $dbu} continue
+    lappend wide_branches $net $loads
+}
+set branch_buffers 0
+foreach {net loads} $wide_branches {
+    set groups [partition $loads $cts(branch_group) $cts(leaf_span)]
+    foreach group $groups {
+        set buffer [odb::dbInst_create $block $leaf_master clkbuf_branch_$branch_buffers]
+        set output [odb::dbNet_create $block clknet_branch_$branch_buffers]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $output
+        }
+        $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr branch_buffers
+    }
+    lassign [span $loads] width height
+    puts [format "clock tree: %s, %d tree buffers over %.1f x %.1f um, now behind %d branch buffers" \
+              [$net getName] [llength $loads] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [llength $groups]]
+}
+if {$branch_buffers} { detailed_placement }
+puts "clock tree: [expr {[llength $wide_branches] / 2}] wide branches, $branch_buffers branch buffers added"
+
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
 flow::read_constraints
@@ -271,6 +331,28 @@ proc lengthen_chain {iterm count} {
     }
 }
 
+# A chain's buffers stand evenly on the line from its source net's driver to its sink, not at the sink. At
+# the sink, the source net ran the whole way alone: on flow 9 the level buffer of u_beacon.g_bank[0].u_ram
+# stood at the SRAM's pin, 98.7 um from clkbuf_leaf_11_clk, and saw 225 ps of slew at SS on our extraction.
+proc space_chains {} {
+    global chains
+    dict for {iterm buffers} $chains {
+        set driver [[[[lindex $buffers 0] findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found x0 y0
+        if {!$found} continue
+        lassign [$iterm getAvgXY] found x1 y1
+        if {!$found} continue
+        set count [llength $buffers]
+        set index 0
+        foreach buffer $buffers {
+            incr index
+            set fraction [expr {double($index) / ($count + 1)}]
+            $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+        }
+    }
+}
+
 # The first pass of each rounds down. A sink's load taken off the tree's net speeds that net up, so
 # the first stages add less than the nominal delay, and the second pass rounds to the nearest.
 proc level {sinks} {
@@ -283,6 +365,7 @@ proc level {sinks} {
             set have [expr {[dict exists $chains $iterm] ? [llength [dict get $chains $iterm]] : 0}]
             lengthen_chain $iterm [expr {max(0, min($count, $cts(level_chain_max) - $have))}]
         }
+        space_chains
         detailed_placement
         estimate_parasitics -placement
     }
@@ -443,6 +526,10 @@ level gate_sinks
 level macro_sinks
 foreach pass {1 2} { if {![reparent_late_ports]} break }
 level port_sinks
+# A port leaf moved up a hop takes any SRAM on it along, about 50 ps early: on flow 9's tree
+# u_beacon.g_bank[1].u_ram ended at 420.6 ps against its registers' 475.8 with no chain, and 98.7 um from its
+# leaf, at 201.6 ps of slew at TT on the global route. The SRAMs are levelled once more after the ports.
+level macro_sinks
 sta::worst_slack_cmd max
 port_sinks
 lassign $::port_report mean early late

@@ -113,6 +113,11 @@ set cts(cluster_diameter) 40
 # six over 60 ps were wider than 45 um. A gap this wide (um) between registers is where a wide leaf is cut.
 set cts(leaf_span) 40
 set cts(leaf_gap) 10
+# wide branches (clock.tcl): a tree buffer driving more than branch_fanout tree buffers over more than
+# branch_hpwl um of half-perimeter gets a level of branch buffers, each for at most branch_group of them
+set cts(branch_fanout) 8
+set cts(branch_hpwl) 150
+set cts(branch_group) 6
 set cts(clock_gate) ICGx*
 set cts(macro_clock_pin) clk
 set cts(buffer_distance) 50
