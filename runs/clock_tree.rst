@@ -466,7 +466,7 @@ regrouping; 8 branch buffers). Figures are the stage reports and ``make clock-re
      - 4 (197.1 ps)
      - 1 (65.4 ps, ``u_control.u_beacon_cfg.u_gate.u_icg/CLK``)
    * - stage time, clock tree / global route (s)
-     - 
+     - 770 / 1,369
      - 833 / 1,445
      - 731 / 1,358
      - 857 / 1,229
@@ -475,4 +475,5 @@ v3's one setup miss at the global route is ``upd_valid`` into ``u_ingress.pipeli
 endpoint below zero), a port path. The SRAM ``u_host.g_bank[0].u_lo`` stays 57.1 ps ahead of its 20 nearest
 registers at SS in all four, since its own target on the placement estimate (430.4 ps) was as early as it.
 Whether the branch buffers remove the global route's error on this net can only be read after a detailed
-route; none of the three has been routed yet, so none is in the flow.
+route; none of the three has been routed yet, so none is in the flow. v3 is commit bdd2278 on the branch
+``tree``.
