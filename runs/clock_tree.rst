@@ -475,8 +475,37 @@ v3's one setup miss at the global route is ``upd_valid`` into ``u_ingress.pipeli
 endpoint below zero), a port path. The SRAM ``u_host.g_bank[0].u_lo`` stays 57.1 ps ahead of its 20 nearest
 registers at SS in all four, since its own target on the placement estimate (430.4 ps) was as early as it.
 Whether the branch buffers remove the global route's error on this net can only be read after a detailed
-route; none of the three has been routed yet, so none is in the flow. v3 is commit bdd2278 on the branch
-``tree``.
+route. v3 is commit bdd2278 on the branch ``tree``.
+
+v3's global route was then routed in detail with flow 9's stage (12 threads; 7,305 s and 41.6 GB, against
+6,588 s for flow 9, with a regression run sharing the machine for its first 15 minutes). The router went from
+38,889 violations through 8,458, 7,310, 518, 65, 11, 8 and 5 to 4, which held for three passes before the
+twelfth pass cleared them. Our extraction of each detailed route, and ``make clock-correlation`` on each pair
+of databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the detailed route
+     - flow 9
+     - v3
+   * - setup WNS / TNS at SS (ps)
+     - -51.8 / -1,606.0
+     - -15.1 / -56.1
+   * - hold WNS / TNS (ps)
+     - -19.5 / -226.3
+     - -10.5 / -151.8
+   * - loss against the global route, setup / hold (ps)
+     - 60.5 / 23.5
+     - 10.8 / 14.9
+   * - clock arrival, extraction minus estimate: median, 1st to 99th percentile spread (ps)
+     - -40.6, 44.6
+     - -34.6, 33.6
+
+``clknet_1_1_0_clk_regs`` no longer appears among the stages whose delay changed most; the largest changes are
+now two clock gates' outputs in ``u_report`` (-15.0 and -14.2 ps) and up to +7.4 ps on ``clknet_1_0_0_clk_regs``'s
+wires. With a tenth of flow 9's setup loss, v3 is merged into the flow. Its ECO rounds, sign-off and run time
+are not measured yet.
 
 Flow 9's final tree
 -------------------

@@ -459,3 +459,12 @@ detailed router's violation count, and area the standard-cell area with its util
      -
      - not read
      - routing.rst
+   * - tree v3 (branch ``tree``)
+     - detailed route on flow 9's placement, 7,305 s; merged into the flow
+     - -15.1
+     - -56.1
+     - -10.5
+     -
+     - 0
+     - not read
+     - clock_tree.rst

@@ -19,7 +19,10 @@ five hours for the whole, and most of that went to three ECO rounds and the slew
 had lost 60 ps of setup and 24 ps of hold against the global route, mostly on one clock net,
 `clknet_1_1_0_clk_regs` (`make clock-correlation`). An ECO route that held the nets a round leaves alone as
 fixed wiring halved the first round's time but failed sign-off's DRC, so the ECO stages still route over the
-whole die, and the release build started with it was stopped (`runs/routing.rst`, Flow 10). The specification's two flow results, stage margins
+whole die, and the release build started with it was stopped (`runs/routing.rst`, Flow 10). The clock stage now
+buffers wide branches beside their driver and spaces the SRAM chains; on flow 9's placement this took the
+detailed route's setup loss from 60.5 to 10.8 ps (`runs/clock_tree.rst`, Wide branches and SRAM chains), and no
+build through sign-off has it yet. The specification's two flow results, stage margins
 (synthesis row) and RC correlation (wire delay), are missed and stand in `signoff/pending` with their attempts. The
 figures below are flow 9's where marked, else flow 7's.
 
