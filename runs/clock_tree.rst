@@ -110,8 +110,8 @@ clk at SS, placement estimate                        mean      p2-p98     port r
 ==================================================  ========  =========  ====================
 A: the flow 2 stage, unchanged                       456.2     33.1       61.0
 B: buffers every 50 um (-distance_between_buffers)   475.0     39.2       47.9
-C: as B, without repair_clock_nets                   not run to the end   +52 (stage log)
-E: as C, sink clusters 25 um across                  not run to the end   +65 (stage log)
+C: as B, without repair_clock_nets                   stopped   stopped    +52 (stage log)
+E: as C, sink clusters 25 um across                  stopped   stopped    +65 (stage log)
 flow 3: B with late port leaves re-parented          474.9     39.2       11.0
 ==================================================  ========  =========  ====================
 
