@@ -504,8 +504,17 @@ of databases:
 
 ``clknet_1_1_0_clk_regs`` no longer appears among the stages whose delay changed most; the largest changes are
 now two clock gates' outputs in ``u_report`` (-15.0 and -14.2 ps) and up to +7.4 ps on ``clknet_1_0_0_clk_regs``'s
-wires. With a tenth of flow 9's setup loss, v3 is merged into the flow. Its ECO rounds, sign-off and run time
-are not measured yet.
+wires. With a tenth of flow 9's setup loss, v3 is merged into the flow.
+
+The first ECO round then ran on v3's detailed route with flow 9's ``eco.tcl`` (12 threads, 3,244 s and 42.8 GB,
+against 4,544 s for flow 9's). It resized 7 cells (flow 9: 181), added 20 buffers in 18 nets (20 in 14) and 321
+hold buffers (118), split no clock leaf (flow 9: two, for three clock pins over 60 ps), and routed 710 nets again
+(501). Its route went through 2,515, 625, 20 and 0 violations in 18:50, 20:37, 5:36 and 0:35. Our extraction
+after it reads -17.8 ps setup on one endpoint, ``upd_valid`` into ``u_ingress.pipeline_idle`` (the port path that
+was already -4.3 ps at the global route), and +3.5 ps hold, against -28.2 and -13.7 ps after flow 9's first
+round. Both are within the next round's pass rule (setup no worse than -25 ps, hold at least 1 ps); whether that
+round writes its input through also depends on slew, capacitance and clock-pin misses, which were not read
+here. The later stages and sign-off have not run on it.
 
 Flow 9's final tree
 -------------------

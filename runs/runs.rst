@@ -468,3 +468,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - not read
      - clock_tree.rst
+   * - tree v3 (branch ``tree``)
+     - first ECO round on its detailed route, 3,244 s
+     - -17.8
+     - -17.8
+     - +3.5
+     -
+     - 0
+     - 39,974 (60%), cells and SRAMs
+     - clock_tree.rst
