@@ -512,9 +512,20 @@ hold buffers (118), split no clock leaf (flow 9: two, for three clock pins over 
 (501). Its route went through 2,515, 625, 20 and 0 violations in 18:50, 20:37, 5:36 and 0:35. Our extraction
 after it reads -17.8 ps setup on one endpoint, ``upd_valid`` into ``u_ingress.pipeline_idle`` (the port path that
 was already -4.3 ps at the global route), and +3.5 ps hold, against -28.2 and -13.7 ps after flow 9's first
-round. Both are within the next round's pass rule (setup no worse than -25 ps, hold at least 1 ps); whether that
-round writes its input through also depends on slew, capacitance and clock-pin misses, which were not read
-here. The later stages and sign-off have not run on it.
+round. Both are within the next round's pass rule (setup no worse than -25 ps, hold at least 1 ps), and the
+second round, the slew stage and the third round each found no slew, capacitance or clock-pin miss and wrote
+their input through (about 4 minutes each). The threshold swap moved 10 cells to SLVT and left setup at -17.8
+ps on our extraction (942 of 65,770 cells on SLVT, 1.4%).
+
+``signoff run`` on that finished database, in the branch's worktree without the locked limits beside it and
+without ``make views`` (so lock not applicable and rebuilt in error), took about 22 minutes on 12 jobs and ended SIGNOFF
+FAIL with 25 checks passed, among them DRC, LVS, routing, clocks, electrical, IR and gate-level simulation.
+Setup passed at every corner, worst +4.5 ps at SS in the functional mode (the ``upd_valid`` path that our
+extraction reads at -17.8 ps is timed otherwise there). Hold failed at TT and FF in both modes on the scan
+input ``scan_in[4]`` into ``u_report.u_fifo.write_select[2]``'s scan input: -2.4 ps at TT and -8.2 ps at FF, 3
+endpoints at FF, a path that our ECO rounds' functional timing did not report. The record check failed on the
+cell area, 10,062 um2 against the recorded 9,729.7 within 195 (the 321 hold buffers), and the throughput goal
+stays open at 999.6. Run log: the worktree's ``signoff run`` output, not kept in the repository.
 
 Flow 9's final tree
 -------------------

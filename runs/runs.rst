@@ -477,3 +477,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 39,974 (60%), cells and SRAMs
      - clock_tree.rst
+   * - tree v3 (branch ``tree``)
+     - finished (later rounds wrote through) and ``signoff run``: SIGNOFF FAIL on hold at a scan input (-8.2 ps at FF), rebuilt (no views) and record (cell area)
+     - +4.5 (sign-off, SS)
+     - 0
+     - -8.2 (sign-off, FF)
+     -
+     - 0
+     - 10,062 um2 cell area (sign-off)
+     - clock_tree.rst

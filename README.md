@@ -21,8 +21,9 @@ had lost 60 ps of setup and 24 ps of hold against the global route, mostly on on
 fixed wiring halved the first round's time but failed sign-off's DRC, so the ECO stages still route over the
 whole die, and the release build started with it was stopped (`runs/routing.rst`, Flow 10). The clock stage now
 buffers wide branches beside their driver and spaces the SRAM chains; on flow 9's placement this took the
-detailed route's setup loss from 60.5 to 10.8 ps (`runs/clock_tree.rst`, Wide branches and SRAM chains), and no
-build through sign-off has it yet. The specification's two flow results, stage margins
+detailed route's setup loss from 60.5 to 10.8 ps (`runs/clock_tree.rst`, Wide branches and SRAM chains). Finished
+from there with one ECO round, it passed sign-off's setup (+4.5 ps at SS), DRC and LVS but missed hold on one scan
+input by 8.2 ps at FF; it is not a release build either. The specification's two flow results, stage margins
 (synthesis row) and RC correlation (wire delay), are missed and stand in `signoff/pending` with their attempts. The
 figures below are flow 9's where marked, else flow 7's.
 
