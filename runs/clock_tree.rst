@@ -527,6 +527,12 @@ endpoints at FF, a path that our ECO rounds' functional timing did not report. T
 cell area, 10,062 um2 against the recorded 9,729.7 within 195 (the 321 hold buffers), and the throughput goal
 stays open at 999.6. Run log: the worktree's ``signoff run`` output, not kept in the repository.
 
+The trial's stage logs add up to 230.0 minutes (``scripts/stage_times.py`` on its build folder; the stages up to
+detailed placement are flow 9's, copied, and the clock stage and global route ran on four threads beside other
+jobs): clock tree 14.3, global route 20.5, detailed route 121.8, first ECO round 54.1, the three rounds that
+wrote through 6.6, threshold swap, finish and GDS 3.9. With sign-off and our checks, about 40 minutes on flow 9,
+such a build would fit in the specification's five hours; no clean build has measured it.
+
 Flow 9's final tree
 -------------------
 
