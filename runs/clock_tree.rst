@@ -523,7 +523,10 @@ FAIL with 25 checks passed, among them DRC, LVS, routing, clocks, electrical, IR
 Setup passed at every corner, worst +4.5 ps at SS in the functional mode (the ``upd_valid`` path that our
 extraction reads at -17.8 ps is timed otherwise there). Hold failed at TT and FF in both modes on the scan
 input ``scan_in[4]`` into ``u_report.u_fifo.write_select[2]``'s scan input: -2.4 ps at TT and -8.2 ps at FF, 3
-endpoints at FF, a path that our ECO rounds' functional timing did not report. The record check failed on the
+endpoints at FF, where our extraction had read no hold below +3.5 ps. The scan inputs' minimum delay of 0 counts
+from the reference register ``u_sketch.u_window.g_entry[2].word[95]``, whose clock arrives at 271.3 ps at FF, and
+the capturing register's at 305.3 ps, now behind a branch buffer, so the two port buffers' 38.9 ps leave too
+little. The record check failed on the
 cell area, 10,062 um2 against the recorded 9,729.7 within 195 (the 321 hold buffers), and the throughput goal
 stays open at 999.6. Run log: the worktree's ``signoff run`` output, not kept in the repository.
 
