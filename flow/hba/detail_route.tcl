@@ -6,7 +6,6 @@ flow::start
 set_thread_count $stage_threads(detail_route)
 set ::flow_scan_free 1
 set ::clock_tree_built 1
-flow::read_constraints
 set name [file rootname [file tail $::env(OUTPUT_DB)]]
 
 detailed_route -output_drc $flow::build/$name.drc.rpt -droute_end_iter $route(end_iteration) \
@@ -24,4 +23,6 @@ flow::save
 extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
 write_spef $flow::build/$name.spef
 foreach corner $flow::corners { read_spef -corner $corner $flow::build/$name.spef }
+# constraints after the parasitics, as at sign-off (see eco.tcl)
+flow::read_constraints
 flow::report_stage $name extraction

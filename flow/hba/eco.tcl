@@ -6,7 +6,6 @@ flow::start
 set_thread_count $stage_threads(detail_route)
 set ::flow_scan_free 1
 set ::clock_tree_built 1
-flow::read_constraints
 set block [ord::get_db_block]
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 
@@ -30,6 +29,12 @@ if {[llength $spefs] == 2 * [llength $flow::corners]} {
 } else {
     error "eco: no parasitics, neither sign-off's in '$spef_dir' nor the routed stage's"
 }
+# The constraints come after the parasitics, as at sign-off: the port budgets count from the register
+# whose clock arrival is nearest the mean when the SDC is read (at_mean_arrival), and read before the
+# extraction, that register was picked on arrivals without wires. On tree v3's routed block this stage
+# read +3.5 ps of hold so, and -8.3 ps on scan_in[4] at the fast corner with the parasitics read first,
+# where sign-off read -8.2 ps (runs/clock_tree.rst).
+flow::read_constraints
 flow::report_stage ${stage}_before extraction
 
 # A round with nothing to mend writes its input through: setup no worse than eco(pass_setup_ps), which the

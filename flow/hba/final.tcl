@@ -5,7 +5,6 @@ source flow/lib/flow.tcl
 flow::start
 set ::flow_scan_free 1
 set ::clock_tree_built 1
-flow::read_constraints
 set name [file rootname [file tail $::env(OUTPUT_DB)]]
 set output [file rootname $::env(OUTPUT_DB)]
 
@@ -19,5 +18,7 @@ write_verilog -remove_cells [concat $fillers $kit::tap_cell] $output.v
 extract_parasitics -ext_model_file $kit::platform/rcx_patterns.rules
 write_spef $output.spef
 foreach corner $flow::corners { read_spef -corner $corner $output.spef }
+# constraints after the parasitics, as at sign-off (see eco.tcl)
+flow::read_constraints
 flow::report_stage $name extraction
 report_check_types -max_slew -max_capacitance -max_fanout -violators

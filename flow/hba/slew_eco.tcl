@@ -13,13 +13,14 @@ flow::start
 set_thread_count $stage_threads(detail_route)
 set ::flow_scan_free 1
 set ::clock_tree_built 1
-flow::read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 set spef [file rootname $::env(INPUT_DB)].spef
 if {![file exists $spef]} { error "slew: no extraction $spef" }
 foreach corner $flow::corners { read_spef -corner $corner $spef }
+# constraints after the parasitics, as at sign-off (see eco.tcl)
+flow::read_constraints
 flow::report_stage ${stage}_before extraction
 
 # misses as the report lists them: pin, limit, slew, slack

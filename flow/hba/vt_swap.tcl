@@ -8,11 +8,12 @@ source flow/lib/flow.tcl
 flow::start
 set ::flow_scan_free 1
 set ::clock_tree_built 1
-flow::read_constraints
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 set spef [file rootname $::env(INPUT_DB)].spef
 if {![file exists $spef]} { error "vt_swap: no extraction $spef" }
 foreach corner $flow::corners { read_spef -corner $corner $spef }
+# constraints after the parasitics, as at sign-off (see eco.tcl)
+flow::read_constraints
 flow::report_stage ${stage}_before extraction
 
 set db [ord::get_db]
