@@ -530,6 +530,24 @@ little. The record check failed on the
 cell area, 10,062 um2 against the recorded 9,729.7 within 195 (the 321 hold buffers), and the throughput goal
 stays open at 999.6. Run log: the worktree's ``signoff run`` output, not kept in the repository.
 
+Why our extraction read +3.5 ps there: the routed stages read the constraints before the parasitics, and
+sign-off reads them after. The port budgets count from the register that ``at_mean_arrival`` finds nearest the
+mean clock arrival when the SDC is read, so those stages picked it on arrivals without wires:
+``u_host.c5_found_fields[0]``, whose early clock arrival at FF on the extraction is 287.3 ps, and the path read
++7.8 ps. Read after our extraction, on the same final database, the SDC picks
+``u_control.u_statistics.g_count[6].value[30]`` (early arrival at FF 271.2 ps, against 271.3 ps for sign-off's
+pick at FF alone), and the stage reads hold -8.3 ps with TNS -13.3 ps, as sign-off's -8.2 ps on three
+endpoints, and setup +3.8 ps, against sign-off's +4.5 ps: the -17.8 ps on ``upd_valid`` that the ECO rounds
+and the threshold swap had chased was the same misplaced reference, at SS. That register's clock arrives at 271.2 ps early and 312.6 ps late at FF (midway 291.9 ps, the mean
+292.0 ps), and the capturing register's late arrival of 305.3 ps lies below the first's late one: the 34 ps
+between the two arrivals on the path are the early and late derates on about 290 ps of tree that the two do
+not share, not skew. From commit 4e1f8f2 the detailed route, the ECO rounds, the slew stage, the threshold swap
+and the finish read the SDC after the SPEF, so that the first ECO round sees and mends such a miss. The clock
+and global-route stages still read it before any extraction, on estimated wires, and their hold margins
+(``cts(hold_margin)``, ``route(hold_margin)``) stand as set. Sessions: ``flow/hba/final.tcl`` of that commit
+on the trial's ``12_vt_swap.odb``, and two short STA sessions on its ``13_final.odb`` in either order; their
+logs are not kept in the repository.
+
 The trial's stage logs add up to 230.0 minutes (``scripts/stage_times.py`` on its build folder; the stages up to
 detailed placement are flow 9's, copied, and the clock stage and global route ran on four threads beside other
 jobs): clock tree 14.3, global route 20.5, detailed route 121.8, first ECO round 54.1, the three rounds that

@@ -486,3 +486,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 10,062 um2 cell area (sign-off)
      - clock_tree.rst
+   * - tree v3 (branch ``tree``), finish of commit 4e1f8f2 on its ``12_vt_swap.odb``
+     - constraints read after our extraction: setup and hold as sign-off reads them (the old order: -17.8 and +3.5)
+     - +3.8
+     - 0
+     - -8.3 (FF)
+     -
+     - 0
+     - 39,974 (60%), cells and SRAMs
+     - clock_tree.rst
