@@ -23,7 +23,9 @@ whole die, and the release build started with it was stopped (`runs/routing.rst`
 buffers wide branches beside their driver and spaces the SRAM chains; on flow 9's placement this took the
 detailed route's setup loss from 60.5 to 10.8 ps (`runs/clock_tree.rst`, Wide branches and SRAM chains). Finished
 from there with one ECO round, it passed sign-off's setup (+4.5 ps at SS), DRC and LVS but missed hold on one scan
-input by 8.2 ps at FF; it is not a release build either. The specification's two flow results, stage margins
+input by 8.2 ps at FF, which our stages had not seen because they read the constraints before the extraction and
+so counted the port budgets from another reference register; the routed stages now read them after it, as
+sign-off does (`runs/clock_tree.rst`, Wide branches and SRAM chains). That trial is not a release build either. The specification's two flow results, stage margins
 (synthesis row) and RC correlation (wire delay), are missed and stand in `signoff/pending` with their attempts. The
 figures below are flow 9's where marked, else flow 7's.
 
