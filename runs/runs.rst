@@ -495,3 +495,39 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 39,974 (60%), cells and SRAMs
      - clock_tree.rst
+   * - flow 11, release build (clean clone of 4e1f8f2)
+     - detailed route, 7,192 s; the tree v3 trial's figures up to here
+     - -15.1
+     - -46.3
+     - -10.5
+     -
+     - 0
+     - 39,939 (60%), cells and SRAMs
+     - routing.rst
+   * - flow 11, release build
+     - first ECO round, 2,847 s: 326 hold buffers, one of them a delay cell on a clock-gate enable's port path
+     - -43.9
+     - -43.9
+     - +3.5
+     -
+     - 0
+     - not read
+     - routing.rst
+   * - flow 11, release build
+     - second ECO round, 2,198 s; the slew stage, third round and threshold swap changed nothing
+     - +6.4
+     - 0
+     - +3.6
+     -
+     - 0
+     - not read
+     - routing.rst
+   * - flow 11, release build
+     - ``make signoff`` 17,026.5 s: SIGNOFF FAIL on rebuilt alone (the models were flow 9's), record passing; sign-off +6.4 ps setup at SS, +2.9 ps hold at FF
+     - +6.4 (sign-off, SS)
+     - 0
+     - +2.9 (sign-off, FF)
+     -
+     - 0
+     - 10,063 um2 cell area (sign-off)
+     - signoff.rst
