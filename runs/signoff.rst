@@ -188,8 +188,9 @@ shift clocks in 160 s), the four-state run, the cell count (46,134 against 46,00
     placement    08_detail_place       20.0    17.5    33.2       -13.2  missed (placement)
     clock tree   09_clock              20.0     1.0    16.7         3.3  met (placement)
     routing      10_global_route       10.0     8.4    24.1       -14.1  missed (global_routing)
+
 Fourth full run: flow 6, after two ECO rounds and threshold swaps
-----------------------------------------------------------------
+-----------------------------------------------------------------
 Flow 6 is flow 5's build up to the detailed route, then the two ECO rounds and the threshold-swap stage of
 ``routing.rst``, finished by ``make signoff`` in a checkout of commit f34f8ad (``ROUTED = 12_vt_swap``). A first
 run, on the second ECO round before the swap stage (commit 8885ed5 with the round-2 lines), ended SIGNOFF FAIL:
@@ -240,7 +241,7 @@ against sign-off's +8.6 ps::
 
 
 Fifth full run: flow 7, the build from an empty folder
------------------------------------------------------
+------------------------------------------------------
 Flow 7 was built by ``make`` in a clean checkout, in a build folder that started empty (``routing.rst``), and
 finished by ``make signoff SIGNOFF_ARGS=--record`` on branch commit 3f100f6, whose parent 8d181bc is on main and
 which main took in by merge. The checkout held no block parasitics and no per-corner extraction in the detailed
@@ -477,3 +478,53 @@ Flow 9's stage margins (``make stage-margins`` against the first run's +6.5 ps, 
 
 The clock-tree margin, set to 10 ps from flow 7's loss, now covers flow 9's loss by 15.6 ps, inside the 25 ps
 band; the synthesis row stays open with its pending row.
+
+Seventh full run: flow 11, the release build
+--------------------------------------------
+
+Flow 11 is ``make signoff`` in a clean clone of main at 4e1f8f2 with an empty build folder, beside a copy of the
+locked limits, started at the beginning of a session and finished in one run of 17,026.5 s (``routing.rst``,
+Flow 11, the release build). Its sign-off run, inside ``make signoff`` with the timing models still flow 9's,
+ended::
+
+    FAIL  rebuilt      0 of 3 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF FAIL hba (not signed off): 28 passed; failed: rebuilt; open: goals; not applicable: frozen, antenna, levels, faults
+
+Every other check passed, the record too: flow 11's figures lie within 2% of flow 9's. The models were then
+renewed from this build (``make views-commit``, commit 03c13d9), the clone moved on to that commit, which changes
+no stage input, and the second run on the same build, ``signoff run signoff/hba.toml -j 8 --out
+build/signoff/hba --record`` (1,490 s, 10.0 GB at the peak), ended::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      3 of 3 items passed
+    OPEN  goals        1 of 2 items passed
+            fail bench_updates_per_us: 999.6 (at least 1000) [open: ...]
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN hba (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+``runs/signoff.csv`` now holds flow 11's figures. The first run's figures (``report.json``), the same in the
+second::
+
+    slack | setup/func/SS | pass | 0.006394 ns (at least 0), u_host.u_window.valid[4]$_SDFF_PP0_/QN to u_host.g_bank[0].u_lo.u_macro/wd_in[76]
+    slack | hold/func/SS | pass | 0.013047 ns (at least 0), scan_in[5] to u_host.u_build.report_data[0]$_DFF_P_/SI
+    slack | hold/func/TT | pass | 0.012209 ns (at least 0), scan_in[5] to u_host.u_build.report_data[0]$_DFF_P_/SI
+    slack | hold/func/FF | pass | 0.002851 ns (at least 0), upd_data[160] to u_ingress.u_buffer.g_entry[0].word[121]$_DFF_P_/D
+    electrical | slew/func/SS | pass | 0 pins over; worst _65880_/B2 0.2748 ns (at most 0.32)
+    clocks | slew/func/TT | pass | 50.829 ps (at most 60), u_host.u_window.g_entry[1].word[31]$_DFF_P_/CLK; 0 of 11152 pins over
+    clocks | port_skew/func/SS/clk | pass | 0.022307 ns (at most 0.05), u_ingress.u_buffer.g_entry[0].word[125]$_DFF_P_/CLK at 0.4774, mean 0.4551; 0 of 774 port registers over
+    ir | drop/VDD | pass | 1.4214 % (at most 3), 9.95 mV at clkbuf_level_u_host_g_bank_1__u_lo_u_macro_2 (74.952, 206.01)
+    ir | drop/VSS | pass | 1.7964 % (at most 3), 12.6 mV at clkbuf_level_u_host_g_bank_0__u_lo_u_macro_0 (38.124, 206.28)
+    drc | deck | pass | ran 258 rules; markers in build/signoff/hba/drc/violations.txt
+    routing | opens | pass | 0 of 68504 signal nets open
+    power | total | pass | 148 mW on the run test=workload, mode func, corner TT
+    mutants | all | pass | 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    goals | bench_updates_per_us | fail | 999.6 (at least 1000)
+
+Our own checks, run by ``make signoff`` beside the sign-off run on the same database, passed: the four-state
+run, the cell count (46,652, +1.4% against the plan), the SLVT share (933 of 65,785 instances, 1.42%), the
+statistics proof, the floorplan check and the scan shift simulation on all nine chains. The stage margins met
+placement and routing and missed synthesis and the clock tree; RC correlation and the model comparison missed as
+their pending rows say; each of the three ran under its pending gate (``routing.rst``, Flow 11, the release
+build). The only open item of sign-off is the throughput goal, whose row in ``signoff/pending`` gives the figure
+and its proven cause; the block is not signed off.
