@@ -6,52 +6,54 @@ distinct destinations and a beacon detector for each of 1,024 hosts in its eight
 space, and sends host reports to the scoring engine. Software sets it up over APB. The block is signed off in
 ASAP7 at 1.0 GHz as one flat block of about 46,000 standard cells and 21 SRAM macros.
 
-The design is not signed off. Flow 9 is the latest build to reach sign-off: `make signoff` in a clean clone with
-an empty build folder, beside a copy of the locked limits so that the lock check judged it, finished on the stage
-inputs of commit c58d26d after the slew stage's split and a third ECO round were added mid-build
-(`runs/routing.rst`, Flow 9). Its sign-off ended SIGNOFF OPEN: 28 checks pass, among them lock, rebuilt timing
-models, slack at every corner in both modes (+6.5 ps setup at SS, +4.9 ps hold at FF), clocks, electrical, IR
-drop, DRC, LVS, routing, RTL equivalence, gate-level simulation, coverage and mutants, and the one open item is
-the throughput goal at 999.6 updates/us against 1,000 (`runs/signoff.rst`, sixth run). Only SIGNOFF PASS signs
-the block off. Flow 9 is not the release build that the specification's closure asks for either: it ran over two
-sessions, its stages took 406.6 minutes (`runs/stage_times.rst`) and sign-off and our checks about 45 more, against
-five hours for the whole, and most of that went to three ECO rounds and the slew stage after the detailed route
-had lost 60 ps of setup and 24 ps of hold against the global route, mostly on one clock net,
-`clknet_1_1_0_clk_regs` (`make clock-correlation`). An ECO route that held the nets a round leaves alone as
-fixed wiring halved the first round's time but failed sign-off's DRC, so the ECO stages still route over the
-whole die, and the release build started with it was stopped (`runs/routing.rst`, Flow 10). The clock stage now
-buffers wide branches beside their driver and spaces the SRAM chains; on flow 9's placement this took the
-detailed route's setup loss from 60.5 to 10.8 ps (`runs/clock_tree.rst`, Wide branches and SRAM chains). Finished
-from there with one ECO round, it passed sign-off's setup (+4.5 ps at SS), DRC and LVS but missed hold on one scan
-input by 8.2 ps at FF, which our stages had not seen because they read the constraints before the extraction and
-so counted the port budgets from another reference register; the routed stages now read them after it, as
-sign-off does (`runs/clock_tree.rst`, Wide branches and SRAM chains). That trial is not a release build either. The specification's two flow results, stage margins
-(synthesis row) and RC correlation (wire delay), are missed and stand in `signoff/pending` with their attempts. The
-figures below are flow 9's where marked, else flow 7's.
+The design is not signed off. Flow 11 is the release build: `make signoff` in a clean clone of commit 4e1f8f2
+with an empty build folder, beside a copy of the locked limits so that the lock check judged it, in 283.8 minutes
+on this machine kind, within the specification's five hours (`runs/routing.rst`, Flow 11, the release build;
+`runs/stage_times.rst`). Its first sign-off run failed only the rebuilt check, since the committed timing models
+were still the previous build's; renewed from flow 11 (`make views-commit`), they pass it, and the second run on
+the same build ended SIGNOFF OPEN (`runs/signoff.rst`, Seventh full run). Every check passes there, among them
+lock, rebuilt timing models, slack at every corner in both modes (+6.4 ps setup at SS, +2.9 ps hold at FF),
+clocks, electrical, IR drop, DRC, LVS, routing, RTL equivalence, gate-level simulation, coverage and mutants, and
+the one open item is the throughput goal at 999.6 updates/us against 1,000. Only SIGNOFF PASS signs the block
+off. The specification's two flow results are missed as well and stand in `signoff/pending` with their attempts:
+stage margins (the synthesis row, and on flow 11 the clock-tree row) and RC correlation (wire delay). The
+figures below are flow 11's unless marked.
+
+Flow 11 is the first clean build with the clock stage's wide-branch buffers and spaced SRAM chains, which cut
+the detailed route's setup loss against the global route from 60.5 to 10.8 ps on flow 9's placement
+(`runs/clock_tree.rst`, Wide branches and SRAM chains), and with routed stages that read the constraints after
+the extraction, as sign-off does: read before it, the port budgets' reference register was picked on arrivals
+without wires, and a trial build passed our hold check but failed sign-off's by 8.2 ps on a scan input. Flow 9,
+the build before, ran over two sessions with 406.6 minutes of stages.
 
 ## Targets and results
 
+The SRAM macros have a typical timing view only, which every corner uses with twice the cell derate, so every
+timing figure of the block and of its timing models (slack, clock arrivals, port timing) is an estimate; they are
+marked (est.) below.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | +6.5 ps at sign-off, flow 9 (+12.5 ps, flow 7) | `runs/routing.rst`, Flow 9; `runs/signoff.rst`, fifth run |
-| hold at SS, TT and FF | no violation | +13.6 ps at SS, +10.7 ps at TT, +4.9 ps at FF, flow 9 | `runs/routing.rst`, Flow 9 |
-| standard cells | about 46,000 | 46,652 synthesized with the skip on a window entry (flow 9); 46,134 before it (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | +6.4 ps at sign-off, est. (flow 9: +6.5 ps) | `runs/signoff.rst`, Seventh full run |
+| hold at SS, TT and FF | no violation | +13.0 ps at SS, +12.2 ps at TT, +2.9 ps at FF, est. | `runs/signoff.rst`, Seventh full run |
+| standard cells | about 46,000 | 46,652 synthesized with the skip on a window entry; 46,134 before it (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
 | throughput on the sustained workload | 1,000 updates/us | 999.6 with 8 window holds in 20,000 updates, open (RTL 1eafa55) | sign-off's bench check, run `bench` in `runs/sizing.rst`, Throughput attempts |
-| stage margins | each covers its stage's loss, by at most 25 ps | placement, clock tree and routing met (9.5, 15.6 and 7.8 ps over their losses); synthesis row read on synthesis's own view, -1,991.4 ps, 2,247.9 ps over; three settings tried on flow 7; open (flow 9) | `make stage-margins`, `runs/signoff.rst`, synthesis row of the stage margins |
-| RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers within 3.1% with the block values; delay 25.9% median, 50.4% 95th (flow 9); three attempts on flow 7 missed; open | `make rc-correlation`, `runs/routing.rst`, RC correlation attempts |
+| stage margins | each covers its stage's loss, by at most 25 ps | placement and routing met (9.4 and 20.7 ps over their losses); clock tree 31.2 ps over, on a port path that the stage times with a reference picked before any parasitics; synthesis row read on synthesis's own view, -1,991.4 ps, 2,247.8 ps over, three settings tried on flow 7; open | `make stage-margins`, `runs/routing.rst`, Flow 11; `runs/signoff.rst`, synthesis row of the stage margins |
+| RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers within 2.9% with the block values; delay 26.2% median, 49.8% 95th; three attempts on flow 7 missed; open | `make rc-correlation`, `runs/routing.rst`, Flow 11 and RC correlation attempts |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
-| utilization at the start | 54% | 54.96% at synthesis with the skip on a window entry (327.456 x 204.660 um core), 60% routed (flow 9) | floorplan stage, `make check-floorplan` |
-| SLVT share | at most 32% | 1.63% (1,085 of 66,559 cells), flow 9 | `make check-vt` |
-| port registers' clock arrival | within sign-off's window of the mean | 24.6 ps from the mean at SS against 50, flow 9 | sign-off's clocks check, flow 9 |
-| clock-pin slew at TT | at most 60 ps (ASAP7) | 49.8 ps worst, 0 of 11,152 pins over, flow 9 | sign-off's clocks check, flow 9 |
-| routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, routing check passes (flow 9) | `runs/routing.rst`, sign-off's routing check |
-| static IR drop | 3% per rail | 1.42% VDD, 1.84% VSS at 148.0 mW, flow 9 | sign-off's ir check, `runs/power_grid.rst` |
-| DRC | no class beyond a stock block's | passes (258 rules), flow 9 | sign-off's drc check |
-| testbench | self-checking, 90% lines and branches, mutants | 100% lines (797 of 797), 100% branches (322 of 322); 30 of 30 and 20 of 20 mutants caught; gate-level simulation passes (flow 9's sign-off run) | sign-off's coverage, mutants and gatesim checks |
+| utilization at the start | 54% | 54.96% at synthesis with the skip on a window entry (327.456 x 204.660 um core), 59.6% routed | floorplan stage, `make check-floorplan` |
+| SLVT share | at most 32% | 1.42% (933 of 65,785 cells) | `make check-vt` |
+| port registers' clock arrival | within sign-off's window of the mean | 22.3 ps from the mean at SS against 50, est. | sign-off's clocks check |
+| clock-pin slew at TT | at most 60 ps (ASAP7) | 50.8 ps worst, 0 of 11,152 pins over, est. | sign-off's clocks check |
+| routing layers | signals M1 to M7 | routed on M2 to M7, 0 violations, routing check passes | `runs/routing.rst`, sign-off's routing check |
+| static IR drop | 3% per rail | 1.42% VDD, 1.80% VSS at 148.0 mW | sign-off's ir check, `runs/power_grid.rst` |
+| DRC | no class beyond a stock block's | passes (258 rules) | sign-off's drc check |
+| testbench | self-checking, 90% lines and branches, mutants | 100% lines (797 of 797), 100% branches (322 of 322); 30 of 30 and 20 of 20 mutants caught; gate-level simulation passes | sign-off's coverage, mutants and gatesim checks |
+| release build run time | `make signoff` from a clean checkout within five hours | 283.8 minutes, 42.9 GB at the peak | `runs/routing.rst`, Flow 11; `runs/stage_times.rst` |
 
 ## Layout
 
-Flow 9's routed block (`build/flow/13_final.gds`, `make layout-picture`), front-end layers hidden: the SRAM
+Flow 11's routed block (`build/flow/13_final.gds`, `make layout-picture`), front-end layers hidden: the SRAM
 rows north and south with the grid and the routing over them, logic in the band between them and in the
 channels between the SRAMs.
 
@@ -108,42 +110,30 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
 - Throughput on the sustained workload is 999.6 updates/us against 1,000, with 8 window holds in 20,000 updates
   since the skip on a window entry (`runs/sizing.rst`, Throughput attempts). Single-port banks cannot drain a
   window while one bank takes most reads for a stretch, and no legal depth removes the holds.
-- Stage margins: on flow 9 the placement, clock-tree and routing margins cover their losses by 9.5, 15.6 and
-  7.8 ps. The synthesis row, read on synthesis's own view, is -1,991.4 ps: the netlist is left unbuffered for
-  placement, so only a margin below zero could meet the rule, and the three settings tried either miss it or
-  meet it only by turning ABC's sizing off (`runs/signoff.rst`, synthesis row of the stage margins).
-- RC correlation: the block's fitted layer values meet the per-layer 5% (3.1% on flow 9), but the global route's
-  wire delay is 25.9% off extraction at the median and 50.4% at the 95th percentile on flow 9 (27.0% and 51.5% on
-  flow 7), against 5% and 15%. Three attempts
-  missed: on nets of many loads the detailed route chains the loads and climbs through V2 and V3 far more often
-  than the global route, so the estimate's path resistance to a load is 0.74 of extraction at the median
-  (`runs/routing.rst`, RC correlation attempts). The block's via values had also reached our own extraction
-  from flow 8 on; the kit's values, which sign-off uses, are now put back for it.
-- Flow 7's hold at FF (+4.1 ps at sign-off) came after the extraction was read for each corner; its margin over
-  our extraction was 0.5 ps (+3.6 ours), where flow 6 differed by 5.6 ps.
-- A route in an ECO round can stop on a pin without access point that the round did not touch; the stage then
-  starts again, and a stop late in the route costs up to an hour (flow 7). A round now begins with the pins
-  that the round before it stopped on.
-- A detailed route takes about two hours and 38 GB, whatever its thread count, and an ECO round or the slew stage
-  more than an hour even for 18 nets, since every pass initializes its tiles over the whole die
-  (`runs/routing.rst`, ECO route cost). Hold is now repaired before the detailed route and an ECO round writes a
-  clean routed block through, so that a build that closes at the detailed route needs no ECO route.
-- Flow 9's detailed route lost 60 ps of setup and 24 ps of hold against its global route. The clock arrivals
-  on the extraction spread 44.6 ps wider than on the estimate (1st to 99th percentile), and one net holds most of
-  it: `clknet_1_1_0_clk_regs` drives 13 leaves over 116 x 145 um, leaves its driver through a via-stacked M3 run,
-  and makes every leaf 19 to 24 ps later than estimated (`runs/routing.rst`, Flow 9: clock arrivals). A tree
-  stage that gives such a branch buffers of its own beside the driver, spaces level chains between source and
-  sink, and levels the SRAMs again after the port moves reads 117.4 ps of skew against 130.7 and one clock pin
-  over 60 ps against three at the global route, on flow 9's placement; it has not been routed, so it stays on the
-  branch `tree` (`runs/clock_tree.rst`, Wide branches and SRAM chains).
-- Flow 9's global route left three SRAM clock pins on far register leaves (201.6 ps of slew at TT); a buffer of
-  their own at the pin cleared them but upset the port registers' levelling, and was not taken
-  (`runs/clock_tree.rst`). The ECO rounds split those leaves after routing, yet on flow 9's final database our
-  clock report still reads two SRAM clock pins over 60 ps at TT (158.3 ps on `u_beacon.g_bank[1].u_ram.u_macro`).
-  Sign-off's clocks check judges the 11,152 register clock pins (49.8 ps at worst), not the SRAMs'.
-- An ECO round takes 53 to 76 minutes and 42.4 GB on flow 9, since its route's first two passes set up the whole
-  die whenever the first leaves more than 100 violations (`runs/routing.rst`, Flow 9: ECO rounds).
+- Stage margins: on flow 11 the placement and routing margins cover their losses by 9.4 and 20.7 ps. The
+  clock-tree margin of 10 ps exceeds its loss of -21.2 ps by 31.2 ps; the stage's worst path is the port path
+  from `upd_valid`, and the clock and global-route stages still read the constraints before any parasitics, so
+  the reference register of their port budgets is picked on arrivals without wires, the cause that had put the
+  routed stages 22 ps off sign-off on that path. Those two stages are to read their estimate first, and the
+  margin is then to be reset from the loss measured. The synthesis row, read on synthesis's own view, is
+  -1,991.4 ps: the netlist is left unbuffered for placement, so only a margin below zero could meet the rule, and
+  the three settings tried either miss it or meet it only by turning ABC's sizing off (`runs/signoff.rst`,
+  synthesis row of the stage margins).
+- RC correlation: the block's fitted layer values meet the per-layer 5% (2.9% on flow 11), but the global route's
+  wire delay is 26.2% off extraction at the median and 49.8% at the 95th percentile on flow 11 (27.0% and 51.5% on
+  flow 7), against 5% and 15%. Three attempts missed: on nets of many loads the detailed route chains the loads
+  and climbs through V2 and V3 far more often than the global route, so the estimate's path resistance to a load
+  is 0.74 of extraction at the median (`runs/routing.rst`, RC correlation attempts).
+- The first ECO round of flow 11 put a delay cell on the port path from `rpt_ready` to a clock gate's enable,
+  which left -43.9 ps of setup at SS once routed, and a second round of 36.6 minutes mended it. The hold repair
+  times a new cell's net from placement and kept setup only at a margin of 0 (`runs/routing.rst`, Flow 11).
+- A detailed route takes about two hours and 38 GB, whatever its thread count, and an ECO round 37 to 48 minutes
+  even for 30 nets, since every pass initializes its tiles over the whole die (`runs/routing.rst`, ECO route
+  cost). An ECO route that held the untouched nets as fixed wiring halved a round's time but failed sign-off's
+  DRC, and is not in the flow (`runs/routing.rst`, Flow 10).
 - The timing models (`views/`) give each output's latest clock-to-output for its earliest too, as
-  `write_timing_model` writes them, so they promise the top up to 16.3 ps more hold slack at FF than the block has
+  `write_timing_model` writes them, so they promise the top up to 17.3 ps more hold slack at FF than the block has
   (30.9 ps at SS). Input checks are within 5.0 ps and late clock-to-output within 0.6 ps, against a tolerance of
-  5 ps (`make views-compare`, flow 9).
+  5 ps (`make views-compare`, flow 11).
+- A third ECO round labels itself round 1 in its log when its input is the slew stage's database, and would use
+  the first round's delay cells; on flow 11 it found nothing to mend.
