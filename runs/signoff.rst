@@ -527,4 +527,6 @@ statistics proof, the floorplan check and the scan shift simulation on all nine 
 placement and routing and missed synthesis and the clock tree; RC correlation and the model comparison missed as
 their pending rows say; each of the three ran under its pending gate (``routing.rst``, Flow 11, the release
 build). The only open item of sign-off is the throughput goal, whose row in ``signoff/pending`` gives the figure
-and its proven cause; the block is not signed off.
+and its proven cause; the block is not signed off. Regenerating every stage's input list
+(``build/flow/NN_stage.inputs``) in flow 11's build folder at commit 3fc7bf8 changed none: the commits after
+4e1f8f2 touch records, documents, the pending rows and the committed models, no stage input.
