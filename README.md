@@ -17,7 +17,8 @@ clocks, electrical, IR drop, DRC, LVS, routing, RTL equivalence, gate-level simu
 the one open item is the throughput goal at 999.6 updates/us against 1,000. Only SIGNOFF PASS signs the block
 off. The specification's two flow results are missed as well and stand in `signoff/pending` with their attempts:
 stage margins (the synthesis row, and on flow 11 the clock-tree row) and RC correlation (wire delay). The
-figures below are flow 11's unless marked.
+figures below are flow 11's unless marked. Release 1.0 is the annotated tag `v1.0` on the commit that records
+flow 11; its message says that the block is not signed off, and why.
 
 Flow 11 is the first clean build with the clock stage's wide-branch buffers and spaced SRAM chains, which cut
 the detailed route's setup loss against the global route from 60.5 to 10.8 ps on flow 9's placement
