@@ -573,3 +573,45 @@ the clock arrival at a pin, midway between early and late, in ps)::
 Sign-off's clocks check judged the 11,152 register clock pins at TT (49.8 ps at worst) and the port registers
 (24.6 ps from the mean at SS against its 50 ps window), and passed. The two SRAM clock pins over 60 ps, which it
 does not judge, are the ones on far leaves that the ECO rounds' leaf split did not reach.
+
+Trial: the clock and global-route stages read their estimate first
+------------------------------------------------------------------
+
+Flow 11's clock stage read its worst setup, -14.8 ps, on the port path from ``upd_valid``, and its stage-margin
+row missed (``routing.rst``, Flow 11, the release build). Those two stages still read the SDC before any
+parasitics, so ``at_mean_arrival`` picked their reference register on arrivals without wires. On branch
+``order`` (commit b1f303f) the clock stage estimates the placement's parasitics before it reads the SDC again,
+and the global route reads the SDC after its first estimate. Both stages ran on flow 11's detailed placement
+(copied; 4 threads each, 564.6 s and 1,202.8 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage report
+     - flow 11, SDC read first
+     - trial, estimate read first
+   * - ``09_clock``: setup WNS / TNS, hold WNS (ps)
+     - -14.8 / -14.8, 0.0
+     - -5.8 / -22.8, -4.7
+   * - ``09_clock``: worst setup path
+     - ``upd_valid`` to ``u_ingress.pipeline_idle``
+     - ``upd_data[137]`` to ``u_ingress.u_buffer.g_entry[1].word[111]``
+   * - ``10_global_route`` before its repair: setup WNS, hold WNS (ps)
+     - -65.7, -26.5
+     - -80.3, -18.3
+   * - ``10_global_route``: setup WNS, hold WNS (ps)
+     - -4.3, +4.4
+     - -14.4, -2.8
+   * - hold buffers of the global-route repair
+     - 2,127
+     - 2,211
+
+With the reference picked on wires, the clock stage's repair found 532 setup and 4,070 hold endpoints and left
+the flow-update inputs at -5.8 ps; against flow 11's sign-off (+6.4 ps) that is a loss of -12.2 ps, which its
+10 ps margin would cover by 22.2 ps, inside the band. The global route then ends with ``upd_valid`` into
+``u_ingress.pipeline_idle`` at -14.4 ps of setup at SS and -2.8 ps of hold at FF, a loss of -20.8 ps that its
+10 ps margin would exceed by 30.8 ps: the miss moves from the clock-tree row to the routing row. The path is
+squeezed from both sides at the global route, where the estimate's wire delay is 26% off extraction (RC
+correlation, flow 11), while sign-off passed it on flow 11. The trial therefore stays on its branch; whether the
+routed result gains can only be read on a full build, which this trial did not run. Logs: the trial's build
+folder, not kept in the repository.
