@@ -531,3 +531,12 @@ detailed router's violation count, and area the standard-cell area with its util
      - 0
      - 10,063 um2 cell area (sign-off)
      - signoff.rst
+   * - estimate before the SDC in the clock and global-route stages (branch ``order``), on flow 11's placement
+     - global route; kept on its branch (the stage-margin miss moves to the routing row)
+     - -14.4
+     - -14.4
+     - -2.8
+     -
+     -
+     - not read
+     - clock_tree.rst
