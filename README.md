@@ -138,3 +138,5 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
   5 ps (`make views-compare`, flow 11).
 - A third ECO round labels itself round 1 in its log when its input is the slew stage's database, and would use
   the first round's delay cells; on flow 11 it found nothing to mend.
+- The kit set-up (`build/flow/kit/kit.tcl`) names the Liberty copies by absolute path, and every stage's input
+  list holds its checksum, so a build folder copied to another place builds every stage again.
