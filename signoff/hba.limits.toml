@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 46,000 cells
-cells = 92000
+# about 46,000 planned cells
+cells = 46000
 
 [limits]
 ir_drop_pct = 3
