@@ -166,10 +166,11 @@ set eco(reroute_pins) {{u_sketch.u_window.g_entry\[4\].word\[20\]$_DFF_P_/SE} {u
 # slow-corner clock-pin slew over which a clock leaf is split in the ECO round; empty: none
 set eco(clock_slew_ps) 60
 # a round writes its input through when setup is at least this (ps) and hold at least this (ps), with no slew
-# or capacitance miss and no clock pin over eco(clock_slew_ps). The setup bound is the threshold swap's reach,
-# which needs no new wires: flow 7's swap took 20 cells to SLVT and gained 11.8 ps with 1.2% of the cells on
-# SLVT against the 32% allowed, so a route that closes hold is not routed again for a setup miss of this size.
-set eco(pass_setup_ps) -25
+# or capacitance miss and no clock pin over eco(clock_slew_ps). The setup bound is the threshold swap's
+# measured reach, which needs no new wires: flow 7's swap took 20 cells to SLVT and gained 11.8 ps, the most
+# that a run of the stage has shown, and the stage swaps up to vt_swap(setup_margin_ps), so a miss of
+# 11.8 - 3 = 8.8 ps or less is left to it; a larger one gets the round's setup repair.
+set eco(pass_setup_ps) -8.8
 set eco(pass_hold_ps) 1
 
 # last setup repair on the routed database, by threshold swap alone: margin in ps, rounds, and the paths

@@ -1,6 +1,6 @@
 # Last setup repair on the routed database: cells on the failing paths take their fast-threshold twin.
 # A twin has the same footprint and pins, so no wire changes and the extraction of the stage before stays
-# valid; only the GDS is written again. A round that leaves hold worse than before, or negative, is undone.
+# valid; only the GDS is written again. A round that leaves hold negative and worse than before is undone.
 # A hold phase then takes clock buffers above the worst hold endpoints to the fast threshold (below).
 
 source flow/hba/setup.tcl
@@ -58,7 +58,8 @@ puts "vt_swap: [llength [lsort -unique $swapped]] cells swapped: [lsort -unique 
 # clock buffers above its register are tried at the fast threshold, from the leaf up: an earlier capture edge
 # lifts its hold. A swap is kept only if the worst hold rises, setup stays at or above the lower of its value
 # before and the setup margin, and every port register below the buffer stays within vt_swap(port_window_ps)
-# of its clock's mean arrival at every corner, or no farther than before (sign-off's window at ASAP7 is 30 ps).
+# of its clock's mean arrival at every corner, or no farther than before (sign-off's window at ASAP7 is 5% of
+# the period, 50 ps at 1 GHz).
 # The mean is taken once, before the phase: a few buffers among 11,000 registers move it little. The registers
 # that the buffer also launches from lose hold by as much; the worst-hold test bounds that.
 proc clock_driver {iterm} {
