@@ -200,7 +200,8 @@ Epochs
 The epoch of an update is ``(timestamp >> EPOCH_CFG.EPOCH_SHIFT) mod 2^16``. The slice keeps a current epoch
 ``E``. The first accepted, correctly routed update after a core reset sets ``E`` to its own epoch. A later update
 whose epoch ``e`` is newer, that is ``(e - E) mod 2^16`` between 1 and 32,767, advances ``E`` to ``e`` and starts
-a sweep. Every update is applied in the current epoch after any advance, so an update whose epoch is older than
+a sweep, after waiting for a running sweep where the sweep base requires it (see Allocation, eviction and epoch
+end). Every update is applied in the current epoch after any advance, so an update whose epoch is older than
 ``E`` counts in ``E``.
 
 Counters
@@ -299,6 +300,14 @@ so index ``i`` is not swept earlier than ``i + 1`` cycles after the advancing up
 cycle a sweep takes about 16,400 cycles and costs 1,024 update slots, so the update rate during it is 15/16 of
 the port rate. If ``E`` advances again during a sweep, the sweep starts over from index 0.
 
+The sweep base is the value that ``E`` held when the last complete sweep began, and ``E`` itself while no sweep
+runs; no valid entry holds an epoch older than it. While a sweep runs, an update whose epoch ``e`` is newer and
+lies 32,768 or more epochs beyond the base, that is ``(e - base) mod 2^16`` of at least 32,768, waits at the head
+of the input buffer until the sweep has ended, and the sweep takes every cycle meanwhile. The wait lasts at most
+1,025 cycles in which the front end is not held, and the cycles of it are counted in statistic 10. So ``E`` never
+moves 32,768 or more epochs past the epoch of a valid entry, and an entry's epoch is older exactly when it differs
+from ``E``.
+
 Thresholds and reports
 ----------------------
 
@@ -380,8 +389,8 @@ Reports leave in the order in which their updates and sweep visits entered the p
 reports in its memory plus registers. None is lost, since the front end waits for space. While a report waits
 and ``rpt_ready`` is high, ``rpt_valid`` is high in every cycle. A stall of L cycles on ``rpt_ready`` costs about
 L update slots when every update makes a report. Without contention, that is with the queue empty, ``rpt_ready``
-high and no hold of the front end while the update waits, a report is offered at most 9 cycles after its update
-was accepted. Each hold cycle adds one cycle.
+high and no hold of the front end or wait for the sweep while the update waits, a report is offered at most 9
+cycles after its update was accepted. Each hold or wait cycle adds one cycle.
 
 Throughput and ordering
 -----------------------
@@ -521,7 +530,7 @@ register is cleared by a core reset, and a read that gets an error copies nothin
    * - 9
      - cycles held for report space
    * - 10
-     - cycles in which the sweep took the slot of a waiting update
+     - cycles in which the sweep took the slot of a waiting update, or an update waited for the sweep to end
    * - 11
      - updates whose table reads were skipped
 

@@ -176,7 +176,12 @@ about L update slots (0 for L = 1, 20 for L = 20, as measured on the unit bench)
 
 When the epoch advances, the sweep enters one flush operation per host index into C1. Flushes take every slot
 that carries no update, and while the sweep has indices left the front end also gives one slot in 16 to it, so a
-sweep ends within 16 x 1,024 = 16,384 slots even at full load and costs 1,024 update slots an epoch.
+sweep ends within 16 x 1,024 = 16,384 slots even at full load and costs 1,024 update slots an epoch. The ingress
+keeps the sweep base, which follows ``E`` while no sweep runs and keeps its value while one does, so it is the
+epoch of the last complete sweep, the oldest that a valid entry can hold. An advancing update whose epoch lies
+2^15 or more beyond it waits at the head of the input buffer while the sweep runs, and the sweep then takes
+every slot, so ``E`` stays within 2^15 of every valid entry's epoch and the entries' 16-bit epoch compare is
+exact.
 
 Settings and control
 --------------------
@@ -478,7 +483,9 @@ Ingress and sweep
 
 A slot is any cycle in which C1 can load, a hold cycle with C1 empty included. While the sweep is busy, a 4-bit
 counter gives every 16th slot to it, and the counter is not cleared when a sweep restarts. A misrouted update
-uses its C1 slot and makes no operation, and the sweep does not take that slot. A flush carries the current
+uses its C1 slot and makes no operation, and the sweep does not take that slot. The wait for the sweep base is
+registered before it reaches the sweep, so the wait's first slot carries no operation and the sweep takes every
+slot from the next one; statistic 10 counts both. A flush carries the current
 epoch, and its update fields are not used. ``E`` resets to 0. The ingress keeps its own copies of the slice, a
 one-hot epoch shift and the beacon shift, one cycle behind the datapath copy, which is safe because that copy
 changes only while the slice is disabled and empty. The slice check and the epoch compare are made on all three

@@ -1,9 +1,11 @@
 // Ingress: input buffer, hashes, slice check, current epoch, sweep and the C1 operation register.
 // The head of the input buffer is hashed and checked against the slice number, and a correctly routed update
 // is turned into one operation in the current epoch, advancing that epoch and starting a sweep when its own
-// epoch is newer. Flush operations of the sweep share the C1 slot with updates. The front-end hold stops C2
-// when a stage window is blocked or when the report queue could not take every report that the operations
-// from C2 to C7 might still make.
+// epoch is newer. Flush operations of the sweep share the C1 slot with updates. An advancing update waits while
+// a sweep runs and its epoch lies 2^15 or more beyond the sweep base, the epoch that E held when the last
+// complete sweep began, so that no valid entry holds an epoch that E has moved on from by 2^15 or more. The
+// front-end hold stops C2 when a stage window is blocked or when the report queue could not take every report
+// that the operations from C2 to C7 might still make.
 module hba_ingress
   import hba_pkg::*;
 (
@@ -107,6 +109,7 @@ module hba_ingress
   update_word_t [2:0] entry_word;
   logic [2:0][15:0] entry_epoch;
   logic [2:0] entry_newer;
+  logic [2:0] entry_far;
   logic [2:0] entry_routed;
   logic transfer;
   logic pop;
@@ -120,7 +123,11 @@ module hba_ingress
 
   logic [15:0] update_epoch;
   logic newer;
+  logic far;
   logic adopt;
+  logic [15:0] sweep_base;
+  logic epoch_wait;
+  logic epoch_waited;
 
   logic load_slot;
   logic take_flush;
@@ -192,6 +199,7 @@ module hba_ingress
     logic [2:0] slice_hash;
     logic lower_below;
     logic distance_sign;
+    logic base_below;
 
     for (genvar hash_bit = 0; hash_bit < 3; hash_bit++) begin : g_slice
       assign slice_hash[hash_bit] = ^(entry_word[slot].src_addr & SOURCE_MASKS[(29 + hash_bit) * 32 +: 32]);
@@ -207,6 +215,9 @@ module hba_ingress
     assign lower_below = entry_epoch[slot][14:0] < current_epoch[14:0];
     assign distance_sign = entry_epoch[slot][15] ^ current_epoch[15] ^ lower_below;
     assign entry_newer[slot] = (entry_epoch[slot] != current_epoch) && !distance_sign;
+    // far from the sweep base: bit 15 of (epoch - base) mod 2^16, by the same borrow
+    assign base_below = entry_epoch[slot][14:0] < sweep_base[14:0];
+    assign entry_far[slot] = entry_epoch[slot][15] ^ sweep_base[15] ^ base_below;
   end
 
   // head
@@ -215,12 +226,14 @@ module hba_ingress
     update_epoch = 16'd0;
     routed = 1'b0;
     newer = 1'b0;
+    far = 1'b0;
     for (int slot = 0; slot < 3; slot++) begin
       if (head_select[slot]) begin
         head = head | entry_word[slot];
         update_epoch = update_epoch | entry_epoch[slot];
         routed = routed | entry_routed[slot];
         newer = newer | (epoch_valid && entry_newer[slot]);
+        far = far | entry_far[slot];
       end
     end
   end
@@ -236,10 +249,34 @@ module hba_ingress
     assign host_index[hash_bit] = ^(head.src_addr & SOURCE_MASKS[hash_bit * 32 +: 32]);
   end
 
+  // epoch bound
+  // While no sweep runs, every valid entry holds E, so the base follows E. A sweep that completes has visited
+  // every index in one epoch, since an advance starts it over, so afterwards no valid entry is older than the
+  // E that it ran in, which the base then takes. While a sweep runs the base keeps its value, and an advancing
+  // update whose epoch lies 2^15 or more beyond it waits for the sweep to end. An advance moves E by less than
+  // 2^15 from a base equal to E otherwise, so E never moves 2^15 or more past the oldest valid entry, and the
+  // equality compare of an entry's epoch with E is exact. The wait is registered for the sweep, which takes
+  // every slot from the cycle after the wait begins; the first cycle of a wait carries no operation.
+  always_ff @(posedge clk) begin
+    if (!sweep_busy) begin
+      sweep_base <= current_epoch;
+    end
+  end
+
+  assign epoch_wait = head_valid && routed && newer && far && sweep_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      epoch_waited <= 1'b0;
+    end else begin
+      epoch_waited <= epoch_wait;
+    end
+  end
+
   // slot choice
   assign load_slot = !op_valid || !hold;
   assign take_update = head_valid && !take_flush;
-  assign pop = load_slot && take_update;
+  assign pop = load_slot && take_update && !epoch_wait;
   assign load_update = pop && routed;
   assign advance = load_update && newer;
 
@@ -248,7 +285,7 @@ module hba_ingress
     .reset         (reset),
     .start         (advance),
     .slot          (load_slot),
-    .update_waiting(head_valid),
+    .update_waiting(head_valid && !epoch_waited),
     .take          (take_flush),
     .busy          (sweep_busy),
     .index         (sweep_index)
@@ -351,7 +388,7 @@ module hba_ingress
       count_misrouted <= pop && !routed;
       count_hold_window <= window_hold;
       count_hold_report <= report_hold;
-      count_hold_sweep <= load_slot && take_flush && head_valid;
+      count_hold_sweep <= load_slot && head_valid && (take_flush || epoch_wait);
     end
   end
 
