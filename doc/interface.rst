@@ -545,8 +545,10 @@ for IDLE and sets ENABLE again. ``upd_ready`` is low whenever ENABLE is clear.
 APB
 ~~~
 
-Accesses follow the APB protocol with wait states. An access completes in 5 ``pclk`` cycles, because it crosses to
-``clk`` and back, and in 7 when its setup phase falls in the last cycles of an APB reset. Read data and the error
+Accesses follow the APB protocol with wait states. Counted from its setup phase to the cycle in which
+``apb_pready`` is high, an access takes 5 ``pclk`` cycles, because it crosses to ``clk`` and back. It takes 8, 7 or
+6 when its setup phase is sampled at the first, second or third rising edge of ``pclk`` at which ``presetn`` is
+high (one edge later where the synchronizer of ``presetn`` takes the rise an edge late). Read data and the error
 flag are valid in the cycle in which ``apb_pready`` is high, and a write returns read data 0. Every APB output
 comes from a flop.
 
