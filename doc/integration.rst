@@ -80,8 +80,9 @@ Each input is driven as if by ``BUFx4_ASAP7_75t_L`` and each output drives 4 fF.
 
 The tracker drives ``upd_data`` unregistered from its match logic across the packet buffer, so the top must hold
 its wire from the tracker to the west edge within that 650 ps. ``upd_ready``, ``rpt_valid`` and ``rpt_data`` come
-from flops inside the block, and ``upd_data`` and ``rpt_ready`` go straight into flops. Every APB output comes from
-a flop and every APB input goes into one.
+from flops inside the block, and ``upd_data`` goes straight into flops. ``rpt_ready`` passes through logic inside
+the block to the clock-gate enables of the report output FIFO, and the block meets that path within the 450 ps
+budget. Every APB output comes from a flop and every APB input goes into one.
 
 The mean register arrival that the budgets count from, measured from each clock's pin on sign-off's extraction:
 
