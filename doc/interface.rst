@@ -286,8 +286,9 @@ An update for host ``h`` at index ``i`` finds one of four cases in the entry at 
      - a report of ``g`` (an epoch report if ``g``'s epoch is older than ``E``, else an eviction report), then
        ``h`` is new in ``E``
 
-A new host starts with zero counters, an empty sketch, a new beacon record and no thresholds reported, and then
-takes its update. Evictions are counted in ``STAT_EVICTIONS`` whether or not their report is enabled.
+An entry's epoch is older whenever it differs from ``E``. A new host starts with zero counters, an empty sketch,
+a new beacon record and no thresholds reported, and then takes its update. Evictions are counted in
+``STAT_EVICTIONS`` whether or not their report is enabled.
 
 When ``E`` advances, a sweep visits every index from 0 to 1,023 in order. At an index whose entry holds a host
 of an older epoch, it makes an epoch report of that host and leaves the entry invalid. So every host of the old
@@ -305,8 +306,8 @@ runs; no valid entry holds an epoch older than it. While a sweep runs, an update
 lies 32,768 or more epochs beyond the base, that is ``(e - base) mod 2^16`` of at least 32,768, waits at the head
 of the input buffer until the sweep has ended, and the sweep takes every cycle meanwhile. The wait lasts at most
 1,025 cycles in which the front end is not held, and the cycles of it are counted in statistic 10. So ``E`` never
-moves 32,768 or more epochs past the epoch of a valid entry, and an entry's epoch is older exactly when it differs
-from ``E``.
+moves 32,768 or more epochs past the epoch of a valid entry, and no valid entry's epoch is newer than ``E`` in the
+sense of Epochs.
 
 Thresholds and reports
 ----------------------
