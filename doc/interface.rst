@@ -342,9 +342,10 @@ cross the traffic kind at its first update, ``STREAK_THR`` at 0 sets every beaco
 at 0 is never crossed.
 
 A threshold kind that was crossed while a displacement report took the update's place stays owed. It is reported
-by the host's next update, or carried by the host's own epoch or eviction report, whichever comes first. Note
-that thresholds are level conditions, so a kind that is enabled later is reported at the host's next update if
-it is crossed by then.
+by the host's next update, or carried by the host's own epoch or eviction report, whichever comes first. Owed
+traffic and sketch kinds are judged with the thresholds in force when the report is made, and the beacon kind by
+its crossed flag. Note that thresholds are level conditions, so a kind that is enabled later is reported at the
+host's next update if it is crossed by then.
 
 Report format
 -------------
