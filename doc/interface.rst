@@ -571,10 +571,11 @@ at edge 4 and any offered report is withdrawn. The report queue, the statistics,
 and the sweep are cleared.
 
 After ``rst_n`` rises, the slice walks its host table and writes every entry invalid, which takes 256 cycles.
-From edge 3 until the walk ends, any APB access gets ``apb_pslverr`` = 1, reads 0 and changes nothing. The
-read-write registers keep their values. If ENABLE is set, the ``upd_ready`` flop is set at the 260th rising edge of
-``clk`` after the first one at which ``rst_n`` is high (one edge later where the synchronizer takes the rise an edge
-late). The first transfer can take place at the next edge, and the slice runs with the settings it had.
+From edge 3 until the walk ends, any APB access gets ``apb_pslverr`` = 1, reads 0 and changes nothing. An access
+that overlaps edge 3 or the end of the walk gets either answer, whole. The read-write registers keep their values.
+If ENABLE is set, the ``upd_ready`` flop is set at the 260th rising edge of ``clk`` after the first one at which
+``rst_n`` is high (one edge later where the synchronizer takes the rise an edge late). The first transfer can take
+place at the next edge, and the slice runs with the settings it had.
 
 APB reset
 ~~~~~~~~~
