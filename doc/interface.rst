@@ -582,7 +582,9 @@ APB reset
 
 No access may be started while ``presetn`` is low. Let edge 0 be the first rising edge of ``pclk`` at which
 ``presetn`` is low, as for the core reset. ``apb_pready`` and ``apb_pslverr`` are cleared at edge 3 and stay low
-until the reset has passed the APB synchronizer, and an access in progress is abandoned. The read-write registers return to 0 after the reset has crossed into ``clk``, so ENABLE
-clears and ``upd_ready`` falls, and the updates already accepted finish with the settings the datapath copied.
-Host state, statistics, the report queue and ``E`` are kept. The first access after ``presetn`` rises is served
-normally, and no access made before the reset is executed again.
+until the reset has passed the APB synchronizer, and an access in progress is abandoned. The read-write registers
+return to 0 after the reset has crossed into ``clk``, so ENABLE clears and the ``upd_ready`` flop is cleared at the
+fourth rising edge of ``clk`` after edge 2 (one edge later where the synchronizer into ``clk`` takes the reset an
+edge late). That edge is the last at which a transfer can take place, and the updates already accepted finish with
+the settings the datapath copied. Host state, statistics, the report queue and ``E`` are kept. The first access
+after ``presetn`` rises is served normally, and no access made before the reset is executed again.
