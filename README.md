@@ -38,7 +38,7 @@ marked (est.) below.
 | core clock, setup at SS with 5% OCV | 1.0 GHz | +6.4 ps at sign-off, est. (flow 9: +6.5 ps) | `runs/signoff.rst`, Seventh full run |
 | hold at SS, TT and FF | no violation | +13.0 ps at SS, +12.2 ps at TT, +2.9 ps at FF, est. | `runs/signoff.rst`, Seventh full run |
 | standard cells | about 46,000 | 46,652 synthesized with the skip on a window entry; 46,134 before it (window depth 5, flow 5) | `make sizing`, `runs/sizing.rst`, sign-off's size check |
-| throughput on the sustained workload | 1,000 updates/us | 999.6 with 8 window holds in 20,000 updates, open (RTL 1eafa55) | sign-off's bench check, run `bench` in `runs/sizing.rst`, Throughput attempts |
+| throughput on the sustained workload of 20,000 updates, 40% from 48 hot hosts, 40% from 600 warm and 20% from 2,000 cold ones, to random destinations except that three in four hot updates go to one of two destinations of their host | 1,000 updates/us | 999.6 with 8 window holds, open (RTL 1eafa55) | sign-off's bench check, run `bench` in `runs/sizing.rst`, Throughput attempts |
 | stage margins | each covers its stage's loss, by at most 25 ps | placement and routing met (9.4 and 20.7 ps over their losses); clock tree 31.2 ps over, on a port path that the stage times with a reference picked before any parasitics; synthesis row read on synthesis's own view, -1,991.4 ps, 2,247.8 ps over, three settings tried on flow 7; open | `make stage-margins`, `runs/routing.rst`, Flow 11; `runs/signoff.rst`, synthesis row of the stage margins |
 | RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers within 2.9% with the block values; delay 26.2% median, 49.8% 95th; three attempts on flow 7 missed; open | `make rc-correlation`, `runs/routing.rst`, Flow 11 and RC correlation attempts |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
