@@ -286,8 +286,9 @@ An update for host ``h`` at index ``i`` finds one of four cases in the entry at 
      - a report of ``g`` (an epoch report if ``g``'s epoch is older than ``E``, else an eviction report), then
        ``h`` is new in ``E``
 
-A new host starts with zero counters, an empty sketch, a new beacon record and no thresholds reported, and then
-takes its update. Evictions are counted in ``STAT_EVICTIONS`` whether or not their report is enabled.
+An entry's epoch is older whenever it differs from ``E``. A new host starts with zero counters, an empty sketch,
+a new beacon record and no thresholds reported, and then takes its update. Evictions are counted in
+``STAT_EVICTIONS`` whether or not their report is enabled.
 
 When ``E`` advances, a sweep visits every index from 0 to 1,023 in order. At an index whose entry holds a host
 of an older epoch, it makes an epoch report of that host and leaves the entry invalid. So every host of the old
@@ -305,8 +306,8 @@ runs; no valid entry holds an epoch older than it. While a sweep runs, an update
 lies 32,768 or more epochs beyond the base, that is ``(e - base) mod 2^16`` of at least 32,768, waits at the head
 of the input buffer until the sweep has ended, and the sweep takes every cycle meanwhile. The wait lasts at most
 1,025 cycles in which the front end is not held, and the cycles of it are counted in statistic 10. So ``E`` never
-moves 32,768 or more epochs past the epoch of a valid entry, and an entry's epoch is older exactly when it differs
-from ``E``.
+moves 32,768 or more epochs past the epoch of a valid entry, and no valid entry's epoch is newer than ``E`` in the
+sense of Epochs.
 
 Thresholds and reports
 ----------------------
@@ -341,9 +342,10 @@ cross the traffic kind at its first update, ``STREAK_THR`` at 0 sets every beaco
 at 0 is never crossed.
 
 A threshold kind that was crossed while a displacement report took the update's place stays owed. It is reported
-by the host's next update, or carried by the host's own epoch or eviction report, whichever comes first. Note
-that thresholds are level conditions, so a kind that is enabled later is reported at the host's next update if
-it is crossed by then.
+by the host's next update, or carried by the host's own epoch or eviction report, whichever comes first. Owed
+traffic and sketch kinds are judged with the thresholds in force when the report is made, and the beacon kind by
+its crossed flag. Note that thresholds are level conditions, so a kind that is enabled later is reported at the
+host's next update if it is crossed by then.
 
 Report format
 -------------
@@ -545,8 +547,10 @@ for IDLE and sets ENABLE again. ``upd_ready`` is low whenever ENABLE is clear.
 APB
 ~~~
 
-Accesses follow the APB protocol with wait states. An access completes in 5 ``pclk`` cycles, because it crosses to
-``clk`` and back, and in 7 when its setup phase falls in the last cycles of an APB reset. Read data and the error
+Accesses follow the APB protocol with wait states. Counted from its setup phase to the cycle in which
+``apb_pready`` is high, an access takes 5 ``pclk`` cycles, because it crosses to ``clk`` and back. It takes 8, 7 or
+6 when its setup phase is sampled at the first, second or third rising edge of ``pclk`` at which ``presetn`` is
+high (one edge later where the synchronizer of ``presetn`` takes the rise an edge late). Read data and the error
 flag are valid in the cycle in which ``apb_pready`` is high, and a write returns read data 0. Every APB output
 comes from a flop.
 
@@ -567,15 +571,20 @@ at edge 4 and any offered report is withdrawn. The report queue, the statistics,
 and the sweep are cleared.
 
 After ``rst_n`` rises, the slice walks its host table and writes every entry invalid, which takes 256 cycles.
-From edge 3 until the walk ends, any APB access gets ``apb_pslverr`` = 1, reads 0 and changes nothing. The read-write registers keep their values. When the walk ends, ``upd_ready`` rises in the
-next cycle if ENABLE is set, and the slice runs with the settings it had.
+From edge 3 until the walk ends, any APB access gets ``apb_pslverr`` = 1, reads 0 and changes nothing. An access
+that overlaps edge 3 or the end of the walk gets either answer, whole. The read-write registers keep their values.
+If ENABLE is set, the ``upd_ready`` flop is set at the 260th rising edge of ``clk`` after the first one at which
+``rst_n`` is high (one edge later where the synchronizer takes the rise an edge late). The first transfer can take
+place at the next edge, and the slice runs with the settings it had.
 
 APB reset
 ~~~~~~~~~
 
 No access may be started while ``presetn`` is low. Let edge 0 be the first rising edge of ``pclk`` at which
 ``presetn`` is low, as for the core reset. ``apb_pready`` and ``apb_pslverr`` are cleared at edge 3 and stay low
-until the reset has passed the APB synchronizer, and an access in progress is abandoned. The read-write registers return to 0 after the reset has crossed into ``clk``, so ENABLE
-clears and ``upd_ready`` falls, and the updates already accepted finish with the settings the datapath copied.
-Host state, statistics, the report queue and ``E`` are kept. The first access after ``presetn`` rises is served
-normally, and no access made before the reset is executed again.
+until the reset has passed the APB synchronizer, and an access in progress is abandoned. The read-write registers
+return to 0 after the reset has crossed into ``clk``, so ENABLE clears and the ``upd_ready`` flop is cleared at the
+fourth rising edge of ``clk`` after edge 2 (one edge later where the synchronizer into ``clk`` takes the reset an
+edge late). That edge is the last at which a transfer can take place, and the updates already accepted finish with
+the settings the datapath copied. Host state, statistics, the report queue and ``E`` are kept. The first access
+after ``presetn`` rises is served normally, and no access made before the reset is executed again.
