@@ -185,6 +185,11 @@ def epoch_is_newer(epoch, current):
     return 1 <= (epoch - current) % EPOCH_MODULUS <= 32767
 
 
+def epoch_is_far(epoch, base):
+    """Whether an advance to epoch waits for a running sweep: it lies 2^15 or more beyond the sweep base."""
+    return (epoch - base) % EPOCH_MODULUS >= EPOCH_MODULUS // 2
+
+
 class Settings:
     """The datapath copy of the configuration registers."""
 
@@ -262,6 +267,9 @@ class Slice:
     within bounds. It is called with n, the number of the update about to enter counted from 1 after the
     advancing update, and returns how many indices the sweep has visited before that update enters. With
     None, the caller moves the sweep itself through visit(), visit_through() and finish_sweep().
+
+    An advance whose epoch lies 2^15 or more beyond the sweep base while a sweep runs lets that sweep finish
+    before it is applied, as the update waits at the head of the input buffer.
     """
 
     def __init__(self, sweep_progress=None):
@@ -276,6 +284,7 @@ class Slice:
     def _clear_core(self):
         self.table = [None] * HOSTS
         self.epoch = None
+        self.base = None
         self.sweep_next = None
         self.sweep_count = 0
         self.sweep_updates = 0
@@ -346,13 +355,13 @@ class Slice:
         """A copy of the state to return to. Entries are replaced, never changed in place, so the table
         is copied by reference."""
         return (
-            list(self.table), self.epoch, self.sweep_next, self.sweep_count, self.sweep_updates,
+            list(self.table), self.epoch, self.base, self.sweep_next, self.sweep_count, self.sweep_updates,
             list(self.sweep_stale), list(self.stats), len(self.reports), self.sequence, dict(self.registers),
             self.settings, self.stat_holding,
         )
 
     def restore(self, saved):
-        (table, self.epoch, self.sweep_next, self.sweep_count, self.sweep_updates, stale, stats, length,
+        (table, self.epoch, self.base, self.sweep_next, self.sweep_count, self.sweep_updates, stale, stats, length,
          self.sequence, registers, self.settings, self.stat_holding) = saved
         self.table = list(table)
         self.sweep_stale = list(stale)
@@ -502,6 +511,12 @@ class Slice:
             return HOSTS
         return self.sweep_next
 
+    def sweep_base(self):
+        """The value that E held when the last complete sweep began, and E itself while no sweep runs."""
+        if self.sweep_next is None:
+            return self.epoch
+        return self.base
+
     # updates
 
     def update(self, word):
@@ -528,6 +543,11 @@ class Slice:
         if self.epoch is None:
             self.epoch = epoch
         elif epoch_is_newer(epoch, self.epoch):
+            # A restart keeps the base of the sweep it restarts, and any other sweep starts from the E before it.
+            if self.sweep_next is not None and epoch_is_far(epoch, self.base):
+                reports += self.finish_sweep()
+            if self.sweep_next is None:
+                self.base = self.epoch
             self.epoch = epoch
             advance = True
 

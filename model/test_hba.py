@@ -477,6 +477,79 @@ def test_sweep_restarts_when_the_epoch_advances_again():
     assert {fields(report)["epoch"] for report in reports} == {0, 1}
 
 
+def advanced(timestamp, epoch):
+    """The first timestamp from timestamp on whose epoch, at an epoch shift of 0, is the given one."""
+    return timestamp + (epoch - timestamp) % hba.EPOCH_MODULUS
+
+
+def test_far_advance_lets_the_sweep_finish_first():
+    # Three advances of 21,845 or 21,846 epochs take E round the 16-bit range to the epoch of a host at index
+    # 1019. The second and third lie 2^15 or more beyond the sweep base, so the sweep before each finishes
+    # first, and the first of them reports the host. Its return then finds the entry empty.
+    model = configured(epoch_shift=0)
+    host = addresses_at(1019)[0]
+    movers = [addresses_at(index)[0] for index in (7, 8, 21)]
+    timestamp = 0x044A_BAFF_7A7F
+    for _ in range(3):
+        model.update(update(host, timestamp=timestamp, byte_delta=500))
+    assert model.sweep_base() == 0x7A7F
+    made = []
+    for mover, epoch in zip(movers, (0xCFD4, 0x2529, 0x7A7F)):
+        timestamp = advanced(timestamp, epoch)
+        made.append(model.update(update(mover, timestamp=timestamp)))
+        assert model.epoch == epoch and model.sweep_next == 0
+    assert made[0] == []
+    assert [(fields(report)["address"], fields(report)["epoch"], fields(report)["updates"]) for report in made[1]] == [
+        (host, 0x7A7F, 3)]
+    assert [(fields(report)["address"], fields(report)["epoch"]) for report in made[2]] == [(movers[0], 0xCFD4)]
+    assert all(report.origin == "sweep" and fields(report)["kind"] == KIND_EPOCH for report in made[1] + made[2])
+    assert model.sweep_base() == 0x2529
+    assert model.update(update(host, timestamp=timestamp, byte_delta=700)) == []
+    entry = model.host(host)
+    assert (entry.epoch, entry.updates, entry.bytes) == (0x7A7F, 1, 700)
+    assert [(fields(report)["address"], fields(report)["epoch"]) for report in model.finish_sweep()] == [(movers[1], 0x2529)]
+    assert model.sweep_base() == 0x7A7F
+
+
+def test_quiet_host_is_reported_before_e_comes_round():
+    # Eight advances of 8,192 epochs while the sweep never gets past index 0. The fourth and the seventh lie
+    # 2^15 beyond the base and let the sweep finish, so the quiet host is reported at the fourth, and in the
+    # last epoch, whose low 16 bits are its own, it starts afresh.
+    model = configured(epoch_shift=0, progress=lambda n: 0)
+    quiet = addresses_at(1019)[0]
+    busy = addresses_at(600)[0]
+    timestamp = 0x0051_0000_1000
+    for _ in range(3):
+        model.update(update(quiet, timestamp=timestamp, byte_delta=900))
+    bases = []
+    for step in range(1, 9):
+        timestamp += 8192
+        reports = model.update(update(busy, timestamp=timestamp))
+        bases.append(model.sweep_base())
+        swept = [fields(report)["address"] for report in reports if report.origin == "sweep"]
+        assert swept == ([quiet] if step == 4 else [])
+    assert bases == [0x1000] * 3 + [0x7000] * 3 + [0xD000] * 2
+    assert model.epoch == 0x1000
+    model.update(update(quiet, timestamp=timestamp, byte_delta=1200))
+    entry = model.host(quiet)
+    assert (entry.epoch, entry.updates, entry.bytes) == (0x1000, 1, 1200)
+
+
+def test_advance_within_half_the_range_of_the_base_restarts_the_sweep():
+    model = configured(epoch_shift=0, progress=lambda n: 0)
+    old = hosts(3)
+    for host in old:
+        model.update(update(host, timestamp=0x10))
+    for mover, epoch in zip(hosts(5)[3:], (0x3000, 0x800F)):
+        assert model.update(update(mover, timestamp=epoch)) == []
+        assert model.sweep_next == 0 and model.sweep_base() == 0x10
+    reports = model.update(update(hosts(6)[5], timestamp=0x8010))
+    # the hosts of the first epoch and the first mover, whose epoch is older than 0x800F
+    assert sorted(fields(report)["address"] for report in reports) == sorted(old + (hosts(5)[3],))
+    assert all(report.origin == "sweep" for report in reports)
+    assert model.sweep_next == 0 and model.sweep_base() == 0x800F
+
+
 def test_sweep_with_epoch_reports_disabled():
     model = configured(report_enable=ALL_KINDS & ~KIND_EPOCH, progress=lambda n: 1024)
     old = old_epoch_table(model, 3)
