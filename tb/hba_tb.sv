@@ -60,8 +60,23 @@ module hba_tb;
   localparam real PCLK_HALF_NS = 5.0;
   localparam real PCLK_PHASE_NS = 3.3;
 
+  // A run may name several tests, separated by commas, which run in turn with a core reset between them.
+  string test_list[$];
+
+  function automatic void split_tests(input string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
@@ -118,7 +133,8 @@ module hba_tb;
 
   initial begin
     #1;
-    if (test_name == "workload" || test_name == "epoch") watchdog_us = 600.0;
+    watchdog_us = 0.0;
+    foreach (test_list[t]) watchdog_us += (test_list[t] == "workload" || test_list[t] == "epoch") ? 600.0 : 400.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish within %0.1f us", watchdog_us));
   end
@@ -222,6 +238,15 @@ module hba_tb;
   bit sweep_may_run = 1'b0;
   longint sweep_advance_cycle = -1;
 
+  function automatic void follow_sweeps();
+    if (model.sweeps_started != sweeps_seen) begin
+      sweeps_seen = model.sweeps_started;
+      sweep_start_accepted = accepted_total;
+      sweep_may_run = 1'b1;
+      sweep_advance_cycle = cycle;
+    end
+  endfunction
+
   always @(posedge clk) begin : port_edge
     bit upd_taken;
     bit rpt_taken;
@@ -297,6 +322,9 @@ module hba_tb;
       if (!model.take_report(rpt_data))
         fail($sformatf("report not owed at this point (Thresholds and reports, Report format, Epochs)\n  taken    %s%s",
                        describe_report(rpt_data), model.explain_mismatch(rpt_data)));
+      problem = model.release_held();
+      if (problem != "") fail({"bench stimulus: ", problem});
+      follow_sweeps();
       if (model.last_from_sweep && model.last_index >= 0) begin
         index_report_cycle[model.last_index] = cycle;
         index_report_accepted[model.last_index] = accepted_total;
@@ -337,6 +365,7 @@ module hba_tb;
       end
       if (first >= 0) begin
         since = (model.expected[first].accept_cycle > last_take_cycle) ? model.expected[first].accept_cycle : last_take_cycle;
+        if (model.expected[first].ready_after > since) since = model.expected[first].ready_after;
         if (cycle - since > oldest_wait) oldest_wait = cycle - since;
         if (cycle - since >= longint'(WAIT_BOUND + (sweep_may_run ? SWEEP_EXTRA : 0)))
           fail($sformatf("rpt_valid low with rpt_ready high %0d cycles after the update accepted at cycle %0d, with the last report taken at cycle %0d; no hold explains a report that late (Report format)\n  owed %s",
@@ -356,12 +385,7 @@ module hba_tb;
         owed_before = model.expected.size();
         problem = model.process_update(upd_data, cycle);
         if (problem != "") fail({"bench stimulus: ", problem});
-        if (model.sweeps_started != sweeps_seen) begin
-          sweeps_seen = model.sweeps_started;
-          sweep_start_accepted = accepted_total;
-          sweep_may_run = 1'b1;
-          sweep_advance_cycle = cycle;
-        end
+        follow_sweeps();
         if (owed_before == 0 && model.expected.size() > 0 && !sweep_may_run && cycle - last_accept_cycle >= QUIET_CYCLES &&
             cycle - last_take_cycle >= QUIET_CYCLES)
           model.expected[model.expected.size() - 1].qualified = 1'b1;
@@ -655,8 +679,10 @@ module hba_tb;
     apb_read(REG_STATUS, status);
     if (status[0] || status[31:5] != 0)
       fail($sformatf("STATUS reads 0x%08x, with bits that are not listed set (Registers)", status));
-    if (sweep_may_run && started > sweep_advance_cycle && status[STATUS_IDLE] && !status[STATUS_SWEEP])
+    if (started > sweep_advance_cycle && status[STATUS_IDLE] && !status[STATUS_SWEEP]) begin
       sweep_may_run = 1'b0;
+      model.sweep_seen_ended = 1'b1;
+    end
   endtask
 
   task automatic wait_idle(input int polls = 400);
@@ -686,7 +712,7 @@ module hba_tb;
   task automatic wait_reports(input int limit = 40000);
     int waited;
     waited = 0;
-    while (model.expected.size() > 0 || model.pending_count > 0) begin
+    while (model.expected.size() > 0 || model.pending_count > 0 || model.held_update.size() > 0) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
@@ -838,9 +864,10 @@ module hba_tb;
     if (value[STAT_SKIPPED] > model.accepted_all)
       fail($sformatf("%s: STAT 11 (skipped reads) is %0d, more than the %0d updates accepted (Statistics)", label,
                      value[STAT_SKIPPED], model.accepted_all));
-    if (value[STAT_HOLD_SWEEP] > 1024 * model.sweeps_started)
-      fail($sformatf("%s: STAT 10 (sweep slots) is %0d, more than one per index of %0d sweeps (Statistics)", label,
-                     value[STAT_HOLD_SWEEP], model.sweeps_started));
+    // Each wait for the sweep adds its first slot, which carries no operation.
+    if (value[STAT_HOLD_SWEEP] > 1024 * model.sweeps_started + model.waits_most)
+      fail($sformatf("%s: STAT 10 (sweep slots) is %0d, more than one per index of %0d sweeps and one for each of at most %0d waits (Statistics)",
+                     label, value[STAT_HOLD_SWEEP], model.sweeps_started, model.waits_most));
     note($sformatf("%s statistics: accepted %0d misrouted %0d evictions %0d reports evict %0d epoch %0d traffic %0d sketch %0d beacon %0d, holds window %0d report %0d sweep %0d, skipped reads %0d",
                    label, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7],
                    value[8], value[9], value[10], value[11]));
@@ -980,8 +1007,9 @@ module hba_tb;
 
   task automatic finish_run();
     wait_cycles(4);
-    if (model.expected.size() != 0 || model.pending_count != 0)
-      fail($sformatf("%0d reports still owed at the end (Thresholds and reports)", model.expected.size() + model.pending_count));
+    if (model.expected.size() != 0 || model.pending_count != 0 || model.held_update.size() != 0)
+      fail($sformatf("%0d reports still owed at the end, %0d updates held for the sweep (Thresholds and reports)",
+                     model.expected.size() + model.pending_count, model.held_update.size()));
     note($sformatf("%0d updates accepted (%0d discarded by resets), %0d reports taken, %0d APB wait cycles worst",
                    accepted_total, discarded_total, reports_total, apb_wait_worst));
     note($sformatf("longest idle report port while a report was owed: %0d cycles after its update or the last report taken, bound %0d (%0d while a sweep runs); %0d reports timed without contention, worst %0d cycles",
@@ -2547,9 +2575,24 @@ module hba_tb;
   endtask
 
   // Each test runs from its own process, so that no single process grows too large to compile quickly.
-  bit powered = 1'b0;
+  string known_tests[12] = '{"workload", "same_key", "bank_conflict", "evict_storm", "holds", "epoch", "thresholds",
+                             "registers", "core_reset", "apb_reset", "random", "sweep_visits"};
+  string running_test = "";
+  int test_turn = 0;
+  event turn;
+
+  // the next test of the run, after a core reset so that it starts with no epoch
+  task automatic next_test();
+    test_turn++;
+    if (test_turn == test_list.size()) finish_run();
+    core_reset(4);
+    wait (!in_core_sequence);
+    running_test = test_list[test_turn];
+    -> turn;
+  endtask
 
   initial begin : run
+    bit known;
     #0;
     for (int k = 0; k < 12; k++) shadow[k] = 32'h0;
     for (int i = 0; i < HOSTS; i++) begin
@@ -2559,24 +2602,28 @@ module hba_tb;
     stimulus_state ^= longint'(seed) * 64'h9E37_79B9_7F4A_7C15;
     edge_state ^= longint'(seed) * 64'hC2B2_AE3D_27D4_EB4F;
     check_hashes();
-    if (!(test_name inside {"workload", "same_key", "bank_conflict", "evict_storm", "holds", "epoch", "thresholds",
-                            "registers", "core_reset", "apb_reset", "random", "sweep_visits"}))
-      fail($sformatf("bench: unknown test %s", test_name));
+    foreach (test_list[t]) begin
+      known = 1'b0;
+      foreach (known_tests[k]) if (known_tests[k] == test_list[t]) known = 1'b1;
+      for (int u = 0; u < t; u++) if (test_list[u] == test_list[t]) known = 1'b0;
+      if (!known) fail($sformatf("bench: unknown or repeated test %s", test_list[t]));
+    end
     power_on();
-    powered = 1'b1;
+    running_test = test_list[0];
+    -> turn;
   end
 
-  initial begin wait (powered); if (test_name == "workload") begin test_workload(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "same_key") begin test_same_key(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "bank_conflict") begin test_bank_conflict(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "evict_storm") begin test_evict_storm(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "holds") begin test_holds(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "epoch") begin test_epoch(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "thresholds") begin test_thresholds(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "registers") begin test_registers(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "core_reset") begin test_core_reset(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "apb_reset") begin test_apb_reset(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "random") begin test_random(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "sweep_visits") begin test_sweep_visits(); finish_run(); end end
+  initial forever begin @(turn); if (running_test == "workload") begin test_workload(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "same_key") begin test_same_key(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "bank_conflict") begin test_bank_conflict(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "evict_storm") begin test_evict_storm(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "holds") begin test_holds(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "epoch") begin test_epoch(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "thresholds") begin test_thresholds(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "registers") begin test_registers(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "core_reset") begin test_core_reset(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "apb_reset") begin test_apb_reset(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "random") begin test_random(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "sweep_visits") begin test_sweep_visits(); next_test(); end end
 
 endmodule

@@ -47,6 +47,17 @@ package hba_tb_pkg;
   localparam int HOSTS = 1024;
   localparam bit [23:0] HSUM_EMPTY = 24'h20_0000;
 
+  // An update that meets no hold reaches the head of the input buffer within this many cycles of its
+  // acceptance, and a wait for the sweep lasts at most WAIT_CYCLES cycles in which the front end is not held.
+  localparam int ENTRY_SLACK = 16;
+  localparam int WAIT_CYCLES = 1025;
+  localparam bit [15:0] HALF_RANGE = 16'h8000;
+
+  // whether an advancing update waits for the running sweep
+  localparam int WAIT_NONE = 0;
+  localparam int WAIT_SURE = 1;
+  localparam int WAIT_MAYBE = 2;
+
   // the settings the datapath runs with
   typedef struct packed {
     bit [2:0] slice;
@@ -90,6 +101,7 @@ package hba_tb_pkg;
     int floating_index;
     longint order;
     longint accept_cycle;
+    longint ready_after;
     bit qualified;
   } expected_t;
 
@@ -240,6 +252,18 @@ package hba_tb_pkg;
     longint floating_by_sweep;
     longint floating_by_update;
 
+    // The sweep base is known to the model as the values it may hold, since the model sees no cycle in which
+    // a sweep ends. Updates from a waiting advance on are held back until the sweep it waits for has made
+    // every report it owes, so that their own reports are expected after those.
+    bit [15:0] base_choices[$];
+    bit sweep_seen_ended;
+    longint wait_end_bound;
+    longint waits_least;
+    longint waits_most;
+    longint wait_slots_least;
+    bit [255:0] held_update[$];
+    longint held_cycle[$];
+
     expected_t expected[$];
     longint order;
     longint stat[12];
@@ -274,6 +298,14 @@ package hba_tb_pkg;
       sweep_active = 1'b0;
       sweep_order = 0;
       sweep_cycle = 0;
+      base_choices.delete();
+      sweep_seen_ended = 1'b0;
+      wait_end_bound = 0;
+      waits_least = 0;
+      waits_most = 0;
+      wait_slots_least = 0;
+      held_update.delete();
+      held_cycle.delete();
       expected.delete();
       for (int k = 0; k < 12; k++) stat[k] = 0;
       accepted_all = 0;
@@ -312,21 +344,29 @@ package hba_tb_pkg;
       entry.floating_index = floating_index;
       entry.order = order;
       entry.accept_cycle = cycle;
+      entry.ready_after = (wait_end_bound > cycle) ? wait_end_bound : cycle;
       entry.qualified = 1'b0;
       expected.push_back(entry);
       count_report(data[4:0]);
     endfunction
 
     // a new epoch: every entry of an older epoch waits for the sweep or its next update
-    function string start_sweep(input longint cycle);
+    // An entry that an update displaced while the old sweep was open is settled first. Beyond the old sweep's
+    // reach the update came first and its report stands; within it the bench cannot tell, and says so.
+    function string start_sweep(input longint cycle, input longint start_cycle);
       string problem;
+      longint reach;
       problem = "";
       if (sweep_active && pending_count > 0) begin
+        reach = (cycle > sweep_cycle) ? cycle - sweep_cycle : 0;
+        reach += ENTRY_SLACK;
         for (int j = 0; j < HOSTS; j++) begin
-          if (pending[j] && floating[j] && problem == "")
-            problem = $sformatf("epoch advanced again while index %0d was open between sweep and update", j);
-          if (pending[j] && j + 1 <= (cycle - sweep_cycle) + 16 && problem == "")
-            problem = $sformatf("epoch advanced again after the old sweep may have reached index %0d", j);
+          if (!pending[j]) continue;
+          if (j + 1 <= reach && problem == "") begin
+            if (floating[j]) problem = $sformatf("epoch advanced again while index %0d was open between sweep and update", j);
+            else problem = $sformatf("epoch advanced again after the old sweep may have reached index %0d", j);
+          end
+          if (floating[j]) settle_floating(j);
         end
       end
       pending_count = 0;
@@ -337,13 +377,75 @@ package hba_tb_pkg;
       end
       sweep_pointer = 0;
       sweep_active = 1'b1;
+      sweep_seen_ended = 1'b0;
       sweep_order = order;
-      sweep_cycle = cycle;
+      sweep_cycle = start_cycle;
       sweep_settings = copy;
       sweeps_started++;
       if (pending_count > 0 && !copy.report_enable[KIND_EPOCH] && problem == "")
         problem = "epoch advanced with epoch reports disabled, so the sweep cannot be followed";
       return problem;
+    endfunction
+
+    // the displacement report of the update at the index stands in its own place
+    function void settle_floating(input int index);
+      for (int q = 0; q < expected.size(); q++) begin
+        if (expected[q].floating_index == index) expected[q].floating_index = -1;
+      end
+      pending[index] = 1'b0;
+      floating[index] = 1'b0;
+      pending_count--;
+      floating_by_update++;
+    endfunction
+
+    // 0 when no sweep runs, 1 when one surely runs, 2 when the bench cannot tell
+    function int sweep_state(input longint cycle);
+      if (!sweep_active || sweep_seen_ended) return 0;
+      if (cycle + ENTRY_SLACK < sweep_cycle + HOSTS) return 1;
+      return 2;
+    endfunction
+
+    // whether an accepted update, applied next, waits at the head of the input buffer for the sweep to end
+    function int wait_outcome(input bit [255:0] update, input longint cycle);
+      bit [31:0] hash;
+      bit [15:0] epoch;
+      bit [15:0] ahead;
+      bit far_any;
+      bit far_all;
+      int state;
+      hash = source_hash(update[31:0]);
+      if (hash[31:29] != copy.slice || !epoch_valid) return WAIT_NONE;
+      epoch = 16'(update[207:160] >> copy.epoch_shift);
+      ahead = epoch - epoch_now;
+      if (ahead == 16'd0 || ahead >= HALF_RANGE) return WAIT_NONE;
+      state = sweep_state(cycle);
+      if (state == 0) return WAIT_NONE;
+      far_any = 1'b0;
+      far_all = 1'b1;
+      foreach (base_choices[k]) begin
+        if (16'(epoch - base_choices[k]) >= HALF_RANGE) far_any = 1'b1;
+        else far_all = 1'b0;
+      end
+      if (state == 1 && far_all) return WAIT_SURE;
+      if (far_any) return WAIT_MAYBE;
+      return WAIT_NONE;
+    endfunction
+
+    // the sweep base after an advance to the given epoch, from each value it may hold before
+    function void follow_base(input bit [15:0] epoch, input int state);
+      bit [15:0] choices[$];
+      bit [15:0] value;
+      bit known;
+      if (state != 1) choices.push_back(epoch_now);
+      if (state != 0) begin
+        foreach (base_choices[k]) begin
+          value = (16'(epoch - base_choices[k]) >= HALF_RANGE) ? epoch_now : base_choices[k];
+          known = 1'b0;
+          foreach (choices[c]) if (choices[c] == value) known = 1'b1;
+          if (!known) choices.push_back(value);
+        end
+      end
+      base_choices = choices;
     endfunction
 
     function void apply_update(inout host_t host, input bit [255:0] update, input bit is_new);
@@ -434,6 +536,47 @@ package hba_tb_pkg;
 
     // one accepted update, in acceptance order; returns a complaint about the stimulus, or ""
     function string process_update(input bit [255:0] update, input longint cycle);
+      int outcome;
+      if (held_update.size() == 0) begin
+        outcome = wait_outcome(update, cycle);
+        if (outcome == WAIT_MAYBE && pending_count > 0)
+          return $sformatf("the update accepted at cycle %0d may or may not wait for the sweep, with %0d old hosts left to report",
+                           cycle, pending_count);
+        if (outcome != WAIT_SURE || pending_count == 0) return apply_accepted(update, cycle);
+      end
+      held_update.push_back(update);
+      held_cycle.push_back(cycle);
+      return "";
+    endfunction
+
+    // the held updates once the sweep that they wait for has reported every old host
+    function string release_held();
+      bit [255:0] update;
+      longint cycle;
+      int outcome;
+      string problem;
+      problem = "";
+      while (held_update.size() > 0 && problem == "") begin
+        update = held_update.pop_front();
+        cycle = held_cycle.pop_front();
+        outcome = wait_outcome(update, cycle);
+        if (outcome == WAIT_MAYBE && pending_count > 0) begin
+          problem = $sformatf("the update accepted at cycle %0d may or may not wait for the sweep, with %0d old hosts left to report",
+                              cycle, pending_count);
+        end
+        else if (outcome == WAIT_SURE && pending_count > 0) begin
+          held_update.push_front(update);
+          held_cycle.push_front(cycle);
+          break;
+        end
+        else begin
+          problem = apply_accepted(update, cycle);
+        end
+      end
+      return problem;
+    endfunction
+
+    function string apply_accepted(input bit [255:0] update, input longint cycle);
       bit [31:0] source;
       bit [31:0] hash;
       bit [15:0] epoch;
@@ -449,6 +592,10 @@ package hba_tb_pkg;
       bit [2:0] owed;
       bit [255:0] data;
       string problem;
+      int outcome;
+      int state;
+      longint start_cycle;
+      longint reach;
 
       problem = "";
       accepted_all++;
@@ -468,11 +615,30 @@ package hba_tb_pkg;
       if (!epoch_valid) begin
         epoch_valid = 1'b1;
         epoch_now = epoch;
+        base_choices = '{epoch};
       end
       else if (ahead >= 16'd1 && ahead <= 16'd32767) begin
+        // A waiting advance enters once its sweep has ended, and that sweep cannot end sooner than 1,024
+        // cycles after its own advance.
+        outcome = wait_outcome(update, cycle);
+        state = sweep_state(cycle);
+        start_cycle = cycle;
+        if (outcome != WAIT_NONE) begin
+          waits_most++;
+          wait_end_bound = ((wait_end_bound > cycle + ENTRY_SLACK) ? wait_end_bound : cycle + ENTRY_SLACK) + WAIT_CYCLES;
+        end
+        // Before the wait begins the sweep has visited no more indices than cycles have passed, and during it
+        // the sweep visits the rest, one a slot.
+        if (outcome == WAIT_SURE) begin
+          waits_least++;
+          reach = ((cycle > sweep_cycle) ? cycle - sweep_cycle : 0) + ENTRY_SLACK;
+          if (reach < HOSTS) wait_slots_least += HOSTS - reach;
+          if (sweep_cycle + HOSTS > start_cycle) start_cycle = sweep_cycle + HOSTS;
+        end
+        follow_base(epoch, state);
         epoch_now = epoch;
         advance = 1'b1;
-        problem = start_sweep(cycle);
+        problem = start_sweep(cycle, start_cycle);
       end
 
       // allocation, eviction and epoch end
@@ -619,6 +785,9 @@ package hba_tb_pkg;
                                 describe_report(expected[0].data))};
       else
         text = {text, "\n  no update report is owed"};
+      if (held_update.size() > 0)
+        text = {text, $sformatf("\n  %0d updates, the first accepted at cycle %0d, wait for the sweep to report every old host",
+                                held_update.size(), held_cycle[0])};
       j = first_pending();
       if (sweep_active && j >= 0)
         text = {text, $sformatf("\n  next sweep report (index %0d): %s", j, describe_report(sweep_candidate(j)))};
