@@ -64,7 +64,7 @@
       "+test=bank_conflict",
       "+test=evict_storm",
       "+test=holds",
-      "+test=epoch",
+      "+test=epoch,epoch_alias,epoch_wrap",
       "+test=thresholds",
       "+test=registers",
       "+test=core_reset",

@@ -213,6 +213,13 @@ module hba_tb;
   longint waits_seen = 0;
   longint oldest_wait = 0;
 
+  // reports of one host, and acceptance cycles, kept for a test to judge
+  bit [31:0] watched_host = 32'h0;
+  bit watching = 1'b0;
+  logic [255:0] watched_reports[$];
+  bit logging_accepts = 1'b0;
+  longint accept_log[$];
+
   // Report timing bounds. Without contention an update's report is offered 9 cycles after acceptance, and
   // each hold cycle of the front end while the update waits adds one. The bench cannot see holds, so it
   // bounds them. An update accepted behind a hold backlog has at most two buffer entries ahead of it, and at
@@ -322,6 +329,7 @@ module hba_tb;
       if (!model.take_report(rpt_data))
         fail($sformatf("report not owed at this point (Thresholds and reports, Report format, Epochs)\n  taken    %s%s",
                        describe_report(rpt_data), model.explain_mismatch(rpt_data)));
+      if (watching && rpt_data[39:8] == watched_host) watched_reports.push_back(rpt_data);
       problem = model.release_held();
       if (problem != "") fail({"bench stimulus: ", problem});
       follow_sweeps();
@@ -386,6 +394,7 @@ module hba_tb;
         problem = model.process_update(upd_data, cycle);
         if (problem != "") fail({"bench stimulus: ", problem});
         follow_sweeps();
+        if (logging_accepts) accept_log.push_back(cycle);
         if (owed_before == 0 && model.expected.size() > 0 && !sweep_may_run && cycle - last_accept_cycle >= QUIET_CYCLES &&
             cycle - last_take_cycle >= QUIET_CYCLES)
           model.expected[model.expected.size() - 1].qualified = 1'b1;
@@ -1967,6 +1976,223 @@ module hba_tb;
     drain_and_check("epoch");
   endtask
 
+  // The report of one host taken at the port, judged against the state that the specification leaves it.
+  task automatic expect_watched(input int number, input int kind_bit, input bit [15:0] epoch, input int updates,
+                                input bit [39:0] bytes, input string label);
+    bit [255:0] report;
+    if (watched_reports.size() <= number)
+      fail($sformatf("%s: host %08x has %0d reports, expected a report numbered %0d (Allocation, eviction and epoch end)",
+                     label, watched_host, watched_reports.size(), number));
+    report = watched_reports[number];
+    if (!report[kind_bit] || report[55:40] != epoch || report[135:120] != 16'(updates) || report[95:56] != bytes)
+      fail($sformatf("%s: report %0d of host %08x is %s, expected kind bit %0d, epoch %04x, %0d updates, %0d bytes (Allocation, eviction and epoch end)",
+                     label, number, watched_host, describe_report(report), kind_bit, epoch, updates, bytes));
+  endtask
+
+  // Three advances of 21,845 or 21,846 epochs, one a cycle, take E round the 16-bit range and back to the
+  // epoch of a host at index 1019, which then returns. The second and third advance lie 2^15 or more beyond
+  // the sweep base, so each waits at the head of the input buffer until the sweep before it has visited
+  // every index. The host's epoch report comes from the first of those sweeps, and its return finds the
+  // entry empty and starts the host afresh.
+  localparam bit [31:0] ALIAS_HOST = 32'hCE6B_D733;
+
+  task automatic test_epoch_alias();
+    settings_t settings;
+    bit [31:0] mover;
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [15:0] targets[3] = '{16'hCFD4, 16'h2529, 16'h7A7F};
+    int mover_index[3] = '{7, 8, 21};
+    longint advance_cycle;
+    longint started;
+    longint seen_second;
+    longint seen_third;
+    longint swept_before;
+    longint swept_after;
+
+    settings = base_settings(3'd1);
+    settings.epoch_shift = 6'd0;
+    configure(settings);
+    timestamp = 48'h044A_BAFF_7A7F;
+    if (model.index_of(ALIAS_HOST) != 1019 || source_hash(ALIAS_HOST) >> 29 != 1) fail("bench: the alias host is not at index 1019 of slice 1");
+
+    // the host in epoch 0x7A7F, three updates back to back, then its reports leave
+    watched_host = ALIAS_HOST;
+    watched_reports.delete();
+    watching = 1'b1;
+    for (int i = 0; i < 3; i++) send(make_update(ALIAS_HOST, destination_for(10 + i, 1), 32'd500, 16'd1, 8'h10, 16'd443, tick(0)));
+    settle();
+    read_statistic(STAT_HOLD_SWEEP, swept_before);
+
+    // three advances and the host again, back to back
+    accept_log.delete();
+    logging_accepts = 1'b1;
+    foreach (targets[k]) begin
+      mover = host_at(3'd1, mover_index[k], 19'(random32()));
+      send(make_update(mover, random32(), 32'd100, 16'd1, 8'h10, 16'd443, timestamp_for_epoch(targets[k], 0)));
+    end
+    send(make_update(ALIAS_HOST, destination_for(20, 2), 32'd700, 16'd2, 8'h10, 16'd443, tick(0)));
+    wait_sent();
+    logging_accepts = 1'b0;
+    advance_cycle = accept_log[0];
+    note($sformatf("epoch_alias: the advances and the host were taken at cycles %0d, %0d, %0d and %0d", accept_log[0],
+                   accept_log[1], accept_log[2], accept_log[3]));
+
+    // The first sweep cannot end sooner than 1,024 cycles after its advance, so until then E keeps the first
+    // target and the second advance waits.
+    started = cycle;
+    apb_read(REG_EPOCH, value);
+    read_status(status);
+    if (cycle >= advance_cycle + HOSTS) fail("bench: the first EPOCH read ended too late to see the wait");
+    if (value != 32'h0000_CFD4)
+      fail($sformatf("EPOCH reads 0x%04x %0d cycles after the advance to 0xCFD4, expected 0xCFD4: the advance to 0x2529 lies 2^15 or more beyond the sweep base 0x7A7F and must wait until the sweep has ended (Epochs; Allocation, eviction and epoch end)",
+                     value, started - advance_cycle));
+    if (status != 32'h0000_001A)
+      fail($sformatf("STATUS reads 0x%08x while an update waits for the sweep, expected 0x0000001A, with SWEEP set and IDLE clear (Registers)", status));
+
+    // E then moves on once a sweep has ended, and not sooner
+    seen_second = -1;
+    seen_third = -1;
+    while (seen_third < 0) begin
+      started = cycle;
+      apb_read(REG_EPOCH, value);
+      if (value == 32'h0000_2529 && seen_second < 0) seen_second = cycle;
+      if (value == 32'h0000_7A7F) seen_third = cycle;
+      else if (value != 32'h0000_CFD4 && value != 32'h0000_2529)
+        fail($sformatf("EPOCH reads 0x%04x during the waits, expected 0xCFD4, 0x2529 or 0x7A7F (Epochs)", value));
+      if (started > advance_cycle + ENTRY_SLACK + 2 * WAIT_CYCLES + 8)
+        fail($sformatf("EPOCH still reads 0x%04x %0d cycles after the advances, where each of the two waits lasts at most 1,025 cycles (Allocation, eviction and epoch end)",
+                       value, started - advance_cycle));
+    end
+    note($sformatf("epoch_alias: EPOCH read 0x2529 by %0d and 0x7A7F by %0d cycles after the first advance", seen_second - advance_cycle,
+                   seen_third - advance_cycle));
+    if (seen_second >= 0 && seen_second < advance_cycle + HOSTS)
+      fail($sformatf("E reached 0x2529 within %0d cycles of the advance to 0xCFD4, before that sweep could visit every index (Allocation, eviction and epoch end)",
+                     seen_second - advance_cycle));
+    if (seen_third < advance_cycle + 2 * HOSTS)
+      fail($sformatf("E reached 0x7A7F within %0d cycles of the advance to 0xCFD4, before two sweeps could visit every index (Allocation, eviction and epoch end)",
+                     seen_third - advance_cycle));
+
+    // statistic 10 counts the slots of both waits
+    settle();
+    read_statistic(STAT_HOLD_SWEEP, swept_after);
+    note($sformatf("epoch_alias: STAT 10 rose by %0d over two waits, at least %0d by the sweep's reach", swept_after - swept_before,
+                   model.wait_slots_least));
+    if (model.waits_least != 2) fail($sformatf("bench: the model saw %0d waits where the case has 2", model.waits_least));
+    if (swept_after - swept_before < model.wait_slots_least || swept_after - swept_before > 2 * WAIT_CYCLES + 1)
+      fail($sformatf("STAT 10 rose by %0d over two waits for the sweep, expected %0d to %0d, the slots of the waits and the one slot in 16 that the last sweep may take from the host (Statistics)",
+                     swept_after - swept_before, model.wait_slots_least, 2 * WAIT_CYCLES + 1));
+
+    // The host's old state was reported, and it started afresh: another host at its index evicts it.
+    send(make_update(host_at(3'd1, 1019, 19'(random32())), random32(), 32'd100, 16'd1, 8'h10, 16'd443, tick(0)));
+    settle();
+    watching = 1'b0;
+    if (watched_reports.size() != 2)
+      fail($sformatf("host %08x made %0d reports, expected its epoch report and its eviction report (Allocation, eviction and epoch end)",
+                     ALIAS_HOST, watched_reports.size()));
+    expect_watched(0, KIND_EPOCH, 16'h7A7F, 3, 40'd1500, "epoch_alias, the report of the old state");
+    expect_watched(1, KIND_EVICT, 16'h7A7F, 1, 40'd700, "epoch_alias, the host new in E");
+    drain_and_check("epoch_alias");
+  endtask
+
+  // Sustained traffic takes E round the 16-bit range in eight advances of 8,192 epochs, one every 100
+  // updates, so that each one restarts the sweep near index 0. A host at index 1019 goes quiet in the first
+  // epoch and returns in the last, whose low 16 bits are the same. The fourth and seventh advance lie 2^15
+  // beyond the sweep base and wait for a complete sweep, and the first of those reports the quiet host.
+  localparam int WRAP_STEPS = 8;
+  localparam int WRAP_EPOCHS = 8192;
+  localparam int WRAP_UPDATES = 100;
+  longint wrap_accepted_before = 0;
+  int wrap_polls = 0;
+  int wrap_sweep_polls = 0;
+
+  task automatic test_epoch_wrap();
+    settings_t settings;
+    bit [31:0] quiet;
+    bit [31:0] pool[64];
+    bit [31:0] hash;
+    bit [15:0] first_epoch;
+    bit used[HOSTS];
+    longint swept_before;
+    longint swept_after;
+
+    settings = base_settings(3'd1);
+    settings.epoch_shift = 6'd0;
+    configure(settings);
+    first_epoch = 16'h1000;
+    timestamp = {32'h0051_0000, first_epoch};
+
+    // traffic hosts between index 704 and 1000, so that no restarted sweep reaches them
+    quiet = host_at(3'd1, 1019, 19'(random32()));
+    foreach (used[j]) used[j] = 1'b0;
+    foreach (pool[i]) begin
+      do hash = {3'd1, 19'(random32()), 10'(704 + below(297))};
+      while (used[hash[9:0]]);
+      used[hash[9:0]] = 1'b1;
+      pool[i] = source_inverse.address_of(hash);
+    end
+
+    // the first epoch
+    watched_host = quiet;
+    watched_reports.delete();
+    watching = 1'b1;
+    for (int i = 0; i < 3; i++) send(make_update(quiet, destination_for(30 + i, 1), 32'd900, 16'd3, 8'h10, 16'd80, tick(0)));
+    for (int i = 0; i < WRAP_UPDATES; i++) send(traffic(pool[below(64)], random32(), tick(0)));
+    settle();
+    read_statistic(STAT_HOLD_SWEEP, swept_before);
+    wrap_accepted_before = accepted_total;
+
+    // STATUS during the stream: never IDLE, and SWEEP clear only in the cycle in which a waited-for sweep has
+    // ended and the waiting update has not yet started the next
+    poll_stop = 1'b0;
+    wrap_polls = 0;
+    wrap_sweep_polls = 0;
+    fork
+      begin
+        bit [31:0] status;
+        wait (accepted_total > wrap_accepted_before);
+        while (!poll_stop) begin
+          read_status(status);
+          wrap_polls++;
+          if (status[STATUS_SWEEP]) wrap_sweep_polls++;
+          if (status[STATUS_IDLE] || !status[STATUS_ACTIVE] || !status[STATUS_EPOCH_VALID])
+            fail($sformatf("STATUS reads 0x%08x during back-to-back updates, expected IDLE clear and ACTIVE and EPOCH_VALID set (Registers)", status));
+        end
+      end
+    join_none
+
+    // eight advances in one stream, then the quiet host in the epoch that aliases its own
+    for (int step = 1; step <= WRAP_STEPS; step++) begin
+      for (int i = 0; i < WRAP_UPDATES; i++) send(traffic(pool[below(64)], random32(), tick((i == 0) ? WRAP_EPOCHS : 0)));
+    end
+    send(make_update(quiet, destination_for(40, 2), 32'd1200, 16'd1, 8'h10, 16'd80, tick(0)));
+    wait_sent();
+    poll_stop = 1'b1;
+    wait (!apb_busy);
+    settle();
+    read_statistic(STAT_HOLD_SWEEP, swept_after);
+    note($sformatf("epoch_wrap: %0d STATUS reads during the stream, %0d with SWEEP set; STAT 10 rose by %0d, at least %0d by the sweep's reach over %0d waits",
+                   wrap_polls, wrap_sweep_polls, swept_after - swept_before, model.wait_slots_least, model.waits_least));
+    if (model.waits_least != 2) fail($sformatf("bench: the model saw %0d waits where the case has 2", model.waits_least));
+    if (wrap_polls == 0) fail("bench: no STATUS read during the stream");
+    if (wrap_polls - wrap_sweep_polls > model.waits_most)
+      fail($sformatf("STATUS.SWEEP was clear in %0d of %0d reads while the sweep restarted or ran to its end before a waiting advance (Registers)",
+                     wrap_polls - wrap_sweep_polls, wrap_polls));
+    if (swept_after - swept_before < model.wait_slots_least)
+      fail($sformatf("STAT 10 rose by %0d over %0d waits for the sweep, at least %0d expected (Statistics)", swept_after - swept_before,
+                     model.waits_least, model.wait_slots_least));
+    apb_expect(REG_EPOCH, {16'h0, first_epoch}, "EPOCH after eight advances of 8,192");
+
+    // the quiet host's old state was reported once, and its return started it afresh
+    if (watched_reports.size() != 1)
+      fail($sformatf("host %08x made %0d reports by the end of the stream, expected its epoch report alone (Allocation, eviction and epoch end)",
+                     quiet, watched_reports.size()));
+    expect_watched(0, KIND_EPOCH, first_epoch, 3, 40'd2700, "epoch_wrap, the report of the old state");
+    drain_and_check("epoch_wrap");
+    watching = 1'b0;
+    expect_watched(1, KIND_EPOCH, first_epoch, 1, 40'd1200, "epoch_wrap, the host new in the last epoch");
+  endtask
+
   // Updates far enough apart that each meets an idle pipeline, with the report of the one before taken, so
   // that their reports are timed.
   task automatic sparse(input bit [255:0] data);
@@ -2575,8 +2801,8 @@ module hba_tb;
   endtask
 
   // Each test runs from its own process, so that no single process grows too large to compile quickly.
-  string known_tests[12] = '{"workload", "same_key", "bank_conflict", "evict_storm", "holds", "epoch", "thresholds",
-                             "registers", "core_reset", "apb_reset", "random", "sweep_visits"};
+  string known_tests[14] = '{"workload", "same_key", "bank_conflict", "evict_storm", "holds", "epoch", "thresholds",
+                             "registers", "core_reset", "apb_reset", "random", "sweep_visits", "epoch_alias", "epoch_wrap"};
   string running_test = "";
   int test_turn = 0;
   event turn;
@@ -2625,5 +2851,7 @@ module hba_tb;
   initial forever begin @(turn); if (running_test == "apb_reset") begin test_apb_reset(); next_test(); end end
   initial forever begin @(turn); if (running_test == "random") begin test_random(); next_test(); end end
   initial forever begin @(turn); if (running_test == "sweep_visits") begin test_sweep_visits(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "epoch_alias") begin test_epoch_alias(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "epoch_wrap") begin test_epoch_wrap(); next_test(); end end
 
 endmodule
