@@ -504,6 +504,13 @@ sizing: $(KIT)
 	    printf 'depth %s: %s\n' $$depth "$$(grep '^synthesis:' $(SIZING_BUILD)/depth$$depth.out | tail -1)"; \
 	done | tee $(SIZING_BUILD)/sizing.txt
 
+# throughput with hosts spread uniformly over the indices, each legal depth on its own copy of the checkout
+THROUGHPUT_BUILD := build/throughput
+
+.PHONY: throughput
+throughput:
+	$(PYTHON) scripts/throughput.py --build $(THROUGHPUT_BUILD)
+
 # ---------------------------------------------------------------------------
 # continuous integration, the README's test command
 # ---------------------------------------------------------------------------

@@ -1140,6 +1140,62 @@ module hba_tb;
     drain_and_check("workload");
   endtask
 
+  // Throughput with hosts spread uniformly: one host at each of the slice's 1,024 indices, each update to an
+  // index drawn uniformly, one update offered per cycle in one epoch, settings as in the workload. The rate
+  // counts the cycles from the first acceptance to the last, and every report is judged by the model.
+  task automatic test_uniform();
+    settings_t settings;
+    bit [31:0] hosts_by_index[HOSTS];
+    longint first_accept;
+    longint at_start[12];
+    longint at_end[12];
+    longint lost;
+    longint held;
+    real rate;
+    localparam int COUNT = 30000;
+
+    settings = base_settings(3'd3);
+    settings.beacon_shift = 6'd4;
+    settings.bytes_threshold = 40'd100_000;
+    settings.syn_threshold = 16'd30;
+    settings.streak_threshold = 8'd5;
+    settings.tolerance_shift = 4'd1;
+    settings.beacon_gap = 24'd1;
+    configure(settings);
+    timestamp = 48'h10_0000;
+    foreach (hosts_by_index[i]) hosts_by_index[i] = host_at(3'd3, i, 19'(random32()));
+    for (int k = STAT_HOLD_WINDOW; k <= STAT_SKIPPED; k++) read_statistic(k, at_start[k]);
+
+    accept_log.delete();
+    logging_accepts = 1'b1;
+    for (int n = 0; n < COUNT; n++) send(traffic(hosts_by_index[below(HOSTS)], random32(), tick(below(3))));
+    wait_sent();
+    logging_accepts = 1'b0;
+    settle();
+    for (int k = STAT_HOLD_WINDOW; k <= STAT_SKIPPED; k++) read_statistic(k, at_end[k]);
+
+    first_accept = accept_log[0];
+    lost = (last_accept_cycle - first_accept + 1) - COUNT;
+    held = (at_end[STAT_HOLD_WINDOW] - at_start[STAT_HOLD_WINDOW]) + (at_end[STAT_HOLD_REPORT] - at_start[STAT_HOLD_REPORT]) +
+           (at_end[STAT_HOLD_SWEEP] - at_start[STAT_HOLD_SWEEP]);
+    rate = real'(COUNT - 1) / (real'(last_accept_cycle - first_accept) * period_ns / 1000.0);
+    note($sformatf("uniform: %0d updates accepted from cycle %0d to %0d, %0d slots lost; STAT 8 rose by %0d, STAT 9 by %0d, STAT 10 by %0d, STAT 11 by %0d",
+                   accept_log.size(), first_accept, last_accept_cycle, lost, at_end[STAT_HOLD_WINDOW] - at_start[STAT_HOLD_WINDOW],
+                   at_end[STAT_HOLD_REPORT] - at_start[STAT_HOLD_REPORT], at_end[STAT_HOLD_SWEEP] - at_start[STAT_HOLD_SWEEP],
+                   at_end[STAT_SKIPPED] - at_start[STAT_SKIPPED]));
+    $display("FIGURE uniform_updates_per_us %0.2f", rate);
+    $display("FIGURE uniform_window_holds %0d", at_end[STAT_HOLD_WINDOW] - at_start[STAT_HOLD_WINDOW]);
+    if (accept_log.size() != COUNT) fail($sformatf("bench: %0d of %0d uniform updates were logged", accept_log.size(), COUNT));
+
+    // The front end stops taking updates only for a counted hold, so every slot lost at the port has one.
+    if (lost > held)
+      fail($sformatf("%0d update slots were lost at the port with only %0d hold cycles counted in statistics 8 to 10 (Statistics, Throughput and ordering)",
+                     lost, held));
+    if (rate < 0.95 * 1000.0 / period_ns)
+      fail($sformatf("uniform hosts ran at %0.1f updates per us, far below one per cycle (Throughput and ordering)", rate));
+    drain_and_check("uniform");
+  endtask
+
   // One trace of the window models' counterexamples, entered from a quiet pipeline so that it reaches C2
   // cycle for cycle. Capitals are hosts of one bank, A and B as in the traces, lower case letters are hosts of
   // the other banks and a dash is a cycle without an update. Every update of a host changes its counters and
@@ -2801,8 +2857,9 @@ module hba_tb;
   endtask
 
   // Each test runs from its own process, so that no single process grows too large to compile quickly.
-  string known_tests[14] = '{"workload", "same_key", "bank_conflict", "evict_storm", "holds", "epoch", "thresholds",
-                             "registers", "core_reset", "apb_reset", "random", "sweep_visits", "epoch_alias", "epoch_wrap"};
+  string known_tests[15] = '{"workload", "same_key", "bank_conflict", "evict_storm", "holds", "epoch", "thresholds",
+                             "registers", "core_reset", "apb_reset", "random", "sweep_visits", "epoch_alias", "epoch_wrap",
+                             "uniform"};
   string running_test = "";
   int test_turn = 0;
   event turn;
@@ -2853,5 +2910,6 @@ module hba_tb;
   initial forever begin @(turn); if (running_test == "sweep_visits") begin test_sweep_visits(); next_test(); end end
   initial forever begin @(turn); if (running_test == "epoch_alias") begin test_epoch_alias(); next_test(); end end
   initial forever begin @(turn); if (running_test == "epoch_wrap") begin test_epoch_wrap(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "uniform") begin test_uniform(); next_test(); end end
 
 endmodule
