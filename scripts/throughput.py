@@ -4,6 +4,7 @@
 import argparse
 import json
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -20,6 +21,8 @@ def tracked_files():
 
 def make_tree(folder, depth, seeds):
     """A copy of the checkout whose only changes are the default depth and the bench's runs."""
+    if folder.exists():
+        shutil.rmtree(folder)
     for name in tracked_files():
         source = ROOT / name
         target = folder / name
@@ -69,7 +72,7 @@ def main():
     parser.add_argument("--depths", default="3,4,5,6")
     parser.add_argument("--seeds", default="1,2,3,4")
     arguments = parser.parse_args()
-    build = Path(arguments.build)
+    build = Path(arguments.build).resolve()
     depths = [int(value) for value in arguments.depths.split(",")]
     seeds = [int(value) for value in arguments.seeds.split(",")]
 
