@@ -60,8 +60,23 @@ module hba_tb;
   localparam real PCLK_HALF_NS = 5.0;
   localparam real PCLK_PHASE_NS = 3.3;
 
+  // A run may name several tests, separated by commas, which run in turn with a core reset between them.
+  string test_list[$];
+
+  function automatic void split_tests(input string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
@@ -118,7 +133,8 @@ module hba_tb;
 
   initial begin
     #1;
-    if (test_name == "workload" || test_name == "epoch") watchdog_us = 600.0;
+    watchdog_us = 0.0;
+    foreach (test_list[t]) watchdog_us += (test_list[t] == "workload" || test_list[t] == "epoch") ? 600.0 : 400.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish within %0.1f us", watchdog_us));
   end
@@ -197,6 +213,13 @@ module hba_tb;
   longint waits_seen = 0;
   longint oldest_wait = 0;
 
+  // reports of one host, and acceptance cycles, kept for a test to judge
+  bit [31:0] watched_host = 32'h0;
+  bit watching = 1'b0;
+  logic [255:0] watched_reports[$];
+  bit logging_accepts = 1'b0;
+  longint accept_log[$];
+
   // Report timing bounds. Without contention an update's report is offered 9 cycles after acceptance, and
   // each hold cycle of the front end while the update waits adds one. The bench cannot see holds, so it
   // bounds them. An update accepted behind a hold backlog has at most two buffer entries ahead of it, and at
@@ -221,6 +244,15 @@ module hba_tb;
   // A sweep may run from the advancing update until a STATUS read that began after it shows IDLE.
   bit sweep_may_run = 1'b0;
   longint sweep_advance_cycle = -1;
+
+  function automatic void follow_sweeps();
+    if (model.sweeps_started != sweeps_seen) begin
+      sweeps_seen = model.sweeps_started;
+      sweep_start_accepted = accepted_total;
+      sweep_may_run = 1'b1;
+      sweep_advance_cycle = cycle;
+    end
+  endfunction
 
   always @(posedge clk) begin : port_edge
     bit upd_taken;
@@ -297,6 +329,10 @@ module hba_tb;
       if (!model.take_report(rpt_data))
         fail($sformatf("report not owed at this point (Thresholds and reports, Report format, Epochs)\n  taken    %s%s",
                        describe_report(rpt_data), model.explain_mismatch(rpt_data)));
+      if (watching && rpt_data[39:8] == watched_host) watched_reports.push_back(rpt_data);
+      problem = model.release_held();
+      if (problem != "") fail({"bench stimulus: ", problem});
+      follow_sweeps();
       if (model.last_from_sweep && model.last_index >= 0) begin
         index_report_cycle[model.last_index] = cycle;
         index_report_accepted[model.last_index] = accepted_total;
@@ -337,6 +373,7 @@ module hba_tb;
       end
       if (first >= 0) begin
         since = (model.expected[first].accept_cycle > last_take_cycle) ? model.expected[first].accept_cycle : last_take_cycle;
+        if (model.expected[first].ready_after > since) since = model.expected[first].ready_after;
         if (cycle - since > oldest_wait) oldest_wait = cycle - since;
         if (cycle - since >= longint'(WAIT_BOUND + (sweep_may_run ? SWEEP_EXTRA : 0)))
           fail($sformatf("rpt_valid low with rpt_ready high %0d cycles after the update accepted at cycle %0d, with the last report taken at cycle %0d; no hold explains a report that late (Report format)\n  owed %s",
@@ -356,12 +393,8 @@ module hba_tb;
         owed_before = model.expected.size();
         problem = model.process_update(upd_data, cycle);
         if (problem != "") fail({"bench stimulus: ", problem});
-        if (model.sweeps_started != sweeps_seen) begin
-          sweeps_seen = model.sweeps_started;
-          sweep_start_accepted = accepted_total;
-          sweep_may_run = 1'b1;
-          sweep_advance_cycle = cycle;
-        end
+        follow_sweeps();
+        if (logging_accepts) accept_log.push_back(cycle);
         if (owed_before == 0 && model.expected.size() > 0 && !sweep_may_run && cycle - last_accept_cycle >= QUIET_CYCLES &&
             cycle - last_take_cycle >= QUIET_CYCLES)
           model.expected[model.expected.size() - 1].qualified = 1'b1;
@@ -655,8 +688,10 @@ module hba_tb;
     apb_read(REG_STATUS, status);
     if (status[0] || status[31:5] != 0)
       fail($sformatf("STATUS reads 0x%08x, with bits that are not listed set (Registers)", status));
-    if (sweep_may_run && started > sweep_advance_cycle && status[STATUS_IDLE] && !status[STATUS_SWEEP])
+    if (started > sweep_advance_cycle && status[STATUS_IDLE] && !status[STATUS_SWEEP]) begin
       sweep_may_run = 1'b0;
+      model.sweep_seen_ended = 1'b1;
+    end
   endtask
 
   task automatic wait_idle(input int polls = 400);
@@ -686,7 +721,7 @@ module hba_tb;
   task automatic wait_reports(input int limit = 40000);
     int waited;
     waited = 0;
-    while (model.expected.size() > 0 || model.pending_count > 0) begin
+    while (model.expected.size() > 0 || model.pending_count > 0 || model.held_update.size() > 0) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
@@ -838,9 +873,10 @@ module hba_tb;
     if (value[STAT_SKIPPED] > model.accepted_all)
       fail($sformatf("%s: STAT 11 (skipped reads) is %0d, more than the %0d updates accepted (Statistics)", label,
                      value[STAT_SKIPPED], model.accepted_all));
-    if (value[STAT_HOLD_SWEEP] > 1024 * model.sweeps_started)
-      fail($sformatf("%s: STAT 10 (sweep slots) is %0d, more than one per index of %0d sweeps (Statistics)", label,
-                     value[STAT_HOLD_SWEEP], model.sweeps_started));
+    // Each wait for the sweep adds its first slot, which carries no operation.
+    if (value[STAT_HOLD_SWEEP] > 1024 * model.sweeps_started + model.waits_most)
+      fail($sformatf("%s: STAT 10 (sweep slots) is %0d, more than one per index of %0d sweeps and one for each of at most %0d waits (Statistics)",
+                     label, value[STAT_HOLD_SWEEP], model.sweeps_started, model.waits_most));
     note($sformatf("%s statistics: accepted %0d misrouted %0d evictions %0d reports evict %0d epoch %0d traffic %0d sketch %0d beacon %0d, holds window %0d report %0d sweep %0d, skipped reads %0d",
                    label, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7],
                    value[8], value[9], value[10], value[11]));
@@ -980,8 +1016,9 @@ module hba_tb;
 
   task automatic finish_run();
     wait_cycles(4);
-    if (model.expected.size() != 0 || model.pending_count != 0)
-      fail($sformatf("%0d reports still owed at the end (Thresholds and reports)", model.expected.size() + model.pending_count));
+    if (model.expected.size() != 0 || model.pending_count != 0 || model.held_update.size() != 0)
+      fail($sformatf("%0d reports still owed at the end, %0d updates held for the sweep (Thresholds and reports)",
+                     model.expected.size() + model.pending_count, model.held_update.size()));
     note($sformatf("%0d updates accepted (%0d discarded by resets), %0d reports taken, %0d APB wait cycles worst",
                    accepted_total, discarded_total, reports_total, apb_wait_worst));
     note($sformatf("longest idle report port while a report was owed: %0d cycles after its update or the last report taken, bound %0d (%0d while a sweep runs); %0d reports timed without contention, worst %0d cycles",
@@ -1101,6 +1138,62 @@ module hba_tb;
     if (rate < 0.95 * 1000.0 / period_ns)
       fail($sformatf("workload ran at %0.1f updates per us, far below one per cycle (Throughput and ordering)", rate));
     drain_and_check("workload");
+  endtask
+
+  // Throughput with hosts spread uniformly: one host at each of the slice's 1,024 indices, each update to an
+  // index drawn uniformly, one update offered per cycle in one epoch, settings as in the workload. The rate
+  // counts the cycles from the first acceptance to the last, and every report is judged by the model.
+  task automatic test_uniform();
+    settings_t settings;
+    bit [31:0] hosts_by_index[HOSTS];
+    longint first_accept;
+    longint at_start[12];
+    longint at_end[12];
+    longint lost;
+    longint held;
+    real rate;
+    localparam int COUNT = 30000;
+
+    settings = base_settings(3'd3);
+    settings.beacon_shift = 6'd4;
+    settings.bytes_threshold = 40'd100_000;
+    settings.syn_threshold = 16'd30;
+    settings.streak_threshold = 8'd5;
+    settings.tolerance_shift = 4'd1;
+    settings.beacon_gap = 24'd1;
+    configure(settings);
+    timestamp = 48'h10_0000;
+    foreach (hosts_by_index[i]) hosts_by_index[i] = host_at(3'd3, i, 19'(random32()));
+    for (int k = STAT_HOLD_WINDOW; k <= STAT_SKIPPED; k++) read_statistic(k, at_start[k]);
+
+    accept_log.delete();
+    logging_accepts = 1'b1;
+    for (int n = 0; n < COUNT; n++) send(traffic(hosts_by_index[below(HOSTS)], random32(), tick(below(3))));
+    wait_sent();
+    logging_accepts = 1'b0;
+    settle();
+    for (int k = STAT_HOLD_WINDOW; k <= STAT_SKIPPED; k++) read_statistic(k, at_end[k]);
+
+    first_accept = accept_log[0];
+    lost = (last_accept_cycle - first_accept + 1) - COUNT;
+    held = (at_end[STAT_HOLD_WINDOW] - at_start[STAT_HOLD_WINDOW]) + (at_end[STAT_HOLD_REPORT] - at_start[STAT_HOLD_REPORT]) +
+           (at_end[STAT_HOLD_SWEEP] - at_start[STAT_HOLD_SWEEP]);
+    rate = real'(COUNT - 1) / (real'(last_accept_cycle - first_accept) * period_ns / 1000.0);
+    note($sformatf("uniform: %0d updates accepted from cycle %0d to %0d, %0d slots lost; STAT 8 rose by %0d, STAT 9 by %0d, STAT 10 by %0d, STAT 11 by %0d",
+                   accept_log.size(), first_accept, last_accept_cycle, lost, at_end[STAT_HOLD_WINDOW] - at_start[STAT_HOLD_WINDOW],
+                   at_end[STAT_HOLD_REPORT] - at_start[STAT_HOLD_REPORT], at_end[STAT_HOLD_SWEEP] - at_start[STAT_HOLD_SWEEP],
+                   at_end[STAT_SKIPPED] - at_start[STAT_SKIPPED]));
+    $display("FIGURE uniform_updates_per_us %0.2f", rate);
+    $display("FIGURE uniform_window_holds %0d", at_end[STAT_HOLD_WINDOW] - at_start[STAT_HOLD_WINDOW]);
+    if (accept_log.size() != COUNT) fail($sformatf("bench: %0d of %0d uniform updates were logged", accept_log.size(), COUNT));
+
+    // The front end stops taking updates only for a counted hold, so every slot lost at the port has one.
+    if (lost > held)
+      fail($sformatf("%0d update slots were lost at the port with only %0d hold cycles counted in statistics 8 to 10 (Statistics, Throughput and ordering)",
+                     lost, held));
+    if (rate < 0.95 * 1000.0 / period_ns)
+      fail($sformatf("uniform hosts ran at %0.1f updates per us, far below one per cycle (Throughput and ordering)", rate));
+    drain_and_check("uniform");
   endtask
 
   // One trace of the window models' counterexamples, entered from a quiet pipeline so that it reaches C2
@@ -1939,6 +2032,223 @@ module hba_tb;
     drain_and_check("epoch");
   endtask
 
+  // The report of one host taken at the port, judged against the state that the specification leaves it.
+  task automatic expect_watched(input int number, input int kind_bit, input bit [15:0] epoch, input int updates,
+                                input bit [39:0] bytes, input string label);
+    bit [255:0] report;
+    if (watched_reports.size() <= number)
+      fail($sformatf("%s: host %08x has %0d reports, expected a report numbered %0d (Allocation, eviction and epoch end)",
+                     label, watched_host, watched_reports.size(), number));
+    report = watched_reports[number];
+    if (!report[kind_bit] || report[55:40] != epoch || report[135:120] != 16'(updates) || report[95:56] != bytes)
+      fail($sformatf("%s: report %0d of host %08x is %s, expected kind bit %0d, epoch %04x, %0d updates, %0d bytes (Allocation, eviction and epoch end)",
+                     label, number, watched_host, describe_report(report), kind_bit, epoch, updates, bytes));
+  endtask
+
+  // Three advances of 21,845 or 21,846 epochs, one a cycle, take E round the 16-bit range and back to the
+  // epoch of a host at index 1019, which then returns. The second and third advance lie 2^15 or more beyond
+  // the sweep base, so each waits at the head of the input buffer until the sweep before it has visited
+  // every index. The host's epoch report comes from the first of those sweeps, and its return finds the
+  // entry empty and starts the host afresh.
+  localparam bit [31:0] ALIAS_HOST = 32'hCE6B_D733;
+
+  task automatic test_epoch_alias();
+    settings_t settings;
+    bit [31:0] mover;
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [15:0] targets[3] = '{16'hCFD4, 16'h2529, 16'h7A7F};
+    int mover_index[3] = '{7, 8, 21};
+    longint advance_cycle;
+    longint started;
+    longint seen_second;
+    longint seen_third;
+    longint swept_before;
+    longint swept_after;
+
+    settings = base_settings(3'd1);
+    settings.epoch_shift = 6'd0;
+    configure(settings);
+    timestamp = 48'h044A_BAFF_7A7F;
+    if (model.index_of(ALIAS_HOST) != 1019 || source_hash(ALIAS_HOST) >> 29 != 1) fail("bench: the alias host is not at index 1019 of slice 1");
+
+    // the host in epoch 0x7A7F, three updates back to back, then its reports leave
+    watched_host = ALIAS_HOST;
+    watched_reports.delete();
+    watching = 1'b1;
+    for (int i = 0; i < 3; i++) send(make_update(ALIAS_HOST, destination_for(10 + i, 1), 32'd500, 16'd1, 8'h10, 16'd443, tick(0)));
+    settle();
+    read_statistic(STAT_HOLD_SWEEP, swept_before);
+
+    // three advances and the host again, back to back
+    accept_log.delete();
+    logging_accepts = 1'b1;
+    foreach (targets[k]) begin
+      mover = host_at(3'd1, mover_index[k], 19'(random32()));
+      send(make_update(mover, random32(), 32'd100, 16'd1, 8'h10, 16'd443, timestamp_for_epoch(targets[k], 0)));
+    end
+    send(make_update(ALIAS_HOST, destination_for(20, 2), 32'd700, 16'd2, 8'h10, 16'd443, tick(0)));
+    wait_sent();
+    logging_accepts = 1'b0;
+    advance_cycle = accept_log[0];
+    note($sformatf("epoch_alias: the advances and the host were taken at cycles %0d, %0d, %0d and %0d", accept_log[0],
+                   accept_log[1], accept_log[2], accept_log[3]));
+
+    // The first sweep cannot end sooner than 1,024 cycles after its advance, so until then E keeps the first
+    // target and the second advance waits.
+    started = cycle;
+    apb_read(REG_EPOCH, value);
+    read_status(status);
+    if (cycle >= advance_cycle + HOSTS) fail("bench: the first EPOCH read ended too late to see the wait");
+    if (value != 32'h0000_CFD4)
+      fail($sformatf("EPOCH reads 0x%04x %0d cycles after the advance to 0xCFD4, expected 0xCFD4: the advance to 0x2529 lies 2^15 or more beyond the sweep base 0x7A7F and must wait until the sweep has ended (Epochs; Allocation, eviction and epoch end)",
+                     value, started - advance_cycle));
+    if (status != 32'h0000_001A)
+      fail($sformatf("STATUS reads 0x%08x while an update waits for the sweep, expected 0x0000001A, with SWEEP set and IDLE clear (Registers)", status));
+
+    // E then moves on once a sweep has ended, and not sooner
+    seen_second = -1;
+    seen_third = -1;
+    while (seen_third < 0) begin
+      started = cycle;
+      apb_read(REG_EPOCH, value);
+      if (value == 32'h0000_2529 && seen_second < 0) seen_second = cycle;
+      if (value == 32'h0000_7A7F) seen_third = cycle;
+      else if (value != 32'h0000_CFD4 && value != 32'h0000_2529)
+        fail($sformatf("EPOCH reads 0x%04x during the waits, expected 0xCFD4, 0x2529 or 0x7A7F (Epochs)", value));
+      if (started > advance_cycle + ENTRY_SLACK + 2 * WAIT_CYCLES + 8)
+        fail($sformatf("EPOCH still reads 0x%04x %0d cycles after the advances, where each of the two waits lasts at most 1,025 cycles (Allocation, eviction and epoch end)",
+                       value, started - advance_cycle));
+    end
+    note($sformatf("epoch_alias: EPOCH read 0x2529 by %0d and 0x7A7F by %0d cycles after the first advance", seen_second - advance_cycle,
+                   seen_third - advance_cycle));
+    if (seen_second >= 0 && seen_second < advance_cycle + HOSTS)
+      fail($sformatf("E reached 0x2529 within %0d cycles of the advance to 0xCFD4, before that sweep could visit every index (Allocation, eviction and epoch end)",
+                     seen_second - advance_cycle));
+    if (seen_third < advance_cycle + 2 * HOSTS)
+      fail($sformatf("E reached 0x7A7F within %0d cycles of the advance to 0xCFD4, before two sweeps could visit every index (Allocation, eviction and epoch end)",
+                     seen_third - advance_cycle));
+
+    // statistic 10 counts the slots of both waits
+    settle();
+    read_statistic(STAT_HOLD_SWEEP, swept_after);
+    note($sformatf("epoch_alias: STAT 10 rose by %0d over two waits, at least %0d by the sweep's reach", swept_after - swept_before,
+                   model.wait_slots_least));
+    if (model.waits_least != 2) fail($sformatf("bench: the model saw %0d waits where the case has 2", model.waits_least));
+    if (swept_after - swept_before < model.wait_slots_least || swept_after - swept_before > 2 * WAIT_CYCLES + 1)
+      fail($sformatf("STAT 10 rose by %0d over two waits for the sweep, expected %0d to %0d, the slots of the waits and the one slot in 16 that the last sweep may take from the host (Statistics)",
+                     swept_after - swept_before, model.wait_slots_least, 2 * WAIT_CYCLES + 1));
+
+    // The host's old state was reported, and it started afresh: another host at its index evicts it.
+    send(make_update(host_at(3'd1, 1019, 19'(random32())), random32(), 32'd100, 16'd1, 8'h10, 16'd443, tick(0)));
+    settle();
+    watching = 1'b0;
+    if (watched_reports.size() != 2)
+      fail($sformatf("host %08x made %0d reports, expected its epoch report and its eviction report (Allocation, eviction and epoch end)",
+                     ALIAS_HOST, watched_reports.size()));
+    expect_watched(0, KIND_EPOCH, 16'h7A7F, 3, 40'd1500, "epoch_alias, the report of the old state");
+    expect_watched(1, KIND_EVICT, 16'h7A7F, 1, 40'd700, "epoch_alias, the host new in E");
+    drain_and_check("epoch_alias");
+  endtask
+
+  // Sustained traffic takes E round the 16-bit range in eight advances of 8,192 epochs, one every 100
+  // updates, so that each one restarts the sweep near index 0. A host at index 1019 goes quiet in the first
+  // epoch and returns in the last, whose low 16 bits are the same. The fourth and seventh advance lie 2^15
+  // beyond the sweep base and wait for a complete sweep, and the first of those reports the quiet host.
+  localparam int WRAP_STEPS = 8;
+  localparam int WRAP_EPOCHS = 8192;
+  localparam int WRAP_UPDATES = 100;
+  longint wrap_accepted_before = 0;
+  int wrap_polls = 0;
+  int wrap_sweep_polls = 0;
+
+  task automatic test_epoch_wrap();
+    settings_t settings;
+    bit [31:0] quiet;
+    bit [31:0] pool[64];
+    bit [31:0] hash;
+    bit [15:0] first_epoch;
+    bit used[HOSTS];
+    longint swept_before;
+    longint swept_after;
+
+    settings = base_settings(3'd1);
+    settings.epoch_shift = 6'd0;
+    configure(settings);
+    first_epoch = 16'h1000;
+    timestamp = {32'h0051_0000, first_epoch};
+
+    // traffic hosts between index 704 and 1000, so that no restarted sweep reaches them
+    quiet = host_at(3'd1, 1019, 19'(random32()));
+    foreach (used[j]) used[j] = 1'b0;
+    foreach (pool[i]) begin
+      do hash = {3'd1, 19'(random32()), 10'(704 + below(297))};
+      while (used[hash[9:0]]);
+      used[hash[9:0]] = 1'b1;
+      pool[i] = source_inverse.address_of(hash);
+    end
+
+    // the first epoch
+    watched_host = quiet;
+    watched_reports.delete();
+    watching = 1'b1;
+    for (int i = 0; i < 3; i++) send(make_update(quiet, destination_for(30 + i, 1), 32'd900, 16'd3, 8'h10, 16'd80, tick(0)));
+    for (int i = 0; i < WRAP_UPDATES; i++) send(traffic(pool[below(64)], random32(), tick(0)));
+    settle();
+    read_statistic(STAT_HOLD_SWEEP, swept_before);
+    wrap_accepted_before = accepted_total;
+
+    // STATUS during the stream: never IDLE, and SWEEP clear only in the cycle in which a waited-for sweep has
+    // ended and the waiting update has not yet started the next
+    poll_stop = 1'b0;
+    wrap_polls = 0;
+    wrap_sweep_polls = 0;
+    fork
+      begin
+        bit [31:0] status;
+        wait (accepted_total > wrap_accepted_before);
+        while (!poll_stop) begin
+          read_status(status);
+          wrap_polls++;
+          if (status[STATUS_SWEEP]) wrap_sweep_polls++;
+          if (status[STATUS_IDLE] || !status[STATUS_ACTIVE] || !status[STATUS_EPOCH_VALID])
+            fail($sformatf("STATUS reads 0x%08x during back-to-back updates, expected IDLE clear and ACTIVE and EPOCH_VALID set (Registers)", status));
+        end
+      end
+    join_none
+
+    // eight advances in one stream, then the quiet host in the epoch that aliases its own
+    for (int step = 1; step <= WRAP_STEPS; step++) begin
+      for (int i = 0; i < WRAP_UPDATES; i++) send(traffic(pool[below(64)], random32(), tick((i == 0) ? WRAP_EPOCHS : 0)));
+    end
+    send(make_update(quiet, destination_for(40, 2), 32'd1200, 16'd1, 8'h10, 16'd80, tick(0)));
+    wait_sent();
+    poll_stop = 1'b1;
+    wait (!apb_busy);
+    settle();
+    read_statistic(STAT_HOLD_SWEEP, swept_after);
+    note($sformatf("epoch_wrap: %0d STATUS reads during the stream, %0d with SWEEP set; STAT 10 rose by %0d, at least %0d by the sweep's reach over %0d waits",
+                   wrap_polls, wrap_sweep_polls, swept_after - swept_before, model.wait_slots_least, model.waits_least));
+    if (model.waits_least != 2) fail($sformatf("bench: the model saw %0d waits where the case has 2", model.waits_least));
+    if (wrap_polls == 0) fail("bench: no STATUS read during the stream");
+    if (wrap_polls - wrap_sweep_polls > model.waits_most)
+      fail($sformatf("STATUS.SWEEP was clear in %0d of %0d reads while the sweep restarted or ran to its end before a waiting advance (Registers)",
+                     wrap_polls - wrap_sweep_polls, wrap_polls));
+    if (swept_after - swept_before < model.wait_slots_least)
+      fail($sformatf("STAT 10 rose by %0d over %0d waits for the sweep, at least %0d expected (Statistics)", swept_after - swept_before,
+                     model.waits_least, model.wait_slots_least));
+    apb_expect(REG_EPOCH, {16'h0, first_epoch}, "EPOCH after eight advances of 8,192");
+
+    // the quiet host's old state was reported once, and its return started it afresh
+    if (watched_reports.size() != 1)
+      fail($sformatf("host %08x made %0d reports by the end of the stream, expected its epoch report alone (Allocation, eviction and epoch end)",
+                     quiet, watched_reports.size()));
+    expect_watched(0, KIND_EPOCH, first_epoch, 3, 40'd2700, "epoch_wrap, the report of the old state");
+    drain_and_check("epoch_wrap");
+    watching = 1'b0;
+    expect_watched(1, KIND_EPOCH, first_epoch, 1, 40'd1200, "epoch_wrap, the host new in the last epoch");
+  endtask
+
   // Updates far enough apart that each meets an idle pipeline, with the report of the one before taken, so
   // that their reports are timed.
   task automatic sparse(input bit [255:0] data);
@@ -2547,9 +2857,25 @@ module hba_tb;
   endtask
 
   // Each test runs from its own process, so that no single process grows too large to compile quickly.
-  bit powered = 1'b0;
+  string known_tests[15] = '{"workload", "same_key", "bank_conflict", "evict_storm", "holds", "epoch", "thresholds",
+                             "registers", "core_reset", "apb_reset", "random", "sweep_visits", "epoch_alias", "epoch_wrap",
+                             "uniform"};
+  string running_test = "";
+  int test_turn = 0;
+  event turn;
+
+  // the next test of the run, after a core reset so that it starts with no epoch
+  task automatic next_test();
+    test_turn++;
+    if (test_turn == test_list.size()) finish_run();
+    core_reset(4);
+    wait (!in_core_sequence);
+    running_test = test_list[test_turn];
+    -> turn;
+  endtask
 
   initial begin : run
+    bit known;
     #0;
     for (int k = 0; k < 12; k++) shadow[k] = 32'h0;
     for (int i = 0; i < HOSTS; i++) begin
@@ -2559,24 +2885,31 @@ module hba_tb;
     stimulus_state ^= longint'(seed) * 64'h9E37_79B9_7F4A_7C15;
     edge_state ^= longint'(seed) * 64'hC2B2_AE3D_27D4_EB4F;
     check_hashes();
-    if (!(test_name inside {"workload", "same_key", "bank_conflict", "evict_storm", "holds", "epoch", "thresholds",
-                            "registers", "core_reset", "apb_reset", "random", "sweep_visits"}))
-      fail($sformatf("bench: unknown test %s", test_name));
+    foreach (test_list[t]) begin
+      known = 1'b0;
+      foreach (known_tests[k]) if (known_tests[k] == test_list[t]) known = 1'b1;
+      for (int u = 0; u < t; u++) if (test_list[u] == test_list[t]) known = 1'b0;
+      if (!known) fail($sformatf("bench: unknown or repeated test %s", test_list[t]));
+    end
     power_on();
-    powered = 1'b1;
+    running_test = test_list[0];
+    -> turn;
   end
 
-  initial begin wait (powered); if (test_name == "workload") begin test_workload(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "same_key") begin test_same_key(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "bank_conflict") begin test_bank_conflict(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "evict_storm") begin test_evict_storm(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "holds") begin test_holds(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "epoch") begin test_epoch(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "thresholds") begin test_thresholds(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "registers") begin test_registers(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "core_reset") begin test_core_reset(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "apb_reset") begin test_apb_reset(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "random") begin test_random(); finish_run(); end end
-  initial begin wait (powered); if (test_name == "sweep_visits") begin test_sweep_visits(); finish_run(); end end
+  initial forever begin @(turn); if (running_test == "workload") begin test_workload(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "same_key") begin test_same_key(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "bank_conflict") begin test_bank_conflict(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "evict_storm") begin test_evict_storm(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "holds") begin test_holds(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "epoch") begin test_epoch(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "thresholds") begin test_thresholds(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "registers") begin test_registers(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "core_reset") begin test_core_reset(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "apb_reset") begin test_apb_reset(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "random") begin test_random(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "sweep_visits") begin test_sweep_visits(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "epoch_alias") begin test_epoch_alias(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "epoch_wrap") begin test_epoch_wrap(); next_test(); end end
+  initial forever begin @(turn); if (running_test == "uniform") begin test_uniform(); next_test(); end end
 
 endmodule
