@@ -397,7 +397,9 @@ cycles after its update was accepted. Each hold or wait cycle adds one cycle.
 Throughput and ordering
 -----------------------
 
-With ``rpt_ready`` high and no sweep running, the slice takes one update per cycle from uniformly spread hosts.
+With ``rpt_ready`` high and no sweep running, the slice takes about 990, 996, 999 and 999.6 updates per
+microsecond from hosts drawn uniformly over its indices at window depths 3, 4, 5 and 6, and the cycles lost are
+window holds (statistic 8), as the bench's ``uniform`` test measured them (``make throughput``).
 Updates to one host, back to back or at any spacing, never wait. A stream of different hosts in one bank may
 run at half rate. The cases where requests meet on one resource have these outcomes:
 

@@ -1,9 +1,8 @@
 Throughput with uniform hosts
 =============================
 
-The interface specification says that with ``rpt_ready`` high and no sweep running the slice takes one update
-per cycle from uniformly spread hosts. We measured that case at each legal window depth with the bench's
-``uniform`` test. It keeps one host at each of the slice's 1,024 indices and offers 30,000 updates back to
+We measured the slice's rate with ``rpt_ready`` high, no sweep running and uniformly spread hosts at each legal
+window depth with the bench's ``uniform`` test. It keeps one host at each of the slice's 1,024 indices and offers 30,000 updates back to
 back, each to an index drawn uniformly, in one epoch. The settings are the workload's, with ``REPORT_EN`` at
 0x1F. Reports never held the front end (statistic 9 stayed at 0 in every run), so there was no reason to turn
 them off. The rate is the 29,999 intervals between the first and the last acceptance, in updates per

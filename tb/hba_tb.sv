@@ -515,9 +515,8 @@ module hba_tb;
 
   // Inputs change 1 ns after a pclk edge and outputs are sampled at the falling edge, so that neither meets the
   // edge at which the slave's flops take them.
-  // An access takes 5 pclk cycles from the edge that starts its setup phase to the edge that ends it, and 7
-  // when the setup phase falls in the last cycles of an APB reset. The setup phase that starts at the first
-  // edge after presetn rises is one of those, and one starting three edges later or more is not.
+  // An access takes 5 pclk cycles from the edge that starts its setup phase to the edge that ends it, and 8, 7
+  // or 6 when its setup phase is sampled at the first, second or third edge with presetn high.
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit error, output bit abandoned);
     int waits;
@@ -1077,7 +1076,7 @@ module hba_tb;
     note($sformatf("%s: %0d updates in %0d cycles", label, stream_accepted, stream_cycles));
   endtask
 
-  // the sustained workload: uniform hosts, one update offered per cycle, one epoch
+  // the sustained workload: hot, warm and cold hosts, one update offered per cycle, one epoch
   task automatic test_workload();
     settings_t settings;
     bit [31:0] hot[48];
