@@ -16,6 +16,9 @@ found. Their figures come from sign-off's bench check on commit 949f3ca (``--out
 ``make model``, ``make model-faults`` for the fault without the pin, and copies of the RTL in the build folder that
 were changed for one experiment each and are not kept.
 
+Row E1 was found in a reading of the released design against the interface specification's epoch rules. Its
+figures come from sign-off's bench check on main and on a scratch copy with the ingress of commit 6eb3b80.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 26 7 26 20 16
@@ -178,3 +181,17 @@ were changed for one experiment each and are not kept.
        and ``workload``
      - open: 65,948 of the 66,337 skipped reads of ``same_key`` pinned an entry as well as skipping on the
        bypass, and 28 and 1 did so in ``holds`` and ``workload``. The workload's 8 holds still equal the model's
+   * - E1
+     - Three advances one cycle apart, each newer by about 21,845 epochs, take ``E`` round the 16-bit range to
+       the epoch of a host at index 1019 that the restarted sweeps never reached. The host's next update then
+       finds its entry's epoch equal to ``E``, adds to the old counts and loses its epoch report. Sustained load at
+       ``EPOCH_SHIFT`` 0 does the same over 2^16 epochs, since every advance restarts the sweep before it passes
+       index 62 or so.
+     - high
+     - The ingress keeps the sweep base, ``E`` when the last complete sweep began, and an advancing update whose
+       epoch lies 2^15 or more beyond it waits while the sweep runs, so no valid entry is 2^15 epochs behind
+       ``E`` (Interface specification, Allocation, eviction and epoch end).
+     - bench run ``epoch,epoch_alias,epoch_wrap`` (the three advances, and eight advances of 8,192 epochs in
+       back-to-back traffic with a quiet host at 1019), pytest cases of the reference model
+     - pass on commit c71b87f; with the ingress before the wait (commit 6eb3b80) ``epoch_alias`` and
+       ``epoch_wrap`` fail with ``report not owed at this point`` where the host's epoch report was due
