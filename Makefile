@@ -311,7 +311,7 @@ clock-report:
 	    | tee $(basename $(CLOCK_REPORT)).log
 
 # checks: constraints and layout legality in each mode, then the floorplan and scan targets
-.PHONY: ci-flow flow-checks check-floorplan check-floorplan-rejects
+.PHONY: ci-flow flow-checks check-floorplan check-floorplan-rejects check-utilization
 FLOW_CHECKED_DB ?= $(FLOW_BUILD)/06_scan_stitch.odb
 
 flow-checks: $(FLOW_CHECKED_DB)
@@ -319,18 +319,23 @@ flow-checks: $(FLOW_CHECKED_DB)
 	INPUT_DB=$(FLOW_CHECKED_DB) SDC=$(SHIFT_SDC) SKIP_LAYOUT=1 FLOW_SCAN_FREE=1 $(OPENROAD) flow/lib/checks.tcl 2>&1 | tee $(FLOW_BUILD)/checks_shift.log
 
 check-floorplan: $(FLOW_CHECKED_DB)
-	INPUT_DB=$(FLOW_CHECKED_DB) SYNTH_STAT=$(FLOW_BUILD)/01_synth.stat.rpt $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log
+	INPUT_DB=$(FLOW_CHECKED_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log
+
+check-utilization: $(FLOW_CHECKED_DB)
+	INPUT_DB=$(FLOW_CHECKED_DB) SYNTH_STAT=$(FLOW_BUILD)/01_synth.stat.rpt $(OPENROAD) scripts/check_utilization.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/check_utilization.log
 
 # The floorplan check must reject a database with a rotated macro.
 check-floorplan-rejects: $(FLOW_CHECKED_DB)
 	INPUT_DB=$(FLOW_CHECKED_DB) OUTPUT_DB=$(FLOW_BUILD)/rotated_macro.odb $(OPENROAD) tests/cases/rotated_macro.tcl
-	if INPUT_DB=$(FLOW_BUILD)/rotated_macro.odb SYNTH_STAT=$(FLOW_BUILD)/01_synth.stat.rpt \
+	if INPUT_DB=$(FLOW_BUILD)/rotated_macro.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/rotated_macro.log 2>&1; then \
 	    echo "check_floorplan passed a rotated macro"; exit 1; fi
 	grep -q 'orientation R90' $(FLOW_BUILD)/rotated_macro.log
 	echo "check_floorplan rejected the rotated macro"
 
 ci-flow: flow-checks check-floorplan check-floorplan-rejects
+	$(GATE) utilization -- $(MAKE) --no-print-directory check-utilization
 
 # sign-off's early checks (constraints and taps) on the stitched database
 .PHONY: flow-early
@@ -364,6 +369,7 @@ signoff:
 	( side=0; \
 	  $(MAKE) own-checks VT_INPUT=$(FLOW_BUILD)/13_final.odb || side=1; \
 	  $(MAKE) check-floorplan FLOW_CHECKED_DB=$(FLOW_BUILD)/13_final.odb || side=1; \
+	  $(GATE) utilization -- $(MAKE) --no-print-directory check-utilization FLOW_CHECKED_DB=$(FLOW_BUILD)/13_final.odb || side=1; \
 	  $(MAKE) scan-sim || side=1; \
 	  $(GATE) rc_correlation -- $(MAKE) --no-print-directory rc-correlation || side=1; \
 	  exit $$side ) > $(FLOW_BUILD)/side_checks.log 2>&1 & side_pid=$$!; \
