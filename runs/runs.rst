@@ -540,3 +540,48 @@ detailed router's violation count, and area the standard-cell area with its util
      -
      - not read
      - clock_tree.rst
+   * - flow 12, release build on the sweep-base wait (clean clone of f1a9d18)
+     - global route, 1,481.8 s; -112.3 ps before its repair, on SRAM write-data paths behind the stage's hold buffers
+     - -34.0
+     - -67.1
+     - -0.3
+     - 0
+     -
+     - 39,830 (59%), cells and SRAMs
+     - routing.rst
+   * - flow 12, release build
+     - detailed route, 5,988.6 s
+     - -46.0
+     - -634.4
+     - -9.9
+     -
+     - 0
+     - 40,095 (60%), cells and SRAMs
+     - routing.rst
+   * - flow 12, release build
+     - first ECO round, two attempts (a pin without an access point): 30 cells changed, 135 hold buffers
+     - +3.5
+     - 0
+     - -7.8
+     -
+     - 0
+     - not read
+     - routing.rst
+   * - flow 12, release build
+     - second ECO round (16 hold buffers) and the slew stage (one net split); the third round and the threshold swap changed nothing
+     - +5.9
+     - 0
+     - +5.0
+     -
+     - 0
+     - 40,115 (60%), cells and SRAMs
+     - routing.rst
+   * - flow 12, release build
+     - ``make signoff`` 19,783.8 s: SIGNOFF FAIL on rebuilt alone (the models were flow 11's), record passing; with the models renewed, SIGNOFF OPEN on the throughput goal alone
+     - +5.9 (sign-off, SS)
+     - 0
+     - +5.0 (sign-off, FF)
+     -
+     - 0
+     - 10,203 um2 cell area (sign-off)
+     - signoff.rst

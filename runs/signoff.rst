@@ -530,3 +530,53 @@ build). The only open item of sign-off is the throughput goal, whose row in ``si
 and its proven cause; the block is not signed off. Regenerating every stage's input list
 (``build/flow/NN_stage.inputs``) in flow 11's build folder at commit 3fc7bf8 changed none: the commits after
 4e1f8f2 touch records, documents, the pending rows and the committed models, no stage input.
+
+Eighth full run: flow 12, the release build on the sweep-base wait
+------------------------------------------------------------------
+
+Flow 12 is ``make signoff`` in a clean clone of main at f1a9d18 with an empty build folder, beside a copy of the
+locked limits, finished in one run of 19,783.8 s (``routing.rst``, Flow 12). Its sign-off run inside ``make
+signoff``, with the timing models still flow 11's, ended::
+
+    FAIL  rebuilt      0 of 3 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF FAIL hba (not signed off): 28 passed; failed: rebuilt; open: goals; not applicable: frozen, antenna, levels, faults
+
+The models were renewed from this build (commit 73d7957), and the second run, ``signoff run signoff/hba.toml -j
+6 --out build/signoff/hba_rec --record`` (1,867.0 s, 10.1 GB at the peak), ran in a clean clone of that commit
+beside a copy of the locked limits, its ``build`` folder a link to flow 12's. That commit's ``design.json`` lists
+the bench runs ``epoch_alias`` and ``epoch_wrap`` as well, so this run's bench, coverage and mutants are the
+present testbench's, and a synthesis of the commit wrote flow 12's netlist byte for byte. It ended::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      3 of 3 items passed
+    OPEN  goals        1 of 2 items passed
+            fail bench_updates_per_us: 999.6 (at least 1000) [open: ...]
+    SIGNOFF OPEN hba (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+``runs/signoff.csv`` now holds flow 12's figures. The second run's figures (``report.json``)::
+
+    slack | setup/func/SS | pass | 0.005905 ns (at least 0), u_ingress.u_buffer.head_select[0]$_SDFFE_PP1P_/QN to u_ingress.op[25]$_DFF_P_/D
+    slack | hold/func/SS | pass | 0.021894 ns (at least 0), u_report.u_fifo.g_entry[6].word[188]$_DFF_P_/QN to u_host.c6_fields[95]$_DFF_P_/SI
+    slack | hold/func/TT | pass | 0.01244 ns (at least 0), u_report.g_output[2].word[16]$_DFF_P_/QN to u_report.g_output[1].word[16]$_DFF_P_/D
+    slack | hold/func/FF | pass | 0.00503 ns (at least 0), u_beacon.u_window.g_entry[1].word[36]$_DFF_P_/QN to u_beacon.g_bank[3].u_ram.u_macro/wd_in[36]
+    electrical | slew/func/SS | pass | 0 pins over; worst _59700_/A1 0.2984 ns (at most 0.32)
+    clocks | slew/func/TT | pass | 48.727 ps (at most 60), u_host.u_window.g_entry[2].word[13]$_DFF_P_/CLK; 0 of 11169 pins over
+    clocks | port_skew/func/SS/clk | pass | 0.015648 ns (at most 0.05), u_ingress.u_buffer.g_entry[2].word[71]$_DFF_P_/CLK at 0.4897, mean 0.4741; 0 of 774 port registers over
+    ir | drop/VDD | pass | 1.475 % (at most 3), 10.3 mV at clkbuf_level_u_sketch_g_bank_0__u_hi_u_macro_3 (146.988, 206.01)
+    ir | drop/VSS | pass | 1.675 % (at most 3), 11.7 mV at clkbuf_4_1__f_u_ingress.op_clk (21.762, 96.66)
+    drc | deck | pass | ran 258 rules; markers in build/signoff/hba_rec/drc/violations.txt
+    routing | opens | pass | 0 of 71467 signal nets open
+    power | total | pass | 148.7 mW on the run test=workload, mode func, corner TT
+    mutants | all | pass | 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    goals | bench_updates_per_us | fail | 999.6 (at least 1000)
+    size | mapped | pass | 0 cell types with no Liberty and no [[macro]] entry
+    size | cells | pass | 46821 cells (at most 69000), buffers and ties aside; 46000 planned
+
+The size check now takes the specification's 46,000 planned cells, so its bar is 69,000. Our own checks, run by
+``make signoff`` beside the first sign-off run on the same database, passed (four-state run, cell count 47,120,
++2.4% against the plan, SLVT share 1,212 of 68,744 instances, 1.76%, statistics proof, scan shift simulation on
+all nine chains), except utilization at synthesis (55.04% against 54% within a point), which stands in
+``signoff/pending``. The floorplan check without it passes on ``13_final.odb``. The stage margins, RC correlation
+and the model comparison missed as their pending rows say (``routing.rst``, Flow 12). The only open item of
+sign-off is the throughput goal; the block is not signed off.
