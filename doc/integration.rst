@@ -6,8 +6,8 @@ with its own ``CTRL.SLICE`` setting. The flow tracker sends every update to the 
 and a slice drops and counts an update meant for another (the misrouted statistic), so a wiring or setting error
 shows up in the statistics rather than in wrong host state.
 
-The figures below come from flow 11, the release build (SIGNOFF OPEN with only the throughput goal open; sign-off
-record, seventh run), and from the views that ``make views`` wrote from it. The SRAMs have a typical view only, so the block's internal timing is an
+The figures below come from flow 12, the release build (SIGNOFF OPEN with only the throughput goal open; sign-off
+record, eighth run), and from the views that ``make views`` wrote from it. The SRAMs have a typical view only, so the block's internal timing is an
 estimate. No port path passes through an SRAM, and the port figures do not rest on the SRAMs' timing.
 
 Placement and pins
@@ -93,17 +93,17 @@ The mean register arrival that the budgets count from, measured from each clock'
      - SS
      - TT
      - FF
-   * - ``clk``, 11,065 registers
-     - 455.1 ps
-     - 351.1 ps
-     - 291.9 ps
+   * - ``clk``, 11,082 registers
+     - 474.1 ps
+     - 365.0 ps
+     - 302.8 ps
    * - ``pclk``, 87 registers
-     - 142.7 ps
+     - 142.4 ps
      - 105.9 ps
-     - 85.0 ps
+     - 85.2 ps
 
-Sign-off found every ``clk`` port register within 22.3 ps of the mean at SS (774 registers, window 50 ps). For
-example, at SS the tracker must present ``upd_data`` at the west edge by 455.1 + 650 ps after a ``clk`` edge at the
+Sign-off found every ``clk`` port register within 15.6 ps of the mean at SS (774 registers, window 50 ps). For
+example, at SS the tracker must present ``upd_data`` at the west edge by 474.1 + 650 ps after a ``clk`` edge at the
 block's pin, and its own flops must see that edge at the block's mean arrival.
 
 The timing models give the same ports as arcs to the clock pins, with the tree's insertion delay inside them. At
@@ -119,34 +119,34 @@ The timing models give the same ports as arcs to the clock pins, with the tree's
      - FF
    * - ``upd_valid``, ``upd_data``
      - setup, hold to ``clk``
-     - -282 to -204, 295 to 349 ps
-     - -232 to -149, 244 to 271 ps
-     - -199 to -117, 214 to 237 ps
+     - -290 to -232, 294 to 370 ps
+     - -238 to -196, 239 to 291 ps
+     - -205 to -169, 210 to 245 ps
    * - ``rpt_ready``
      - setup, hold to ``clk``
-     - -20, 345 ps
-     - -29, 268 ps
-     - -30, 226 ps
+     - -39, 363 ps
+     - -45, 285 ps
+     - -46, 238 ps
    * - ``upd_ready``
      - ``clk`` to output
-     - 671 ps
-     - 499 ps
-     - 402 ps
+     - 699 ps
+     - 521 ps
+     - 421 ps
    * - ``rpt_valid``, ``rpt_data``
      - ``clk`` to output
-     - 587 to 728 ps
-     - 444 to 540 ps
-     - 362 to 431 ps
+     - 617 to 775 ps
+     - 464 to 571 ps
+     - 377 to 454 ps
    * - ``apb_*`` inputs
      - setup, hold to ``pclk``
-     - -26 to 67, 49 to 62 ps
-     - -26 to 44, 40 to 48 ps
-     - -23 to 33, 38 to 45 ps
+     - -26 to 68, 47 to 59 ps
+     - -26 to 45, 39 to 49 ps
+     - -24 to 33, 38 to 46 ps
    * - ``apb_*`` outputs
      - ``pclk`` to output
-     - 230 to 280 ps
-     - 166 to 200 ps
-     - 130 to 156 ps
+     - 235 to 285 ps
+     - 170 to 204 ps
+     - 133 to 158 ps
 
 The hold values at the flow-update inputs are large because the tree's insertion delay lies inside them. Hold
 buffers on those inputs meet the 0 ps minimum input delay counted from the mean arrival, so the values are met
@@ -221,27 +221,27 @@ model promises the top more slack than the block has:
      - TT
      - FF
    * - setup at the inputs
-     - +5.0 ps
-     - +3.2 ps
-     - +2.0 ps
+     - +6.8 ps
+     - +4.1 ps
+     - +2.4 ps
    * - hold at the inputs
-     - -4.7 ps
-     - -3.0 ps
-     - -2.1 ps
+     - -6.2 ps
+     - -4.1 ps
+     - -2.6 ps
    * - clock to output, late
+     - +0.7 ps
      - +0.6 ps
-     - +0.6 ps
-     - +0.6 ps
+     - +0.7 ps
    * - clock to output, early
-     - +30.9 ps
-     - +22.0 ps
-     - +17.3 ps
+     - +32.9 ps
+     - +22.7 ps
+     - +17.9 ps
 
 The input checks are scalar in the model, so they leave out the slew of the driver at the pin, and the largest
-difference is at ``upd_data[108]`` at SS. The early clock-to-output is the real weakness. ``write_timing_model``
+difference is at ``upd_data[52]`` at SS, where it exceeds the 5 ps tolerance. The early clock-to-output is the real weakness. ``write_timing_model``
 writes only the latest arrival at each output, and the top reads it for hold as well, while the block's earliest
-arrival comes up to 17.3 ps sooner at FF (13.0 ps at ``upd_ready``, 13.8 ps on ``rpt_*``, 5.8 ps on ``apb_*``,
-17.3 ps on ``scan_out``; 30.9 ps on ``scan_out`` at SS). A receiver of these outputs must keep that much hold margin, or the top must time
+arrival comes up to 17.9 ps sooner at FF (13.7 ps at ``upd_ready``, 13.8 ps on ``rpt_*``, 6.0 ps on ``apb_*``,
+17.9 ps on ``scan_out``; 32.9 ps on ``scan_out`` at SS). A receiver of these outputs must keep that much hold margin, or the top must time
 those paths flat, with ``hba.v`` and its SPEF. Against a tolerance of 5 ps the comparison fails, and the failure
 stands in the project's list of open items.
 
@@ -256,9 +256,9 @@ M8 and M9 crossing of each rail lies under every bump. A top that places the blo
 crossings, and the block's drop rises. In the grid's design runs, 1.6 um straps read 2.5% with the bumps off the
 crossings and 1.9% with them on (power grid record).
 
-On flow 11, at 148.0 mW in the sustained workload at TT, the block dropped 1.42% on VDD and 1.80% on VSS. The drop
-in the chip's grid from the bumps to the block's M9 pins comes on top, so the block takes 1.42 and 1.80 points of
-the 3% and leaves the chip at most 1.58 points on VDD and 1.20 on VSS at these bumps.
+On flow 12, at 148.7 mW in the sustained workload at TT, the block dropped 1.48% on VDD and 1.68% on VSS. The drop
+in the chip's grid from the bumps to the block's M9 pins comes on top, so the block takes 1.48 and 1.68 points of
+the 3% and leaves the chip at most 1.52 points on VDD and 1.32 on VSS at these bumps.
 
 Scan and test modes
 -------------------
