@@ -20,7 +20,8 @@ coverage and mutants, and the one open item is the throughput goal at 999.6 upda
 SIGNOFF PASS signs the block off. The specification's two flow results are missed as well and stand in
 `signoff/pending` with their attempts: stage margins (synthesis, clock tree and routing) and RC correlation (wire
 delay), and so does utilization at synthesis (55.04% against 54%). The figures below are flow 12's unless marked.
-Release 1.0, the annotated tag `v1.0`, is flow 11's, the build before the sweep-base wait.
+Release 1.1 is the annotated tag `v1.1` on the commit that records flow 12; its message says that the block is
+not signed off, and why. Release 1.0, the tag `v1.0`, is flow 11's, the build before the sweep-base wait.
 
 ## Targets and results
 
