@@ -517,6 +517,13 @@ THROUGHPUT_BUILD := build/throughput
 throughput:
 	$(PYTHON) scripts/throughput.py --build $(THROUGHPUT_BUILD)
 
+# the sustained workload at the default depth over 36 draws of its hosts (seed 1 is the sign-off run's draw)
+WORKLOAD_BUILD := build/workload_draws
+
+.PHONY: workload-draws
+workload-draws:
+	$(PYTHON) scripts/throughput.py --build $(WORKLOAD_BUILD) --test workload --depths 5 --seeds 1-36 --jobs 8
+
 # ---------------------------------------------------------------------------
 # continuous integration, the README's test command
 # ---------------------------------------------------------------------------

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Uniform-host throughput and window holds at each legal window depth, from the bench's uniform run."""
+"""Throughput and window holds at each legal window depth over several seeds, from the bench's uniform run
+(hosts at every index) or its workload run (hot, warm and cold hosts, a new draw of them for each seed)."""
 
 import argparse
 import json
@@ -11,7 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 DEPTH = re.compile(r"(parameter int WINDOW_DEPTH = )\d+")
-FIGURE = re.compile(r"^FIGURE (uniform_updates_per_us|uniform_window_holds) (\S+)$", re.M)
+FIGURE = re.compile(r"^FIGURE (\w+) (\S+)$", re.M)
 
 
 def tracked_files():
@@ -19,7 +20,7 @@ def tracked_files():
     return [name for name in listing.stdout.split("\0") if name]
 
 
-def make_tree(folder, depth, seeds):
+def make_tree(folder, depth, test, seeds):
     """A copy of the checkout whose only changes are the default depth and the bench's runs."""
     if folder.exists():
         shutil.rmtree(folder)
@@ -36,16 +37,16 @@ def make_tree(folder, depth, seeds):
     top.write_text(text)
 
     design = json.loads((folder / "design.json").read_text())
-    design["bench"]["plusargs"] = [f"+test=uniform +seed={seed}" for seed in seeds]
+    design["bench"]["plusargs"] = [f"+test={test} +seed={seed}" for seed in seeds]
     (folder / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 
 
-def run_depth(build, depth, seeds):
+def run_depth(build, depth, test, seeds, jobs):
     folder = build / f"depth{depth}"
     tree = folder / "tree"
-    make_tree(tree, depth, seeds)
+    make_tree(tree, depth, test, seeds)
     out = folder / "signoff"
-    command = ["signoff", "run", "signoff/hba.toml", "--only", "bench", "-j", "2", "--out", str(out)]
+    command = ["signoff", "run", "signoff/hba.toml", "--only", "bench", "-j", str(jobs), "--out", str(out)]
     with open(folder / "signoff.log", "w") as log:
         subprocess.run(command, cwd=tree, stdout=log, stderr=subprocess.STDOUT)
 
@@ -54,14 +55,15 @@ def run_depth(build, depth, seeds):
     runs = {item["name"]: item["status"] for item in items if item["name"].startswith("run/")}
     rows = []
     for seed in seeds:
-        name = f"test=uniform,seed={seed}"
+        name = f"test={test},seed={seed}"
         log = out / "bench" / f"run.{name}.log"
         figures = dict(FIGURE.findall(log.read_text(errors="replace"))) if log.exists() else {}
         rows.append({
             "seed": seed,
             "passed": runs.get(f"run/{name}") == "pass",
-            "rate": float(figures["uniform_updates_per_us"]) if "uniform_updates_per_us" in figures else None,
-            "holds": int(figures["uniform_window_holds"]) if "uniform_window_holds" in figures else None,
+            "rate": float(figures[f"{test}_updates_per_us"]) if f"{test}_updates_per_us" in figures else None,
+            "holds": int(figures[f"{test}_window_holds"]) if f"{test}_window_holds" in figures else None,
+            "report_holds": figures.get(f"{test}_report_holds", "-"),
         })
     return rows
 
@@ -70,34 +72,42 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=str(ROOT / "build" / "throughput"))
     parser.add_argument("--depths", default="3,4,5,6")
-    parser.add_argument("--seeds", default="1,2,3,4")
+    parser.add_argument("--seeds", default="1,2,3,4", help="a list such as 1,2,3 or a range such as 1-36")
+    parser.add_argument("--test", choices=["uniform", "workload"], default="uniform")
+    parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
     build = Path(arguments.build).resolve()
     depths = [int(value) for value in arguments.depths.split(",")]
-    seeds = [int(value) for value in arguments.seeds.split(",")]
+    if "-" in arguments.seeds:
+        first, last = (int(value) for value in arguments.seeds.split("-"))
+        seeds = list(range(first, last + 1))
+    else:
+        seeds = [int(value) for value in arguments.seeds.split(",")]
 
-    results = {depth: run_depth(build, depth, seeds) for depth in depths}
+    results = {depth: run_depth(build, depth, arguments.test, seeds, arguments.jobs) for depth in depths}
 
-    lines = ["depth  seed  passed  updates/us  window holds"]
+    lines = ["depth  seed  passed  updates/us  window holds  report holds"]
     for depth, rows in results.items():
         for row in rows:
             rate = f"{row['rate']:.2f}" if row["rate"] is not None else "-"
             holds = str(row["holds"]) if row["holds"] is not None else "-"
-            lines.append(f"{depth:>5}  {row['seed']:>4}  {'yes' if row['passed'] else 'no':>6}  {rate:>10}  {holds:>12}")
+            lines.append(f"{depth:>5}  {row['seed']:>4}  {'yes' if row['passed'] else 'no':>6}  {rate:>10}  {holds:>12}  {row['report_holds']:>12}")
     lines.append("")
-    lines.append("depth  updates/us min  max      window holds min  max")
+    lines.append("depth  runs  updates/us min  max      mean     window holds min  max  mean")
     failed = False
     for depth, rows in results.items():
         rates = [row["rate"] for row in rows if row["rate"] is not None]
         holds = [row["holds"] for row in rows if row["holds"] is not None]
         failed |= not all(row["passed"] for row in rows)
-        if rates and holds:
-            lines.append(f"{depth:>5}  {min(rates):>14.2f}  {max(rates):<7.2f}  {min(holds):>16}  {max(holds)}")
+        if len(rates) == len(rows) and len(holds) == len(rows):
+            lines.append(f"{depth:>5}  {len(rows):>4}  {min(rates):>14.2f}  {max(rates):<7.2f}  "
+                         f"{sum(rates) / len(rates):<7.2f}  {min(holds):>16}  {max(holds):>3}  {sum(holds) / len(holds):.1f}")
         else:
-            lines.append(f"{depth:>5}  no figures")
+            failed = True
+            lines.append(f"{depth:>5}  figures missing from {len(rows) - min(len(rates), len(holds))} of {len(rows)} runs")
     table = "\n".join(lines)
     print(table)
-    (build / "throughput.txt").write_text(table + "\n")
+    (build / f"{arguments.test}.txt").write_text(table + "\n")
     return 1 if failed else 0
 
 

@@ -184,6 +184,7 @@ module hba_tb;
   // measurement window
   bit measuring = 1'b0;
   longint measure_first_offer = -1;
+  longint measure_first_accept = -1;
   longint measure_last_accept = -1;
   longint measure_accepted = 0;
   longint measure_ready_low = 0;
@@ -400,6 +401,7 @@ module hba_tb;
           model.expected[model.expected.size() - 1].qualified = 1'b1;
         last_accept_cycle = cycle;
         if (measuring) begin
+          if (measure_accepted == 0) measure_first_accept = cycle;
           measure_accepted++;
           measure_last_accept = cycle;
         end
@@ -1054,6 +1056,7 @@ module hba_tb;
 
   task automatic start_measure();
     measure_first_offer = -1;
+    measure_first_accept = -1;
     measure_last_accept = -1;
     measure_accepted = 0;
     measure_ready_low = 0;
@@ -1089,6 +1092,10 @@ module hba_tb;
     int which;
     real microseconds;
     real rate;
+    longint at_start[12];
+    longint at_end[12];
+    longint lost;
+    longint held;
     localparam int COUNT = 20000;
 
     settings = base_settings(3'd3);
@@ -1107,6 +1114,7 @@ module hba_tb;
     end
     foreach (warm[i]) warm[i] = random_host(3'd3);
     foreach (cold[i]) cold[i] = random_host(3'd3);
+    for (int k = STAT_HOLD_WINDOW; k <= STAT_SKIPPED; k++) read_statistic(k, at_start[k]);
 
     start_measure();
     for (int n = 0; n < COUNT; n++) begin
@@ -1134,6 +1142,23 @@ module hba_tb;
     $display("FIGURE updates_per_us %0.1f", rate);
     $display("FIGURE workload_start_ns %0.1f", real'(measure_first_offer) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", real'(measure_last_accept) * period_ns);
+
+    // The same count as the uniform test's: the intervals from the first acceptance to the last, and the
+    // slots lost at the port against the hold cycles counted in statistics 8 to 10 over the stream.
+    for (int k = STAT_HOLD_WINDOW; k <= STAT_SKIPPED; k++) read_statistic(k, at_end[k]);
+    lost = (measure_last_accept - measure_first_accept + 1) - stream_accepted;
+    held = (at_end[STAT_HOLD_WINDOW] - at_start[STAT_HOLD_WINDOW]) + (at_end[STAT_HOLD_REPORT] - at_start[STAT_HOLD_REPORT]) +
+           (at_end[STAT_HOLD_SWEEP] - at_start[STAT_HOLD_SWEEP]);
+    note($sformatf("workload: %0d slots lost; STAT 8 rose by %0d, STAT 9 by %0d, STAT 10 by %0d, STAT 11 by %0d", lost,
+                   at_end[STAT_HOLD_WINDOW] - at_start[STAT_HOLD_WINDOW], at_end[STAT_HOLD_REPORT] - at_start[STAT_HOLD_REPORT],
+                   at_end[STAT_HOLD_SWEEP] - at_start[STAT_HOLD_SWEEP], at_end[STAT_SKIPPED] - at_start[STAT_SKIPPED]));
+    $display("FIGURE workload_updates_per_us %0.2f",
+             real'(stream_accepted - 1) / (real'(measure_last_accept - measure_first_accept) * period_ns / 1000.0));
+    $display("FIGURE workload_window_holds %0d", at_end[STAT_HOLD_WINDOW] - at_start[STAT_HOLD_WINDOW]);
+    $display("FIGURE workload_report_holds %0d", at_end[STAT_HOLD_REPORT] - at_start[STAT_HOLD_REPORT]);
+    if (lost > held)
+      fail($sformatf("%0d update slots were lost at the port with only %0d hold cycles counted in statistics 8 to 10 (Statistics, Throughput and ordering)",
+                     lost, held));
     if (rate < 0.95 * 1000.0 / period_ns)
       fail($sformatf("workload ran at %0.1f updates per us, far below one per cycle (Throughput and ordering)", rate));
     drain_and_check("workload");
