@@ -139,8 +139,9 @@ figures come from sign-off's bench check on main and on a scratch copy with the 
        but cannot remove them with single-port macros, since k updates in one bank need 2k bank cycles. The skip
        on a window entry (block specification, section "Forwarding windows", rule 3) lets an update whose key
        stands in the window skip its read, so that its bank drains instead, which leaves 8 holds at depth 5.
-     - bench run ``workload`` (throughput figure) and the sizing record
-     - open: 999.6 updates/us, 8 window holds in 20,000 updates
+     - bench run ``workload`` (throughput figure), ``make workload-draws`` and the sizing record
+     - open: 999.6 updates/us, 8 window holds in 20,000 updates on the bench's draw; about 998.9 (997.3 to 999.8,
+       4 to 55 holds) over 36 draws of the hosts (``runs/throughput.rst``)
    * - F2
      - Host A twice back to back, with the second A held at C2 for three cycles by another cause. The first A's
        word enters the host window at the end of the third hold cycle, and the second A then skips its read on

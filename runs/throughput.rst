@@ -52,3 +52,38 @@ hosts in one bank, as the window depth record found for the workload.
 
 The uniform test is not among the twelve sign-off runs, which are at sign-off's limit. It runs only through
 ``make throughput``.
+
+The workload over draws of its hosts
+====================================
+
+The sign-off bench runs the sustained workload once, on seed 1's draw of its 48 hot, 600 warm and 2,000 cold
+hosts and of the stream. ``make workload-draws`` ran the bench's ``workload`` test on commit 3111b17 at depth 5
+with seeds 1 to 36, each a new draw of the hosts (all within the slice) and of the stream of 20,000 updates, one
+offered per cycle in one epoch with ``rpt_ready`` high. The script copies the checkout, sets the bench's runs
+in ``design.json`` to ``+test=workload`` with each seed, and runs ``signoff run signoff/hba.toml --only bench``
+there. All 36 runs passed, every report matched against the bench's model. The rate is the 19,999 intervals
+between the first and the last acceptance, in updates per microsecond at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Updates/us, min
+     - Updates/us, max
+     - Updates/us, mean
+     - Window holds, min
+     - Window holds, max
+     - Window holds, mean
+   * - 36
+     - 997.26
+     - 999.80
+     - 998.85
+     - 4
+     - 55
+     - 23.1
+
+Seed 1, the sign-off run's draw, gave 999.60 with 8 window holds; seeds 5 and 6 gave 999.80 and 999.75 (4 and
+5 holds), seed 25 997.26 (55). In every run the slots lost at the port equal the rise of statistic 8, and
+statistics 9 and 10 stayed at 0, so no update was held for report space or a sweep. The test fails when a slot
+is lost without a counted hold; a copy of the RTL whose statistic 8 never counts failed it on seed 1 ("8 update
+slots were lost at the port with only 0 hold cycles counted").

@@ -34,7 +34,7 @@ marked (est.) below.
 | core clock, setup at SS with 5% OCV | 1.0 GHz | +5.9 ps at sign-off, est. (flow 11: +6.4 ps) | `runs/signoff.rst`, Eighth full run |
 | hold at SS, TT and FF | no violation | +21.9 ps at SS, +12.4 ps at TT, +5.0 ps at FF, est. | `runs/signoff.rst`, Eighth full run |
 | standard cells | about 46,000 | 47,120 synthesized with the sweep-base wait (46,821 without buffers and ties, against sign-off's bar of 69,000); 46,652 before it | `make check-cells`, `runs/signoff.rst`, Eighth full run, sign-off's size check |
-| throughput on the sustained workload of 20,000 updates, 40% from 48 hot hosts, 40% from 600 warm and 20% from 2,000 cold ones, to random destinations except that three in four hot updates go to one of two destinations of their host | 1,000 updates/us | 999.6 with 8 window holds, open (RTL 1eafa55, and again with the sweep-base wait) | sign-off's bench check, run `bench` in `runs/sizing.rst`, Throughput attempts |
+| throughput on the sustained workload of 20,000 updates, 40% from 48 hot hosts, 40% from 600 warm and 20% from 2,000 cold ones, to random destinations except that three in four hot updates go to one of two destinations of their host | 1,000 updates/us | about 998.9 (997.3 to 999.8, with 4 to 55 window holds in 20,000 updates over 36 draws of the hosts; 999.6 with 8 on the testbench's own draw), open | `make workload-draws`, `runs/throughput.rst`, The workload over draws of its hosts; sign-off's bench check; `runs/sizing.rst`, Throughput attempts |
 | stage margins | each covers its stage's loss, by at most 25 ps | placement met (11.8 ps over its loss); clock tree 46.0 ps over, on a port path that the stage times with a reference picked before any parasitics; routing 49.9 ps over, on SRAM write-data paths through the global route's hold buffers; synthesis row read on synthesis's own view, -1,850.3 ps, 2,106.2 ps over, three settings tried on flow 7; open | `make stage-margins`, `runs/routing.rst`, Flow 12; `runs/signoff.rst`, synthesis row of the stage margins |
 | RC correlation | layers within 5%; wire delay within 5% median, 15% at the 95th percentile | layers within 2.2% with the block values; delay 27.5% median, 51.1% 95th; three attempts on flow 7 missed; open | `make rc-correlation`, `runs/routing.rst`, Flow 12 and RC correlation attempts |
 | latency, acceptance to the last stage's write | at most 9 cycles | 9 cycles to `rpt_valid`, without contention | sign-off's bench figure `latency_cycles` |
@@ -68,6 +68,7 @@ constraint and floorplan checks, sign-off's early check on the placed database, 
 | `make signoff` | the whole flow to GDS and every sign-off check, hours |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make sizing` | synthesis at every legal window depth |
+| `make throughput`, `make workload-draws` | the bench's uniform-host test at every legal depth, and its sustained workload at depth 5 over 36 draws of the hosts, a few minutes each |
 | `make model` | the Murphi models of the forwarding windows (needs rumur, `scripts/install.sh --model`) |
 | `make model-test` | the reference model's tests |
 | `make own-checks` | four-state run, cell count, SLVT share and the statistics proof |
@@ -107,9 +108,11 @@ lines and branches is part of `make ci`.
 
 Each stands in `signoff/pending` when a check fails on it, with its figure.
 
-- Throughput on the sustained workload is 999.6 updates/us against 1,000, with 8 window holds in 20,000 updates
-  since the skip on a window entry (`runs/sizing.rst`, Throughput attempts). Single-port banks cannot drain a
-  window while one bank takes most reads for a stretch, and no legal depth removes the holds.
+- Throughput on the sustained workload is about 998.9 updates/us against 1,000 (997.3 to 999.8, with 4 to 55
+  window holds in 20,000 updates over 36 draws of the hosts, `runs/throughput.rst`; 999.6 with 8 on the
+  testbench's own draw, the sign-off run, since the skip on a window entry, `runs/sizing.rst`, Throughput
+  attempts). Single-port banks cannot drain a window while one bank takes most reads for a stretch, and no legal
+  depth removes the holds.
 - Stage margins: on flow 12 the placement margin covers its loss by 11.8 ps. The clock-tree margin of 10 ps
   exceeds its loss of -36.0 ps by 46.0 ps; the stage's worst path is the port path from `upd_data[12]`, and the
   clock and global-route stages still read the constraints before any parasitics, so the reference register of
@@ -145,7 +148,8 @@ Each stands in `signoff/pending` when a check fails on it, with its figure.
 - The bench's model of the sweep-base wait assumes that an update reaches the head of the input buffer within
   16 cycles of its acceptance, which holds while `rpt_ready` does not stall, and it refuses a stimulus in which
   it cannot tell whether an update waits. The uniform-host throughput test runs only under `make throughput`,
-  since the twelve sign-off runs are at sign-off's limit.
+  and the workload's draws other than seed 1 only under `make workload-draws`, since the twelve sign-off runs are
+  at sign-off's limit.
 - A third ECO round labels itself round 1 in its log when its input is the slew stage's database, and would use
   the first round's delay cells; on flows 11 and 12 it found nothing to mend.
 - The kit set-up (`build/flow/kit/kit.tcl`) names the Liberty copies by absolute path, and every stage's input
