@@ -82,7 +82,8 @@ The tracker drives ``upd_data`` unregistered from its match logic across the pac
 its wire from the tracker to the west edge within that 650 ps. ``upd_ready``, ``rpt_valid`` and ``rpt_data`` come
 from flops inside the block, and ``upd_data`` goes straight into flops. ``rpt_ready`` passes through logic inside
 the block to the clock-gate enables of the report output FIFO, and the block meets that path within the 450 ps
-budget. Every APB output comes from a flop and every APB input goes into one.
+budget. Every APB output comes from a flop. ``apb_psel`` and ``apb_penable`` reach the request clock gate's enable
+and flops through logic, within the 5.0 ns budget, and the other APB inputs go straight into flops.
 
 The mean register arrival that the budgets count from, measured from each clock's pin on sign-off's extraction:
 

@@ -288,7 +288,7 @@ An update for host ``h`` at index ``i`` finds one of four cases in the entry at 
 
 An entry's epoch is older whenever it differs from ``E``. A new host starts with zero counters, an empty sketch,
 a new beacon record and no thresholds reported, and then takes its update. Evictions are counted in
-``STAT_EVICTIONS`` whether or not their report is enabled.
+statistic 2 whether or not their report is enabled.
 
 When ``E`` advances, a sweep visits every index from 0 to 1,023 in order. At an index whose entry holds a host
 of an older epoch, it makes an epoch report of that host and leaves the entry invalid. So every host of the old
@@ -589,4 +589,4 @@ return to 0 after the reset has crossed into ``clk``, so ENABLE clears and the `
 fourth rising edge of ``clk`` after edge 2 (one edge later where the synchronizer into ``clk`` takes the reset an
 edge late). That edge is the last at which a transfer can take place, and the updates already accepted finish with
 the settings the datapath copied. Host state, statistics, the report queue and ``E`` are kept. The first access
-after ``presetn`` rises is served normally, and no access made before the reset is executed again.
+after ``presetn`` rises is served, and no access made before the reset is executed again.
