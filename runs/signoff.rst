@@ -580,3 +580,11 @@ all nine chains), except utilization at synthesis (55.04% against 54% within a p
 ``signoff/pending``. The floorplan check without it passes on ``13_final.odb``. The stage margins, RC correlation
 and the model comparison missed as their pending rows say (``routing.rst``, Flow 12). The only open item of
 sign-off is the throughput goal; the block is not signed off.
+
+After the workload test came to read statistics 8 to 11 around its stream and to check its holds (commit
+3111b17), the same run was made again in a clean clone of 2030fe3, its ``build`` folder a link to flow 12's
+(``--out build/signoff/hba_rec15 --record``, 1,716.8 s). It ended as before, ``SIGNOFF OPEN hba (not signed
+off): 28 passed; open: goals``, with the same slacks, coverage 807 of 807 lines, mutants 30 of 30 and the goal at
+999.6. The stream starts 480 ns later (the eight statistic reads before it), so ``runs/signoff.csv`` now holds
+this run's figures: the workload from 1,580 to 21,588 ns, 148.689 mW, and the new figures
+``bench_workload_updates_per_us`` 999.6, ``bench_workload_window_holds`` 8 and ``bench_workload_report_holds`` 0.
