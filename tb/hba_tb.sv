@@ -486,6 +486,7 @@ module hba_tb;
   longint pclk_edges = 0;
   longint apb_release_edge = -100;
   longint apb_accesses = 0;
+  longint apb_errors_at_clear = 0;
   longint apb_wait_total = 0;
   int apb_wait_worst = 0;
 
@@ -510,6 +511,12 @@ module hba_tb;
                        apb_last_reset_edges + apb_release_edges - 1, apb_release_edges));
       if (apb_psel && apb_penable && apb_pready) apb_accesses++;
     end
+  end
+
+  // An error response that edge 3 of an APB reset has to clear: apb_pslverr high between edges 2 and 3. It is
+  // sampled at the falling edge, clear of the edges at which the flops change.
+  always @(negedge pclk) begin
+    if (!presetn && apb_reset_edges == 3 && apb_pslverr) apb_errors_at_clear++;
   end
 
   // APB master
@@ -2731,6 +2738,7 @@ module hba_tb;
     bit error;
     bit abandoned;
     longint accepted_before;
+    longint errors_at_clear;
     bit [15:0] epoch_before;
 
     settings = base_settings(3'd3);
@@ -2813,6 +2821,30 @@ module hba_tb;
     join
     apb_expect(REG_ID, ID_VALUE, "ID in the first access after an APB reset during a read");
     wait_reports();
+    configure(settings);
+
+    // at an error response: a read of an unlisted offset is set up after edge P and sampled at edge P+1, so it
+    // completes at edge P+4 with apb_pready and apb_pslverr high. presetn falls 0.7 to 8.6 ns after edge P+1,
+    // so P+2 is edge 0 of the reset and the response comes at edge 2, the last edge before the reset reaches the
+    // APB flops. Edge 3 must clear apb_pslverr, which the APB side checks judge from edge 4 on.
+    wait_idle();
+    errors_at_clear = apb_errors_at_clear;
+    fork
+      begin
+        apb_access(1'b0, 12'h030, 32'h0, data, error, abandoned);
+        if (!abandoned) fail("bench: the read of an unlisted offset was expected to be cut by the APB reset");
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        apb_reset(5);
+      end
+    join
+    if (apb_errors_at_clear != errors_at_clear + 1)
+      fail($sformatf("bench: apb_pslverr was high at %0d samples between edges 2 and 3 of the APB reset, expected 1, so the reset did not meet the error response (APB reset)",
+                     apb_errors_at_clear - errors_at_clear));
+    apb_read(12'h030, data, 1'b1);
+    expect_registers_cleared("after an APB reset at an error response");
     configure(settings);
     ready_mode = READY_HIGH;
     drain_and_check("apb_reset");
